@@ -1,0 +1,173 @@
+Immingham-BND integration notes
+===============================
+
+The bonding engine is one flat hard block, ``bnd``, placed once on the backhaul
+link terminal chip. It sits between the packet switch on its west edge and the
+laser and E-band modems on its east edge, with the link monitor's fade
+predictions, the AHB-Lite fabric and the test controller on its south edge. The
+outline is about 256 by 409 µm with the long edges east and west. It is fixed at
+RTL freeze from the measured cell area, so the figure is an estimate until then.
+
+Clocks
+------
+
+All six clock inputs are mutually asynchronous. The block has no divided clock,
+so every port is timed against the clock at its own pin, and the two generated
+clocks leave the block beside the lanes that they time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Pin
+   * - core_clk
+     - chip PLL
+     - 1.47 GHz (680 ps)
+     - middle of the west edge
+   * - hclk
+     - fabric
+     - 400 MHz
+     - south edge
+   * - laser_rxc
+     - laser modem, forwarded with the receive lanes
+     - 781.25 MHz, both edges used
+     - centre of the laser receive group, east
+   * - laser_txc
+     - laser modem reference
+     - 781.25 MHz, both edges used
+     - centre of the laser transmit group, east
+   * - eb_rxc
+     - E-band modem, forwarded with the receive lanes
+     - 781.25 MHz
+     - centre of the E-band receive group, east
+   * - eb_txc
+     - E-band modem reference
+     - 781.25 MHz
+     - centre of the E-band transmit group, east
+   * - laser_tx_clk, eb_tx_clk
+     - laser_txc and eb_txc, returned through an output cell matched to the
+       lanes
+     - as the source
+     - in the transmit group, east
+
+Inside the block, core_clk has at most 380 ps of insertion from its pin to its
+registers and 60 ps of skew, and each modem clock has at most 380 ps of
+insertion. The switch, fade and AHB-Lite budgets count from the mean clock
+arrival at the block's port registers, so the chip's clock tree must reach the
+block's core_clk and hclk pins earlier than the switch's and the fabric's
+registers by the block's insertion, which its Liberty view gives. The modem ports
+need nothing from the chip's clock trees, because each is timed against the
+clock that travels with its lanes. In scan shift every clock pin runs at
+200 MHz.
+
+Resets
+------
+
+Each clock has its own active-low reset pin (rst_core_n, hresetn,
+rst_laser_rx_n, rst_laser_tx_n, rst_eb_rx_n, rst_eb_tx_n). A reset may be
+asserted at any time and in any order, asynchronously to every clock, and the
+block synchronises its release. The chip must keep these rules:
+
+- Every reset pin is held low for at least 43.52 ns while its clock and the
+  clocks that it clears are running. The derivation and what each reset does
+  alone are in the specification (Immingham-BND specification, Resets).
+- A modem holds its reset pins low while its clock is stopped, and for at least
+  43.52 ns after the clock starts again. The transmit reset clears the frames
+  held in the transmit FIFO, which could otherwise come back after a long stop
+  inside the far end's window, after the sequence numbers have wrapped.
+- Successive releases of rst_core_n must lie further apart than the longest
+  time that a frame takes from this block's transmit gearbox to the far end's
+  arrival stage (the link delay and receive FIFO, above the 5 µs path skew).
+  The 2-bit restart epoch tells newer from older only while frames of at most
+  two epochs are in flight.
+- hresetn clears the restart epoch. It should be asserted only with the whole
+  chip, because a later hresetn together with rst_core_n restarts the epoch
+  count, and the far end can then lose up to 32,768 packets of each context
+  before it resynchronises.
+- The fabric must accept HREADYOUT low while hresetn is asserted. The block
+  holds it low so that no transfer is accepted while its registers are in
+  reset.
+
+Pins and port budgets
+---------------------
+
+The switch ports are on the west edge (input in the south half, output in the
+north half). The fade, AHB-Lite and test ports are on the south edge, from west
+to east. The four modem groups are on the east edge, from north to south:
+E-band receive, laser receive, laser transmit, E-band transmit, each with its
+clock pin at its centre. The exact order of every pin on the east edge is
+written by the pin placement step of the flow and handed over with the views
+below, and the modem board routing must follow it.
+
+Every port's budget is given in the interface specification (Immingham-BND
+interface, Ports). The budgets assume that each input is driven by a
+BUFx4_ASAP7_75t_R and that each output drives 10 fF. They count from the mean
+arrival of the port's clock at the block's port registers, so the block's clock
+insertion cancels and the chip times each port against the clock at the block's
+pin. The modem lanes are timed against their own clock pin only, and the
+per-lane skew report states the matching that the block achieves.
+
+Power
+-----
+
+The block's power grid has rails on M1 and M2, straps on M5 and M6 and a mesh on
+M8 and M9, with a grid on M4 to the SRAM pins. M8 and M9 carry power only, and
+the chip connects to the block's VDD and VSS on them. The block's signals use M1
+to M7, so every layer over the block is taken and the chip's own signals route
+around it.
+
+Static IR drop is limited to 3% of the supply on each rail. In a hierarchy the
+drops of the levels add, so the limit has to be shared out between them. The
+block is a single level and spends its whole 3% inside itself, from its pins on
+M8 and M9 to the cell rails, with ideal supplies at those pins. The chip grid's
+drop up to the block's pins is therefore the chip's share, and it must be held
+to the chip's own limit less 3%. The block's analysis assumes 6 mW for each
+fakeram7_256x256, 3 mW for each FIFO macro and 2 mW for each other macro, which
+is 166 mW for the 46 macros. These macro powers are assumed, not measured, so
+the drop figure is an estimate.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_en
+     - scan_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as in Clocks above
+   * - shift
+     - 1
+     - 1
+     - every clock pin at 200 MHz
+
+The block has 24 scan chains, scan_in[23:0] to scan_out[23:0]. A chain stays
+within one clock and one clock edge. In shift, scan_mode takes every reset pin
+directly into its domain, bypassing the reset synchronisers, so the test
+controller controls the resets. Capture uses the functional timing. The test
+ports have 40% of their clock's period for input and output delay, which is
+2 ns in shift.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed block:
+
+- GDS of the block, merged with the cells and macros
+- LEF abstract, with pins, blockages and the M8 and M9 power pins
+- Liberty timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
+  corner (FF)
+- gate-level netlist after routing, scan chains stitched
+- SPEF of the routed block
+- SDC for func and for shift
+- the east-edge pin order
+- the per-lane skew report for the four modem ports
+
+The kit's SRAM models are typical only, so the SRAM paths in the block's timing
+views carry a 10% derate and are estimates, as are the macro powers.
