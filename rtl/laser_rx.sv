@@ -1,0 +1,139 @@
+// Laser receive port: DDR lane capture on laser_rxc, two-clock FIFO and deframer.
+module laser_rx (
+  input  logic         core_clk,
+  input  logic         core_rst,
+  input  logic         laser_rxc,
+  input  logic         rxc_rst,
+  input  logic         test_en,
+
+  // LANES
+  input  logic [127:0] laser_rx_data,
+  input  logic [3:0]   laser_rx_ctl,
+
+  // FRAMES (core_clk)
+  output logic         frame_valid,
+  output logic [287:0] frame,
+  input  logic         frame_take,
+
+  // COUNTER EVENTS (core_clk)
+  output logic         good_event,
+  output logic         bad_event,
+  output logic         overflow_event
+);
+
+  // CAPTURE
+  // Word[127:0] arrives in the high phase and word[255:128] in the following low phase
+  logic [131:0] rise;
+  logic [131:0] fall;
+
+  always_ff @(posedge laser_rxc) begin
+    rise <= {laser_rx_ctl, laser_rx_data};
+  end
+
+  always_ff @(negedge laser_rxc) begin
+    fall <= {laser_rx_ctl, laser_rx_data};
+  end
+
+  // WORD CHECK
+  // Valid, group start and toggle come from the rising-edge copy; both phases must pass parity. A word
+  // whose toggle did not flip, or that follows a word lost to overflow, is marked bad unless it starts a
+  // group. The results reach the FIFO column a cycle after the data. The low-phase parity is registered
+  // on the next falling edge, which gives its tree a whole cycle.
+  logic modem_rst;
+  logic fifo_full;
+  logic valid;
+  logic group;
+  logic last_toggle;
+  logic lost;
+  logic overflow;
+  logic checked_group;
+  logic checked_low;
+  logic checked_high;
+  logic checked_sequence;
+  logic word_ok;
+
+  assign valid = rise[128 + bnd_pkg::CTL_VALID];
+  assign group = rise[128 + bnd_pkg::CTL_GROUP];
+  assign overflow = valid & fifo_full & ~modem_rst;
+
+  always_ff @(posedge laser_rxc) begin
+    if (modem_rst) begin
+      last_toggle <= 1'b0;
+      lost <= 1'b0;
+    end else if (valid) begin
+      last_toggle <= rise[128 + bnd_pkg::CTL_TOGGLE];
+      lost <= fifo_full;
+    end
+  end
+
+  always_ff @(posedge laser_rxc) begin
+    checked_group <= group;
+    checked_low <= ^rise[127:0] == rise[128 + bnd_pkg::CTL_PARITY];
+    checked_sequence <= (rise[128 + bnd_pkg::CTL_TOGGLE] != last_toggle) & ~lost;
+  end
+
+  always_ff @(negedge laser_rxc) begin
+    checked_high <= ^fall[127:0] == fall[128 + bnd_pkg::CTL_PARITY];
+  end
+
+  assign word_ok = checked_low & checked_high & (checked_group | checked_sequence);
+
+  // FIFO
+  logic         fifo_empty;
+  logic         fifo_read;
+  logic [255:0] fifo_data;
+  logic [1:0]   fifo_side;
+  logic         core_side_rst;
+  logic         unused_room;
+
+  cdc_fifo #(
+    .MACROS     (4),
+    .SIDE_BITS  (2),
+    .WRITE_SYNC (2),
+    .READ_SYNC  (3),
+    .SIDE_LATE  (1'b1)
+  ) u_fifo (
+    .test_en  (test_en),
+    .wclk     (laser_rxc),
+    .wrst_own (rxc_rst),
+    .w_rst    (modem_rst),
+    .w_full   (fifo_full),
+    .w_room   (unused_room),
+    .w_en     (valid),
+    .w_data   ({fall[127:0], rise[127:0]}),
+    .w_side   ({word_ok, checked_group}),
+    .rclk     (core_clk),
+    .rrst_own (core_rst),
+    .r_rst    (core_side_rst),
+    .r_empty  (fifo_empty),
+    .r_en     (fifo_read),
+    .r_data   (fifo_data),
+    .r_side   (fifo_side)
+  );
+
+  event_cross #(.STAGES(3)) u_overflow_cross (
+    .src_clk   (laser_rxc),
+    .src_rst   (modem_rst),
+    .src_event (overflow),
+    .dst_clk   (core_clk),
+    .dst_rst   (core_side_rst),
+    .dst_event (overflow_event)
+  );
+
+  // DEFRAMER
+  laser_deframer u_deframer (
+    .clk         (core_clk),
+    .rst         (core_side_rst),
+    .test_en     (test_en),
+    .fifo_empty  (fifo_empty),
+    .fifo_read   (fifo_read),
+    .fifo_data   (fifo_data),
+    .fifo_side   (fifo_side),
+    .frame_valid (frame_valid),
+    .frame       (frame),
+    .frame_take  (frame_take),
+    .good_event  (good_event),
+    .bad_event   (bad_event)
+  );
+
+endmodule
