@@ -1,0 +1,186 @@
+// Event counters, read one at a time with the path skews through a snapshot register.
+module stats
+  import bnd_pkg::*;
+#(
+  parameter int CONTEXTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_en,
+
+  // EVENTS
+  input  logic [COUNTERS-1:0][2:0]   count_inc,     // 0 to 4 events a cycle
+  input  logic [CONTEXTS-1:0][15:0] skew,          // held by the reorder windows
+
+  // SNAPSHOT
+  input  logic                       snap_take,
+  input  logic [7:0]                 snap_sel,      // [7] skew, [6:0] counter or context
+  output logic [31:0]                snap_value
+);
+
+  localparam int CTX_GROUPS = CNT_GLOBAL_BASE / COUNT_PER_CTX;
+  localparam int GROUPS = CTX_GROUPS + 1;
+
+  // A per-context slot has a counter only for a built context, and the last slot is reserved
+  function automatic bit counter_built(int index);
+    if (index >= CNT_GLOBAL_BASE) begin
+      return index < COUNTERS;
+    end
+    return (index / COUNT_PER_CTX < CONTEXTS) && (index % COUNT_PER_CTX != COUNT_PER_CTX - 1);
+  endfunction
+
+  function automatic int group_of(int index);
+    return (index >= CNT_GLOBAL_BASE) ? CTX_GROUPS : index / COUNT_PER_CTX;
+  endfunction
+
+  // INCREMENT REGISTERS
+  // Registered at the input, because the events come from every corner of the core.
+  logic [2:0]        inc_q [COUNTERS];
+  logic [GROUPS-1:0] group_active;
+  logic [GROUPS-1:0] group_clk;
+
+  always_comb begin
+    group_active = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_built(i)) begin
+        group_active[group_of(i)] = group_active[group_of(i)] | (|count_inc[i]) | (|inc_q[i]);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    if (g < CTX_GROUPS && g >= CONTEXTS) begin : g_none
+      assign group_clk[g] = 1'b0;
+    end else begin : g_gate
+      bnd_icg u_inc_icg (
+        .clk     (clk),
+        .en      (group_active[g]),
+        .rst     (rst),
+        .test_en (test_en),
+        .gclk    (group_clk[g])
+      );
+    end
+  end
+
+  // COUNTERS
+  // Each counter is split: the low byte adds the events, and its carry reaches the upper part a cycle
+  // later. The true count is {high + carry, low}; the snapshot adds the carry once, after its mux.
+  localparam int LOW_BITS = 8;
+  localparam int HIGH_BITS = 32 - LOW_BITS;
+
+  logic [LOW_BITS-1:0]  low_q [COUNTERS];
+  logic [HIGH_BITS-1:0] high_q [COUNTERS];
+  logic                 carry_q [COUNTERS];
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count
+    if (counter_built(i)) begin : g_built
+      logic [2:0]          inc_reg_q;
+      logic [LOW_BITS:0]   low_sum;
+      logic [LOW_BITS-1:0] low_reg_q;
+      logic                carry_reg_q;
+      logic [HIGH_BITS-1:0] high_reg_q;
+      logic                low_clk;
+      logic                high_clk;
+
+      always_ff @(posedge group_clk[group_of(i)]) begin
+        if (rst) begin
+          inc_reg_q <= '0;
+        end else begin
+          inc_reg_q <= count_inc[i];
+        end
+      end
+
+      assign low_sum = {1'b0, low_reg_q} + (LOW_BITS + 1)'(inc_reg_q);
+
+      bnd_icg u_low_icg (
+        .clk     (clk),
+        .en      (|inc_reg_q | carry_reg_q),
+        .rst     (rst),
+        .test_en (test_en),
+        .gclk    (low_clk)
+      );
+
+      always_ff @(posedge low_clk) begin
+        if (rst) begin
+          low_reg_q <= '0;
+          carry_reg_q <= 1'b0;
+        end else begin
+          low_reg_q <= low_sum[LOW_BITS-1:0];
+          carry_reg_q <= low_sum[LOW_BITS];
+        end
+      end
+
+      bnd_icg u_high_icg (
+        .clk     (clk),
+        .en      (carry_reg_q),
+        .rst     (rst),
+        .test_en (test_en),
+        .gclk    (high_clk)
+      );
+
+      always_ff @(posedge high_clk) begin
+        if (rst) begin
+          high_reg_q <= '0;
+        end else begin
+          high_reg_q <= high_reg_q + 1'b1;
+        end
+      end
+
+      assign inc_q[i] = inc_reg_q;
+      assign low_q[i] = low_reg_q;
+      assign high_q[i] = high_reg_q;
+      assign carry_q[i] = carry_reg_q;
+    end else begin : g_none
+      assign inc_q[i] = '0;
+      assign low_q[i] = '0;
+      assign high_q[i] = '0;
+      assign carry_q[i] = 1'b0;
+    end
+  end
+
+  // SNAPSHOT REGISTER
+  // The selection is held still in hclk for the whole handshake, so it is stable at snap_take.
+  logic [HIGH_BITS-1:0] pick_high;
+  logic [LOW_BITS-1:0]  pick_low;
+  logic                 pick_carry;
+  logic [31:0]          snap_d;
+  logic [31:0]          snap_q;
+  logic                 snap_clk;
+
+  always_comb begin
+    pick_high = '0;
+    pick_low = '0;
+    pick_carry = 1'b0;
+    if (snap_sel[7]) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (snap_sel[6:0] == 7'(c)) begin
+          {pick_high, pick_low} = {16'b0, skew[c]};
+        end
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (snap_sel[6:0] == 7'(i)) begin
+          pick_high = high_q[i];
+          pick_low = low_q[i];
+          pick_carry = carry_q[i];
+        end
+      end
+    end
+    snap_d = {pick_high + HIGH_BITS'(pick_carry), pick_low};
+  end
+
+  bnd_icg u_snap_icg (
+    .clk     (clk),
+    .en      (snap_take),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_q <= snap_d;
+  end
+
+  assign snap_value = snap_q;
+
+endmodule
