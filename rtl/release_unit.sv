@@ -1,0 +1,617 @@
+// Release: per-context cell queues, packet store reads and the switch output with its skid buffer.
+module release_unit #(
+  parameter int CONTEXTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_en,
+
+  // WINDOW STATE
+  input  logic [CONTEXTS-1:0][15:0]  ptr_seq,
+  input  logic [CONTEXTS-1:0][15:0]  rd_seq,
+  output logic [CONTEXTS-1:0]        read_issue,
+  input  logic [CONTEXTS-1:0]        lost,
+  input  logic [CONTEXTS-1:0][1:0]   lookahead,
+
+  // KEPT ARRIVAL IN STAGE C
+  input  logic                       fast_valid,
+  input  logic [3:0]                 fast_ctx,
+  input  logic [15:0]                fast_seq,
+  input  logic [11:0]                fast_cell,
+
+  // WRITE ISSUED THIS CYCLE
+  input  logic                       wr_valid,
+  input  logic [3:0]                 wr_bank,
+
+  // DESCRIPTOR FETCH
+  output logic [1:0]                 fetch_valid,
+  output logic [1:0][4:0]            fetch_macro,
+  output logic [1:0][7:0]            fetch_addr,
+  input  logic [1:0]                 fetch_grant,
+  input  logic [1:0]                 fetch_rsp_valid,
+  input  logic [1:0][33:0]           fetch_rsp_data,
+
+  // PACKET STORE READ
+  output logic                       rd_valid,
+  output logic [11:0]                rd_cell,
+  output logic [7:0]                 rd_tag,
+  input  logic                       rd_data_valid,
+  input  logic [255:0]               rd_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]                 rd_data_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // CELL FREE AND BANK HINT
+  output logic                       free_valid,
+  output logic [11:0]                free_cell,
+  output logic [15:0]                avoid_banks,
+
+  // SWITCH OUT
+  output logic                       sw_out_valid,
+  input  logic                       sw_out_ready,
+  output logic [3:0]                 sw_out_ctx,
+  output logic [255:0]               sw_out_data,
+
+  // EVENTS
+  output logic [CONTEXTS-1:0]        delivered
+);
+
+  localparam int QUEUE = 8;
+  localparam int SKID = 6;
+  localparam logic [2:0] READ_LIMIT = 3'd6;
+
+  // QUEUE STATE
+  logic [CONTEXTS-1:0][QUEUE-1:0][11:0] queue_cell;
+  logic [CONTEXTS-1:0][QUEUE-1:0]       queue_ready;
+  logic [CONTEXTS-1:0][2:0]             queue_head;
+  logic [CONTEXTS-1:0][3:0]             fetched;
+
+  // FETCH AND READ CHOICES
+  logic       fetch_start;
+  logic [3:0] fetch_ctx;
+  logic [1:0] fetch_count;
+  logic [9:0] chosen_base;
+  logic       plan_free;
+  logic       fast_hit;
+
+  // PENDING ENTRIES
+  // While the pointer waits at a missing entry with nothing unread, up to two arrived entries
+  // after it are fetched early and the queue has a hole at its front. The hole is filled by the
+  // fast path or passed as lost; if the entry arrives and misses the fast path, the queue of
+  // that context is emptied and fetched again in order.
+  logic [CONTEXTS-1:0][9:0] passed;
+  logic [CONTEXTS-1:0]      some_q;
+  logic [CONTEXTS-1:0]      two_q;
+  logic [CONTEXTS-1:0]      look_q;
+  logic [CONTEXTS-1:0]      look_two_q;
+  logic [CONTEXTS-1:0]      room_q;
+  logic [CONTEXTS-1:0][1:0] lookahead_q;
+  logic [CONTEXTS-1:0]      fetch_wanted;
+  logic [CONTEXTS-1:0]      hole;
+  logic [CONTEXTS-1:0]      flush;
+  logic [CONTEXTS-1:0]      generation;
+  logic [CONTEXTS-1:0]      fast_here;
+  logic [CONTEXTS-1:0]      fast_issue;
+
+  // fetch_mark is the next entry to fetch while anything is fetched or a hole is open; otherwise
+  // the next entry is rd_seq. Comparing it with the pointer needs no subtraction.
+  logic [CONTEXTS-1:0][9:0] fetch_mark;
+  logic [CONTEXTS-1:0][9:0] fetch_from;
+  logic [CONTEXTS-1:0][9:0] fetch_from_next;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      fetch_from[c] = ((fetched[c] == 4'd0) && !hole[c]) ? rd_seq[c][9:0] : fetch_mark[c];
+      fetch_from_next[c] = fetch_from[c] + 10'd1;
+      some_q[c] = ~hole[c] & (ptr_seq[c][9:0] != fetch_from[c]);
+      two_q[c] = some_q[c] & (ptr_seq[c][9:0] != fetch_from_next[c]);
+      look_q[c] = (lookahead_q[c][0] & (fetched[c] == 4'd0) & ~hole[c])
+                  | (lookahead_q[c][1] & (fetched[c] == 4'd1) & hole[c]);
+      look_two_q[c] = lookahead_q[c][1] & ~hole[c];
+      room_q[c] = (fetched[c] <= 4'(QUEUE - 2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookahead_q <= '0;
+    end else begin
+      lookahead_q <= lookahead;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      passed[c] = 10'(ptr_seq[c] - rd_seq[c]);
+      fast_here[c] = fast_hit & (fast_ctx == 4'(c));
+      flush[c] = hole[c] & (passed[c] != 10'd0);
+      fetch_wanted[c] = (some_q[c] | (look_q[c] & (passed[c] == 10'd0) & ~fast_here[c]))
+                        & room_q[c] & ~flush[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_mark <= '0;
+    end else if (fetch_start) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (fetch_ctx == 4'(c)) begin
+          fetch_mark[c] <= chosen_base + 10'(fetch_count);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hole <= '0;
+      generation <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (flush[c]) begin
+          hole[c] <= 1'b0;
+          generation[c] <= ~generation[c];
+        end else if (fast_issue[c] || lost[c]) begin
+          hole[c] <= 1'b0;
+        end else if (fetch_start && fetch_ctx == 4'(c) && !some_q[c] && !hole[c]) begin
+          hole[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FETCH SELECTION
+  logic [1:0]        request_valid;
+  logic [1:0][3:0]   request_ctx;
+  logic [1:0][2:0]   request_position;
+  logic [1:0]        request_generation;
+  logic              request_free;
+  logic [3:0]        fetch_rotation;
+  logic [8:0]        fetch_slot0;
+  logic [8:0]        fetch_slot1;
+  logic [4:0]        map_macro [2];
+  logic [7:0]        map_addr [2];
+
+  assign request_free = &(~request_valid | fetch_grant);
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    fetch_ctx = 4'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!found && fetch_wanted[c] && c >= int'(fetch_rotation)) begin
+        fetch_ctx = 4'(c);
+        found = 1'b1;
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!found && fetch_wanted[c]) begin
+        fetch_ctx = 4'(c);
+        found = 1'b1;
+      end
+    end
+    fetch_start = found & plan_free;
+  end
+
+  logic       chosen_two;
+  logic       chosen_generation;
+  logic [2:0] chosen_fetched;
+  logic [2:0] chosen_head;
+
+  always_comb begin
+    chosen_two = 1'b0;
+    chosen_generation = 1'b0;
+    chosen_base = 10'd0;
+    chosen_fetched = 3'd0;
+    chosen_head = 3'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (fetch_ctx == 4'(c)) begin
+        chosen_two = some_q[c] ? two_q[c] : look_two_q[c];
+        chosen_generation = generation[c];
+        chosen_base = (~some_q[c] & ~hole[c]) ? fetch_from_next[c] : fetch_from[c];
+        chosen_fetched = fetched[c][2:0];
+        chosen_head = queue_head[c];
+      end
+    end
+    fetch_count = chosen_two ? 2'd2 : 2'd1;
+  end
+
+  // FETCH PLAN
+  // The choice is registered as a plan; the slot is added up and mapped in the next cycle
+  logic       plan_valid;
+  logic [3:0] plan_ctx;
+  logic [8:0] plan_base;
+  logic [2:0] plan_position;
+  logic       plan_two;
+  logic       plan_generation;
+  logic       plan_take;
+
+  assign plan_take = plan_valid & request_free;
+  assign plan_free = ~plan_valid | plan_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_valid <= 1'b0;
+      plan_ctx <= 4'd0;
+      plan_base <= 9'd0;
+      plan_position <= 3'd0;
+      plan_two <= 1'b0;
+      plan_generation <= 1'b0;
+    end else begin
+      if (plan_take) begin
+        plan_valid <= 1'b0;
+      end
+      if (fetch_start) begin
+        plan_valid <= 1'b1;
+        plan_ctx <= fetch_ctx;
+        plan_base <= chosen_base[8:0];
+        plan_position <= 3'(chosen_head + 3'(chosen_fetched));
+        plan_two <= (fetch_count == 2'd2);
+        plan_generation <= chosen_generation;
+      end
+    end
+  end
+
+  always_comb begin
+    fetch_slot0 = plan_base;
+    fetch_slot1 = fetch_slot0 + 9'd1;
+  end
+
+  rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map0 (
+    .ctx   (plan_ctx),
+    .slot  (fetch_slot0),
+    .macro (map_macro[0]),
+    .addr  (map_addr[0])
+  );
+
+  rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map1 (
+    .ctx   (plan_ctx),
+    .slot  (fetch_slot1),
+    .macro (map_macro[1]),
+    .addr  (map_addr[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= '0;
+      request_ctx <= '0;
+      request_position <= '0;
+      request_generation <= '0;
+      fetch_macro <= '0;
+      fetch_addr <= '0;
+      fetch_rotation <= 4'd0;
+    end else begin
+      request_valid <= request_valid & ~fetch_grant;
+      if (plan_take) begin
+        request_valid <= {plan_two, 1'b1};
+        for (int p = 0; p < 2; p++) begin
+          request_ctx[p] <= plan_ctx;
+          request_position[p] <= 3'(plan_position + 3'(p));
+          request_generation[p] <= plan_generation;
+          fetch_macro[p] <= map_macro[p];
+          fetch_addr[p] <= map_addr[p];
+        end
+      end
+      if (fetch_start) begin
+        fetch_rotation <= (fetch_ctx == 4'(CONTEXTS - 1)) ? 4'd0 : fetch_ctx + 4'd1;
+      end
+    end
+  end
+
+  assign fetch_valid = request_valid;
+
+  // FETCH RETURN
+  logic [1:0][3:0] return_ctx_1;
+  logic [1:0][2:0] return_position_1;
+  logic [1:0]      return_generation_1;
+  logic [1:0]      return_generation_2;
+  logic [1:0][3:0] return_ctx_2;
+  logic [1:0][2:0] return_position_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_ctx_1 <= '0;
+      return_position_1 <= '0;
+      return_generation_1 <= '0;
+      return_generation_2 <= '0;
+      return_ctx_2 <= '0;
+      return_position_2 <= '0;
+    end else begin
+      return_ctx_1 <= request_ctx;
+      return_position_1 <= request_position;
+      return_generation_1 <= request_generation;
+      return_generation_2 <= return_generation_1;
+      return_ctx_2 <= return_ctx_1;
+      return_position_2 <= return_position_1;
+    end
+  end
+
+  // READ SELECTION
+  logic [2:0]          outstanding;
+  logic                read_room;
+  logic                fast_take;
+  logic [CONTEXTS-1:0] backlog_ready;
+  logic [3:0]          read_rotation;
+  logic                backlog_take;
+  logic [3:0]          backlog_ctx;
+  logic [11:0]         head_cell [CONTEXTS];
+  logic                read_take;
+  logic [3:0]          read_ctx;
+  logic [11:0]         read_cell;
+
+  assign read_room = (outstanding <= READ_LIMIT);
+
+  // A read issued next cycle must not hit the bank written this cycle
+  always_comb begin
+    fast_hit = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (fast_ctx == 4'(c)) begin
+        fast_hit = fast_valid & (rd_seq[c] == fast_seq) & (ptr_seq[c] == fast_seq);
+      end
+    end
+    fast_take = fast_hit & read_room & ~(wr_valid & (wr_bank == fast_cell[3:0]));
+    // A fetched cell can be issued in the cycle it returns, before it is written into the queue
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic arriving;
+      arriving = 1'b0;
+      head_cell[c] = queue_cell[c][queue_head[c]];
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_rsp_valid[p] && return_ctx_2[p] == 4'(c) && return_generation_2[p] == generation[c]
+            && return_position_2[p] == queue_head[c] && !queue_ready[c][queue_head[c]]) begin
+          arriving = 1'b1;
+          head_cell[c] = fetch_rsp_data[p][11:0];
+        end
+      end
+      backlog_ready[c] = (fetched[c] != 4'd0) & ~hole[c] & (queue_ready[c][queue_head[c]] | arriving)
+                         & ~(wr_valid & (wr_bank == head_cell[c][3:0]));
+    end
+  end
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    backlog_ctx = 4'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!found && backlog_ready[c] && c >= int'(read_rotation)) begin
+        backlog_ctx = 4'(c);
+        found = 1'b1;
+      end
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!found && backlog_ready[c]) begin
+        backlog_ctx = 4'(c);
+        found = 1'b1;
+      end
+    end
+    backlog_take = found & read_room & ~fast_take;
+  end
+
+  assign read_take = fast_take | backlog_take;
+  assign read_ctx = fast_take ? fast_ctx : backlog_ctx;
+  always_comb begin
+    read_cell = fast_cell;
+    if (!fast_take) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (backlog_ctx == 4'(c)) begin
+          read_cell = head_cell[c];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_issue[c] = read_take & (read_ctx == 4'(c));
+    end
+  end
+
+  // A cell is free once its read is issued: a later write to it reaches the bank after the read
+  assign free_valid = rd_valid;
+  assign free_cell = rd_cell;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+      rd_cell <= '0;
+      rd_tag <= '0;
+      read_rotation <= 4'd0;
+    end else begin
+      rd_valid <= read_take;
+      if (read_take) begin
+        rd_cell <= read_cell;
+        rd_tag <= {4'd0, read_ctx};
+      end
+      if (backlog_take) begin
+        read_rotation <= (backlog_ctx == 4'(CONTEXTS - 1)) ? 4'd0 : backlog_ctx + 4'd1;
+      end
+    end
+  end
+
+  // QUEUE UPDATE
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_queue
+    logic [QUEUE-1:0] write_slot;
+    logic [QUEUE-1:0][11:0] write_cell;
+    logic             pop;
+    logic [1:0]       added;
+    logic             queue_clk;
+    logic [QUEUE-1:0][11:0] cells;
+
+    assign queue_cell[c] = cells;
+
+    assign pop = backlog_take & (backlog_ctx == 4'(c));
+    assign added = (fetch_start && fetch_ctx == 4'(c)) ? fetch_count : 2'd0;
+    assign fast_issue[c] = fast_take & (fast_ctx == 4'(c));
+
+    always_comb begin
+      write_slot = '0;
+      write_cell = '0;
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_rsp_valid[p] && return_ctx_2[p] == 4'(c) && return_generation_2[p] == generation[c] && !flush[c]) begin
+          write_slot[return_position_2[p]] = 1'b1;
+          write_cell[return_position_2[p]] = fetch_rsp_data[p][11:0];
+        end
+      end
+    end
+
+    bnd_icg u_icg (
+      .clk     (clk),
+      .en      (|write_slot),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      for (int q = 0; q < QUEUE; q++) begin
+        if (write_slot[q]) begin
+          cells[q] <= write_cell[q];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || flush[c]) begin
+        queue_ready[c] <= '0;
+        queue_head[c] <= 3'd0;
+        fetched[c] <= 4'd0;
+      end else begin
+        for (int q = 0; q < QUEUE; q++) begin
+          if (pop && queue_head[c] == 3'(q)) begin
+            queue_ready[c][q] <= 1'b0;
+          end else if (write_slot[q]) begin
+            queue_ready[c][q] <= 1'b1;
+          end
+        end
+        queue_head[c] <= queue_head[c] + 3'(pop);
+        fetched[c] <= fetched[c] + 4'(added) - 4'(pop);
+      end
+    end
+  end
+
+  // BANK HINT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avoid_banks <= '0;
+    end else begin
+      avoid_banks <= '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int q = 0; q < 2; q++) begin
+          if (queue_ready[c][3'(queue_head[c] + 3'(q))]) begin
+            avoid_banks[queue_cell[c][3'(queue_head[c] + 3'(q))][3:0]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // SWITCH OUTPUT
+  logic                      take;
+  logic                      out_free;
+  logic [SKID-1:0][259:0]    skid_entry;
+  logic [2:0]                skid_head;
+  logic [2:0]                skid_tail;
+  logic [2:0]                skid_count;
+  logic                      skid_pop;
+  logic                      skid_push;
+  logic                      out_load;
+  logic [259:0]              out_next;
+  logic                      out_clk;
+  logic [259:0]              landing;
+
+  assign landing = {rd_data_tag[3:0], rd_data};
+  assign take = sw_out_valid & sw_out_ready;
+  assign out_free = ~sw_out_valid | take;
+  assign skid_pop = out_free & (skid_count != 3'd0);
+  assign skid_push = rd_data_valid & ~(out_free & (skid_count == 3'd0));
+  assign out_load = out_free & ((skid_count != 3'd0) | rd_data_valid);
+  always_comb begin
+    out_next = landing;
+    for (int e = 0; e < SKID; e++) begin
+      if (skid_count != 3'd0 && skid_head == 3'(e)) begin
+        out_next = skid_entry[e];
+      end
+    end
+  end
+
+  bnd_icg u_out_icg (
+    .clk     (clk),
+    .en      (out_load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      sw_out_ctx <= '0;
+    end else if (out_load) begin
+      sw_out_ctx <= out_next[259:256];
+    end
+    if (out_load) begin
+      sw_out_data <= out_next[255:0];
+    end
+  end
+
+  for (genvar e = 0; e < SKID; e++) begin : g_skid
+    logic entry_clk;
+    logic entry_write;
+    logic [259:0] entry;
+
+    assign skid_entry[e] = entry;
+
+    assign entry_write = skid_push & (skid_tail == 3'(e));
+
+    bnd_icg u_icg (
+      .clk     (clk),
+      .en      (entry_write),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        entry <= landing;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sw_out_valid <= 1'b0;
+      skid_head <= 3'd0;
+      skid_tail <= 3'd0;
+      skid_count <= 3'd0;
+      outstanding <= 3'd0;
+      delivered <= '0;
+    end else begin
+      if (out_free) begin
+        sw_out_valid <= (skid_count != 3'd0) | rd_data_valid;
+      end
+      if (skid_pop) begin
+        skid_head <= (skid_head == 3'(SKID - 1)) ? 3'd0 : skid_head + 3'd1;
+      end
+      if (skid_push) begin
+        skid_tail <= (skid_tail == 3'(SKID - 1)) ? 3'd0 : skid_tail + 3'd1;
+      end
+      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+      outstanding <= outstanding + 3'(read_take) - 3'(take);
+      for (int c = 0; c < CONTEXTS; c++) begin
+        delivered[c] <= take & (sw_out_ctx == 4'(c));
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(skid_push && !skid_pop && skid_count == 3'(SKID)))
+        else $error("release: skid buffer overflows");
+      for (int c = 0; c < CONTEXTS; c++) begin
+        assert (passed[c] <= 10'd512)
+          else $error("release: context %0d has more than 512 entries unread", c);
+      end
+    end
+  end
+
+endmodule

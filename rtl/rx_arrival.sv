@@ -1,0 +1,594 @@
+// Arrival pipeline: link arbitration, window lookup, keep-or-drop decision and descriptor access.
+module rx_arrival #(
+  parameter int CONTEXTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_en,
+
+  // FRAMES
+  input  logic                       laser_frame_valid,
+  input  logic [287:0]               laser_frame,
+  output logic                       laser_frame_take,
+  input  logic                       eb_frame_valid,
+  input  logic [287:0]               eb_frame,
+  output logic                       eb_frame_take,
+  input  logic [1:0]                 rx_enable,
+
+  // TIME
+  output logic [15:0]                now,
+
+  // WINDOW LOOKUP
+  output logic [8:0]                 lookup_slot,
+  input  logic [CONTEXTS-1:0]        win_arrived,
+  input  logic [CONTEXTS-1:0]        win_dup,
+  input  logic [CONTEXTS-1:0][1:0]   win_mode,
+  input  logic [CONTEXTS-1:0][1:0]   win_epoch,
+  input  logic [CONTEXTS-1:0]        win_epoch_known,
+  input  logic [CONTEXTS-1:0][15:0]  win_ptr_seq,
+  input  logic [CONTEXTS-1:0][15:0]  win_rd_seq,
+  input  logic [CONTEXTS-1:0]        win_skip_busy,
+  input  logic [CONTEXTS-1:0][15:0]  win_skip_target,
+  input  logic [CONTEXTS-1:0]        win_empty,
+
+  // WINDOW UPDATE
+  output logic [511:0]               update_select,
+  output logic [7:0]                 update_group,
+  output logic [CONTEXTS-1:0]        update_busy,
+  output logic [CONTEXTS-1:0]        update_set,
+  output logic [CONTEXTS-1:0]        update_take,
+  output logic [CONTEXTS-1:0]        update_clear_dup,
+  output logic [CONTEXTS-1:0]        update_sweep,
+  output logic [CONTEXTS-1:0]        update_far,
+  output logic [15:0]                update_seq,
+  output logic                       update_dup,
+  output logic [1:0]                 update_epoch,
+  output logic [15:0]                update_time,
+
+  // CELL OFFERS
+  input  logic [3:0]                 offer_valid,
+  input  logic [3:0][11:0]           offer_cell,
+  input  logic [15:0]                avoid_banks,
+  output logic                       consume_valid,
+  output logic [1:0]                 consume_index,
+
+  // PACKET STORE WRITE
+  output logic                       wr_valid,
+  output logic [11:0]                wr_cell,
+  output logic [255:0]               wr_data,
+
+  // DESCRIPTOR PORT
+  output logic                       desc_valid,
+  output logic                       desc_write,
+  output logic [4:0]                 desc_macro,
+  output logic [7:0]                 desc_addr,
+  output logic [33:0]                desc_wdata,
+  input  logic                       desc_rsp_valid,
+  input  logic [33:0]                desc_rsp_data,
+
+  // KEPT ARRIVAL IN STAGE C
+  output logic                       fast_valid,
+  output logic [3:0]                 fast_ctx,
+  output logic [15:0]                fast_seq,
+  output logic [11:0]                fast_cell,
+
+  // EVENTS
+  output logic [CONTEXTS-1:0]        count_dup,
+  output logic [CONTEXTS-1:0]        count_late,
+  output logic [CONTEXTS-1:0]        count_range,
+  output logic [CONTEXTS-1:0]        count_nocell,
+  output logic [CONTEXTS-1:0]        count_restart,
+  output logic                       count_bad_ctx,
+  output logic [CONTEXTS-1:0][15:0]  skew
+);
+
+  import bnd_pkg::*;
+
+  localparam logic [1:0] UNSYNC = 2'd0;
+  localparam logic [1:0] SYNC = 2'd1;
+  localparam logic [1:0] SWEEP = 2'd2;
+
+  // TIME
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      now <= 16'd0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
+  // STAGE A: ARBITRATION
+  logic         eb_first;
+  logic         pick_eb;
+  logic         a_valid;
+  logic [287:0] a_frame;
+  logic [15:0]  a_seq;
+  logic [3:0]   a_ctx;
+  logic [1:0]   a_epoch;
+  logic         a_process;
+
+  assign pick_eb = eb_frame_valid & (~laser_frame_valid | eb_first);
+  assign laser_frame_take = laser_frame_valid & ~pick_eb;
+  assign eb_frame_take = pick_eb;
+  assign a_valid = laser_frame_valid | eb_frame_valid;
+  assign a_frame = pick_eb ? eb_frame : laser_frame;
+  assign a_seq = a_frame[HDR_SEQ_LSB +: 16];
+  assign a_ctx = a_frame[HDR_CTX_LSB +: 4];
+  assign a_epoch = a_frame[HDR_EPOCH_LSB +: 2];
+  assign a_process = a_valid & rx_enable[pick_eb];
+  assign lookup_slot = a_seq[8:0];
+
+  // The link that waited wins the next tie
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eb_first <= 1'b0;
+    end else if (laser_frame_valid && eb_frame_valid) begin
+      eb_first <= ~pick_eb;
+    end
+  end
+
+  // STAGE B HEADER
+  logic        b_valid;
+  logic [15:0] b_seq;
+  logic [3:0]  b_ctx;
+
+  // STAGE A: LOOKUP
+  logic        a_ctx_ok;
+  logic        a_arrived;
+  logic        a_dup_bit;
+
+  assign a_ctx_ok = (a_ctx < 4'(CONTEXTS));
+
+  always_comb begin
+    a_arrived = 1'b0;
+    a_dup_bit = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (a_ctx == 4'(c)) begin
+        a_arrived = win_arrived[c];
+        a_dup_bit = win_dup[c];
+      end
+    end
+  end
+
+  // Position checks are formed for both links at once and chosen after the arbitration, so that
+  // the arbitration is not in front of the subtractions
+  logic [1:0] link_behind;
+  logic [1:0] link_in_reach;
+  logic [1:0] link_unread;
+  logic [1:0] link_out_of_range;
+  logic [1:0] link_below_target;
+  logic [1:0] link_same_seq;
+  logic [1:0] link_prev_behind;
+  logic [1:0] link_prev_out_of_range;
+  logic [1:0] link_same_ctx;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [15:0] seq;
+      logic [3:0]  ctx;
+      logic [15:0] ptr;
+      logic [15:0] rd;
+      logic        busy;
+      logic [15:0] target;
+      logic [15:0] d_ptr;
+      logic [15:0] d_rd;
+      logic [15:0] to_target;
+      logic [15:0] d_prev;
+      seq = (l == 0) ? laser_frame[HDR_SEQ_LSB +: 16] : eb_frame[HDR_SEQ_LSB +: 16];
+      ctx = (l == 0) ? laser_frame[HDR_CTX_LSB +: 4] : eb_frame[HDR_CTX_LSB +: 4];
+      ptr = win_ptr_seq[0];
+      rd = win_rd_seq[0];
+      busy = 1'b0;
+      target = win_skip_target[0];
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (ctx == 4'(c)) begin
+          ptr = win_ptr_seq[c];
+          rd = win_rd_seq[c];
+          busy = win_skip_busy[c];
+          target = win_skip_target[c];
+        end
+      end
+      d_ptr = seq - ptr;
+      d_rd = seq - rd;
+      to_target = target - seq;
+      d_prev = seq - b_seq;
+      link_behind[l] = d_ptr[15];
+      link_in_reach[l] = (d_ptr >= 16'hFE00);
+      link_unread[l] = ~d_rd[15];
+      link_out_of_range[l] = ~d_ptr[15] & (d_rd >= 16'd512);
+      link_below_target[l] = busy & (to_target != 16'd0) & (to_target <= 16'd512);
+      link_same_seq[l] = (b_seq == seq);
+      link_prev_behind[l] = d_prev[15];
+      link_prev_out_of_range[l] = ~d_prev[15] & (d_prev >= 16'd512);
+      link_same_ctx[l] = b_valid & (b_ctx == ctx);
+    end
+  end
+
+  // STAGE A: OFFER CHOICE
+  logic       b_has_cell;
+  logic [1:0] b_offer;
+  logic [3:0] usable;
+  logic [3:0] other_bank;
+  logic [3:0] preferred;
+  logic       a_has_cell;
+  logic [1:0] a_offer;
+
+  always_comb begin
+    // A bank other than the one written this cycle keeps the fast-path read of that write free
+    for (int k = 0; k < 4; k++) begin
+      usable[k] = offer_valid[k] & ~(b_valid & b_has_cell & (b_offer == 2'(k)));
+      other_bank[k] = usable[k] & ~(wr_valid & (offer_cell[k][3:0] == wr_cell[3:0]));
+      preferred[k] = other_bank[k] & ~avoid_banks[offer_cell[k][3:0]];
+    end
+    a_offer = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (usable[k]) begin
+        a_offer = 2'(k);
+      end
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (other_bank[k]) begin
+        a_offer = 2'(k);
+      end
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (preferred[k]) begin
+        a_offer = 2'(k);
+      end
+    end
+    a_has_cell = |usable;
+  end
+
+  // STAGE B REGISTERS
+  logic        b_dup_flag;
+  logic [1:0]  b_epoch;
+  logic        b_path;
+  logic [15:0] b_time;
+  logic        b_arrived;
+  logic        b_dup_bit;
+  logic        b_behind;
+  logic        b_in_reach;
+  logic        b_unread;
+  logic        b_out_of_range;
+  logic        b_below_target;
+  logic        b_same_ctx;
+  logic        b_same_seq;
+  logic        b_prev_behind;
+  logic        b_prev_out_of_range;
+  logic [1:0]  b_prev_epoch_rel;
+
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+      b_has_cell <= 1'b0;
+      b_offer <= 2'd0;
+      count_bad_ctx <= 1'b0;
+      wr_valid <= 1'b0;
+    end else begin
+      b_valid <= a_process & a_ctx_ok;
+      b_has_cell <= a_has_cell;
+      b_offer <= a_offer;
+      count_bad_ctx <= a_process & ~a_ctx_ok;
+      wr_valid <= a_process & a_ctx_ok & a_has_cell;
+    end
+  end
+
+  // Header and lookup results; the write is issued from these registers in stage B
+  logic a_load;
+  logic b_clk;
+
+  assign a_load = a_process & a_ctx_ok;
+
+  bnd_icg u_b_icg (
+    .clk     (clk),
+    .en      (a_load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    if (rst) begin
+      b_seq <= 16'd0;
+      b_ctx <= 4'd0;
+    end else begin
+      b_seq <= a_seq;
+      b_ctx <= a_ctx;
+    end
+    b_dup_flag <= a_frame[HDR_DUP];
+    b_epoch <= a_epoch;
+    b_path <= pick_eb;
+    b_time <= now;
+    b_arrived <= a_arrived;
+    b_dup_bit <= a_dup_bit;
+    b_behind <= link_behind[pick_eb];
+    b_in_reach <= link_in_reach[pick_eb];
+    b_unread <= link_unread[pick_eb];
+    b_out_of_range <= link_out_of_range[pick_eb];
+    b_below_target <= link_below_target[pick_eb];
+    b_same_ctx <= link_same_ctx[pick_eb];
+    b_same_seq <= link_same_seq[pick_eb];
+    b_prev_behind <= link_prev_behind[pick_eb];
+    b_prev_out_of_range <= link_prev_out_of_range[pick_eb];
+    b_prev_epoch_rel <= a_epoch - b_epoch;
+    wr_cell <= offer_cell[a_offer];
+    wr_data <= a_frame[HDR_BITS +: DATA_BITS];
+  end
+
+  // STAGE B: MERGE WITH STAGE C
+  // The arrival now in stage C updated the window at the end of the last cycle, after our lookup
+  logic       c_valid;
+  logic [3:0] c_ctx;
+  logic       c_kept;
+  logic       c_took;
+  logic       c_swept;
+  logic       c_cleared;
+  logic       c_dup_flag;
+  logic       merge;
+  logic [1:0] mode_now;
+  logic [1:0] epoch_now;
+  logic       epoch_known_now;
+  logic       empty_now;
+
+  always_comb begin
+    mode_now = win_mode[0];
+    epoch_now = win_epoch[0];
+    epoch_known_now = win_epoch_known[0];
+    empty_now = win_empty[0];
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (b_ctx == 4'(c)) begin
+        mode_now = win_mode[c];
+        epoch_now = win_epoch[c];
+        epoch_known_now = win_epoch_known[c];
+        empty_now = win_empty[c];
+      end
+    end
+  end
+
+  assign merge = b_same_ctx & c_valid;
+
+  logic [1:0] mode_b;
+  logic [1:0] epoch_rel;
+  logic       arrived_b;
+  logic       dup_b;
+  logic       behind_b;
+  logic       in_reach_b;
+  logic       unread_b;
+  logic       out_of_range_b;
+  logic       below_target_b;
+
+  always_comb begin
+    mode_b = mode_now;
+    epoch_rel = b_epoch - epoch_now;
+    arrived_b = b_arrived | (merge & c_kept & b_same_seq);
+    dup_b = b_dup_bit & ~(merge & c_cleared & b_same_seq);
+    if (merge && c_kept && b_same_seq) begin
+      dup_b = c_dup_flag;
+    end
+    behind_b = b_behind;
+    in_reach_b = b_in_reach;
+    unread_b = b_unread;
+    out_of_range_b = b_out_of_range;
+    below_target_b = b_below_target;
+    if (merge && c_took) begin
+      mode_b = SYNC;
+      epoch_rel = b_prev_epoch_rel;
+      behind_b = b_prev_behind;
+      in_reach_b = 1'b0;
+      unread_b = 1'b0;
+      out_of_range_b = b_prev_out_of_range;
+      below_target_b = 1'b0;
+    end
+    if (merge && c_swept) begin
+      mode_b = SWEEP;
+    end
+  end
+
+  // STAGE B: CLASSIFICATION
+  logic want_cell;
+  logic take_ptr;
+  logic keep;
+  logic is_dup;
+  logic is_late;
+  logic is_range;
+  logic is_restart;
+  logic start_sweep;
+  logic epoch_old;
+  logic no_cell;
+
+  always_comb begin
+    want_cell = 1'b0;
+    take_ptr = 1'b0;
+    is_dup = 1'b0;
+    is_late = 1'b0;
+    is_range = 1'b0;
+    is_restart = 1'b0;
+    start_sweep = 1'b0;
+    epoch_old = 1'b0;
+    if (mode_b == SWEEP) begin
+      is_restart = 1'b1;
+    end else if (mode_b == UNSYNC) begin
+      if (epoch_known_now && epoch_rel == 2'd3) begin
+        is_late = 1'b1;
+        epoch_old = 1'b1;
+      end else begin
+        want_cell = 1'b1;
+        take_ptr = 1'b1;
+      end
+    end else if (epoch_rel == 2'd1 || epoch_rel == 2'd2) begin
+      is_restart = 1'b1;
+      start_sweep = 1'b1;
+    end else if (epoch_rel == 2'd3) begin
+      is_late = 1'b1;
+      epoch_old = 1'b1;
+    end else if (behind_b) begin
+      if (unread_b || (in_reach_b && dup_b && !arrived_b)) begin
+        is_dup = 1'b1;
+      end else begin
+        is_late = 1'b1;
+      end
+    end else if (out_of_range_b) begin
+      is_range = 1'b1;
+    end else if (below_target_b) begin
+      is_late = 1'b1;
+    end else if (arrived_b) begin
+      is_dup = 1'b1;
+    end else begin
+      want_cell = 1'b1;
+    end
+    no_cell = want_cell & ~b_has_cell;
+    keep = want_cell & b_has_cell;
+  end
+
+  // STAGE B: WINDOW UPDATE
+  logic [CONTEXTS-1:0] b_ctx_select;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      b_ctx_select[c] = b_valid & (b_ctx == 4'(c));
+    end
+    update_select = 512'd1 << b_seq[8:0];
+    update_group = 8'd1 << b_seq[8:6];
+    update_busy = b_ctx_select;
+    update_set = b_ctx_select & {CONTEXTS{keep & ~take_ptr}};
+    update_take = b_ctx_select & {CONTEXTS{keep & take_ptr}};
+    update_clear_dup = b_ctx_select & {CONTEXTS{is_dup}};
+    update_sweep = b_ctx_select & {CONTEXTS{start_sweep}};
+    update_far = b_ctx_select & {CONTEXTS{(is_range | epoch_old) & empty_now}};
+  end
+
+  assign update_seq = b_seq;
+  assign update_dup = b_dup_flag;
+  assign update_epoch = b_epoch;
+  assign update_time = b_time;
+
+  // STAGE C REGISTERS
+  logic [15:0] c_seq;
+  logic [11:0] c_cell;
+  logic [1:0]  c_epoch;
+  logic        c_path;
+  logic [15:0] c_time;
+  logic [1:0]  c_offer;
+  logic [4:0]  b_macro;
+  logic [7:0]  b_addr;
+
+  rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map (
+    .ctx   (b_ctx),
+    .slot  (b_seq[8:0]),
+    .macro (b_macro),
+    .addr  (b_addr)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+      c_kept <= 1'b0;
+      c_took <= 1'b0;
+      c_swept <= 1'b0;
+      c_cleared <= 1'b0;
+      desc_valid <= 1'b0;
+      desc_write <= 1'b0;
+      count_dup <= '0;
+      count_late <= '0;
+      count_range <= '0;
+      count_nocell <= '0;
+      count_restart <= '0;
+    end else begin
+      c_valid <= b_valid;
+      c_kept <= b_valid & keep;
+      c_took <= b_valid & keep & take_ptr;
+      c_swept <= b_valid & start_sweep;
+      c_cleared <= b_valid & is_dup;
+      desc_valid <= b_valid & (keep | is_dup);
+      desc_write <= keep;
+      count_dup <= b_ctx_select & {CONTEXTS{is_dup}};
+      count_late <= b_ctx_select & {CONTEXTS{is_late}};
+      count_range <= b_ctx_select & {CONTEXTS{is_range}};
+      count_nocell <= b_ctx_select & {CONTEXTS{no_cell}};
+      count_restart <= b_ctx_select & {CONTEXTS{is_restart}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      c_ctx <= b_ctx;
+      c_seq <= b_seq;
+      c_cell <= wr_cell;
+      c_epoch <= b_epoch;
+      c_path <= b_path;
+      c_time <= b_time;
+      c_offer <= b_offer;
+      c_dup_flag <= b_dup_flag;
+      desc_macro <= b_macro;
+      desc_addr <= b_addr;
+    end
+  end
+
+  // STAGE C: DESCRIPTOR, FAST PATH, CONSUME
+  assign desc_wdata = {c_seq[10:9], c_epoch, c_path, ~c_path, c_time, c_cell};
+  assign fast_valid = c_kept;
+  assign fast_ctx = c_ctx;
+  assign fast_seq = c_seq;
+  assign fast_cell = c_cell;
+  assign consume_valid = c_kept;
+  assign consume_index = c_offer;
+
+  // SKEW
+  // The duplicate's descriptor read returns two cycles after stage C
+  logic        d_read;
+  logic [3:0]  d_ctx;
+  logic [1:0]  d_seq_high;
+  logic [1:0]  d_epoch;
+  logic        d_path;
+  logic [15:0] d_time;
+  logic [3:0]  e_ctx;
+  logic [1:0]  e_seq_high;
+  logic [1:0]  e_epoch;
+  logic        e_path;
+  logic [15:0] e_time;
+  logic        e_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_read <= 1'b0;
+      e_read <= 1'b0;
+    end else begin
+      d_read <= c_cleared;
+      e_read <= d_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_ctx <= c_ctx;
+    d_seq_high <= c_seq[10:9];
+    d_epoch <= c_epoch;
+    d_path <= c_path;
+    d_time <= c_time;
+    e_ctx <= d_ctx;
+    e_seq_high <= d_seq_high;
+    e_epoch <= d_epoch;
+    e_path <= d_path;
+    e_time <= d_time;
+  end
+
+  logic skew_ok;
+
+  assign skew_ok = e_read & desc_rsp_valid
+                   & (desc_rsp_data[33:32] == e_seq_high)
+                   & (desc_rsp_data[31:30] == e_epoch)
+                   & ~desc_rsp_data[28 + int'(e_path)];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skew <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (skew_ok && e_ctx == 4'(c)) begin
+          skew[c] <= e_time - desc_rsp_data[27:12];
+        end
+      end
+    end
+  end
+
+endmodule
