@@ -1,6 +1,6 @@
 // Bonding engine top: transmit scheduler, modem ports, reorder and packet store.
 module bnd #(
-  parameter int CONTEXTS = 8
+  parameter int CONTEXTS = 3
 ) (
   // CORE CLOCK
   input  logic         core_clk,
