@@ -8,13 +8,13 @@ module bnd_ddr_out (
 
   logic clk_n;
 
-  INVx1_ASAP7_75t_R u_inv (
+  INVx1_ASAP7_75t_L u_inv (
     .A (clk),
     .Y (clk_n)
   );
 
   // The third product term covers the select change while both bits are 1, so a lane held at 1 does not glitch
-  AO222x2_ASAP7_75t_R u_mux (
+  AO222x2_ASAP7_75t_L u_mux (
     .A1 (clk),
     .A2 (rise_d),
     .B1 (clk_n),

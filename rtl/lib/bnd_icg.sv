@@ -11,7 +11,7 @@ module bnd_icg (
   logic enable;
   assign enable = en | rst;
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_en),

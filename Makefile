@@ -1,0 +1,112 @@
+include flow/config.mk
+include tools/tools.mk
+
+DESIGN_TOP = bnd
+BUILD ?= build/bnd
+THREADS ?= 8
+CPUS ?= 0-7
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_PARAMS ?= CONTEXTS=$(CONTEXTS)
+CLOCK_PORTS = core_clk hclk laser_rxc laser_txc eb_rxc eb_txc
+RESET_PORTS = rst_core_n hresetn rst_laser_rx_n rst_laser_tx_n rst_eb_rx_n rst_eb_tx_n
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+FUNC_SDC = constraints/func.sdc
+SIGNOFF_SDC_DIR = /opt/signoff
+EQUIV_WALL ?= 1800
+
+# Jobs run on a fixed set of cores so that runs repeat.
+PIN = taskset -c $(CPUS)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS RC_SCRIPT TRACKS_SCRIPT SITE TAP_CELL
+export DESIGN_TOP RTL_FILES SYNTH_PARAMS DONT_USE_CELLS FUNC_SDC SIGNOFF_SDC_DIR HOOK_DIR THREADS RESET_PORTS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN STRIP_MIN RELEASE_STRIP STORE_CHANNEL DESCRIPTOR_CHANNEL
+export LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y
+export RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH MESH_WIDTH MESH_PITCH UPPER_CUT_PITCH
+export PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+export CONSTRAINTS_DIR = constraints
+
+# STAGE KEYS
+# A key holds the content hashes of a stage's inputs and the values of its settings. It is rewritten only
+# when they change, so a stage is redone when its inputs' content changes, not their dates.
+KEYS = $(BUILD)/keys
+define write_key
+	@mkdir -p $(KEYS) $(BUILD)/logs
+	@{ $(foreach setting,$(2),echo '$(setting)=$($(setting))';) sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
+endef
+
+.PHONY: all synth floorplan scan pdn place reports images equiv early check-floorplan clean FORCE
+all: place reports images
+
+# SYNTHESIS
+SYNTH_DIR = $(BUILD)/1_synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_SETTINGS = DESIGN_TOP SYNTH_PARAMS DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SYNTH_EXE
+$(KEYS)/synth: FORCE
+	$(call write_key,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,$(SYNTH_SETTINGS))
+$(SYNTH_NETLIST): $(KEYS)/synth
+	@echo "synthesis: $(BUILD)/logs/1_synth.log"
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+	  $(PIN) $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/logs/1_synth.log || true
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT STAGES
+# $(1) stage, $(2) script, $(3) input, $(4) output, $(5) settings
+define layout_stage
+$(KEYS)/$(1): FORCE $(3)
+	$$(call write_key,$(3) flow/setup.tcl flow/$(2) $(CONSTRAINTS) $(wildcard $(HOOK_DIR)/$(1).tcl) $(6),$(5) LAYOUT_EXE)
+$(4): $(KEYS)/$(1)
+	@echo "$(1): $(BUILD)/logs/$(1).log"
+	@STAGE=$(1) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) $(PIN) $(LAYOUT) flow/$(2) > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD)/logs/$(1).log | tail -5; exit 1; }
+endef
+
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN STRIP_MIN RELEASE_STRIP STORE_CHANNEL \
+  DESCRIPTOR_CHANNEL LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y TAP_CELL
+PDN_SETTINGS = RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH MESH_WIDTH MESH_PITCH UPPER_CUT_PITCH
+PLACE_SETTINGS = PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+
+$(eval $(call layout_stage,floorplan,floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_floorplan.odb,$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,scan,scan_swap.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_scan.odb,))
+$(eval $(call layout_stage,pdn,pdn.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_pdn.odb,$(PDN_SETTINGS)))
+$(eval $(call layout_stage,place,place.tcl,$(BUILD)/4_pdn.odb,$(BUILD)/5_place.odb,$(PLACE_SETTINGS),flow/scan_stitch.tcl))
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+
+# REPORTS
+REPORT_DIR = $(BUILD)/reports
+$(REPORT_DIR)/place.rpt: $(BUILD)/5_place.odb flow/report.tcl
+	@mkdir -p $(REPORT_DIR)
+	STAGE=report STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(PIN) $(LAYOUT) flow/report.tcl > $(BUILD)/logs/report.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD)/logs/report.log | tail -5; exit 1; }
+reports: $(REPORT_DIR)/place.rpt
+
+IMAGE_DIR = $(BUILD)/images
+$(IMAGE_DIR)/layout.png: $(BUILD)/5_place.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/5_place.def IMAGE_DIR=$(IMAGE_DIR) $(PIN) $(PICTURE) flow/image.tcl \
+	  > $(BUILD)/logs/image.log 2>&1 || { tail -5 $(BUILD)/logs/image.log; exit 1; }
+images: $(IMAGE_DIR)/layout.png
+
+# CHECKS
+check-floorplan: $(BUILD)/5_place.odb
+	STAGE=check STAGE_INPUT=$< $(PIN) $(LAYOUT) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log \
+	  | grep -E "^(check|FAIL|PASS)"; grep -q "^PASS" $(BUILD)/logs/check_floorplan.log
+
+early: $(BUILD)/5_place.odb
+	$(PIN) signoff run signoff/bnd.toml --early $(BUILD)/5_place.def
+
+equiv: $(BUILD)/5_place.odb
+	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(BUILD)/5_place.v STAGES_DIR=$(SYNTH_DIR)/stages CLOCK_PORTS="$(CLOCK_PORTS)" \
+	  SCAN_OUT_PORT=scan_out EQUIV_WALL=$(EQUIV_WALL) $(PIN) $(EQUIV)
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,69 @@
+# Port budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set hclk_outside [at_mean_arrival hclk]
+
+# SWITCH IN AND OUT
+set switch_inputs [get_ports {sw_in_valid sw_in_ctx* sw_in_data* sw_out_ready}]
+set switch_outputs [get_ports {sw_in_ready sw_out_valid sw_out_ctx* sw_out_data*}]
+set_input_delay {*}$core_outside -max 270 $switch_inputs
+set_input_delay {*}$core_outside -min 0 $switch_inputs
+set_output_delay {*}$core_outside -max 310 $switch_outputs
+set_output_delay {*}$core_outside -min 0 $switch_outputs
+
+# FADE PREDICTIONS
+set fade_inputs [get_ports {fade_valid fade_data*}]
+set_input_delay {*}$core_outside -max 360 $fade_inputs
+set_input_delay {*}$core_outside -min 0 $fade_inputs
+
+# AHB-LITE
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
+set_input_delay {*}$hclk_outside -max 1250 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 1250 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+
+# LASER RECEIVE
+# Centre-aligned DDR: each lane is stable from 180 ps before to 180 ps after every edge of laser_rxc at the pins.
+set laser_rx [get_ports {laser_rx_data* laser_rx_ctl*}]
+set_input_delay -clock laser_rxc -max 460 $laser_rx
+set_input_delay -clock laser_rxc -min 180 $laser_rx
+set_input_delay -clock laser_rxc -clock_fall -max 460 -add_delay $laser_rx
+set_input_delay -clock laser_rxc -clock_fall -min 180 -add_delay $laser_rx
+
+# E-BAND RECEIVE
+set eb_rx [get_ports {eb_rx_data* eb_rx_ctl*}]
+set_input_delay -clock eb_rxc -max 930 $eb_rx
+set_input_delay -clock eb_rxc -min 350 $eb_rx
+
+# LASER TRANSMIT
+# Edge-aligned DDR: every lane must change within 90 ps of the same edge of laser_tx_clk at the pins.
+set laser_tx [get_ports {laser_tx_data* laser_tx_ctl*}]
+set_output_delay -clock laser_tx_clk -max -90 $laser_tx
+set_output_delay -clock laser_tx_clk -min 90 $laser_tx
+set_output_delay -clock laser_tx_clk -clock_fall -max -90 -add_delay $laser_tx
+set_output_delay -clock laser_tx_clk -clock_fall -min 90 -add_delay $laser_tx
+
+# A lane is compared with the forwarded clock edge that it leaves with, not with the next one.
+set_multicycle_path -setup 0 -to $laser_tx
+set_multicycle_path -hold -1 -to $laser_tx
+
+# A lane leaves on the same edge of laser_txc as the forwarded clock, so a rising launch is never judged
+# against a falling edge of laser_tx_clk, nor a falling launch against a rising one.
+set_false_path -rise_from [get_clocks laser_txc] -fall_to [get_clocks laser_tx_clk]
+set_false_path -fall_from [get_clocks laser_txc] -rise_to [get_clocks laser_tx_clk]
+
+# E-BAND TRANSMIT
+# Edge-aligned SDR: every lane must change within 150 ps of the rising edge of eb_tx_clk at the pins.
+set eb_tx [get_ports {eb_tx_data* eb_tx_ctl*}]
+set_output_delay -clock eb_tx_clk -max -150 $eb_tx
+set_output_delay -clock eb_tx_clk -min 150 $eb_tx
+
+# A lane is compared with the forwarded clock edge that it leaves with, not with the next one.
+set_multicycle_path -setup 0 -to $eb_tx
+set_multicycle_path -hold -1 -to $eb_tx
+
+# The E-band lane cells take the same bit in both phases, so the falling edge of eb_txc at their select
+# changes no lane. Only rising launches are compared with eb_tx_clk.
+set_false_path -fall_from [get_clocks eb_txc] -rise_to [get_clocks eb_tx_clk]

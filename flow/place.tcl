@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+
+# SLVT is kept for timing repair after the clock tree, within its 25% share of the cells.
+set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
+
+# GLOBAL PLACEMENT
+# Clocks are ideal until the tree is built.
+global_placement -timing_driven -density $env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ELECTRICAL REPAIR AND LEGALISATION
+# scan_en is held by case analysis in both modes, so it is buffered only when asked for.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# New buffers take their supplies
+global_connect
+
+write_db $env(STAGE_OUTPUT)
+write_def [file rootname $env(STAGE_OUTPUT)].def
+write_verilog [file rootname $env(STAGE_OUTPUT)].v

@@ -1,0 +1,65 @@
+# KIT VIEWS
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[file extension $env(STAGE_INPUT)] eq ".odb"} {
+  read_db $env(STAGE_INPUT)
+} else {
+  read_verilog $env(STAGE_INPUT)
+  link_design $env(DESIGN_TOP)
+}
+read_sdc $env(FUNC_SDC)
+source $env(RC_SCRIPT)
+set_dont_use $env(DONT_USE_CELLS)
+
+# CLOCK TRACING
+# Follows a clock pin back through buffers, inverters and clock gates to its input port. Returns the port
+# and whether the clock arrives inverted.
+proc clock_source {iterm} {
+  set inverted 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inverted] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set cell [$driver getInst]
+    if {[string match {INV*} [[$cell getMaster] getName]]} { set inverted [expr {!$inverted}] }
+    set iterm ""
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set iterm $input }
+    }
+    if {$iterm eq ""} { return {} }
+  }
+  return {}
+}
+
+# A synchroniser's first stage takes its data straight from a flop of another clock, and must not end a chain.
+# Buffers that repair put in front of it are looked through.
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set cell [$driver getInst]
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin ne "NULL"} { return [expr {[lindex [clock_source $clock_pin] 0] ne $clock}] }
+    if {![string match BUF* [[$cell getMaster] getName]]} { return 0 }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+# Tool settings of the stage, if the tool has any
+set stage_hook [file join $env(HOOK_DIR) $env(STAGE).tcl]
+if {[file exists $stage_hook]} {
+  source $stage_hook
+}
