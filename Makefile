@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include model/murphi/model.mk
 
 DESIGN_TOP = bnd
 BUILD ?= build/bnd

@@ -125,7 +125,7 @@ M8 and M9 to the cell rails, with ideal supplies at those pins. The chip grid's
 drop up to the block's pins is therefore the chip's share, and it must be held
 to the chip's own limit less 3%. The block's analysis assumes 6 mW for each
 fakeram7_256x256, 3 mW for each FIFO macro and 2 mW for each other macro, which
-is 166 mW for the 46 macros. These macro powers are assumed, not measured, so
+is 146 mW for the 36 macros at three contexts. These macro powers are assumed, not measured, so
 the drop figure is an estimate.
 
 Test

@@ -4,8 +4,10 @@ Immingham-BND specification
 The bonding engine splits the switch's packet stream over a laser link and an
 E-band link, and rebuilds in order the stream that the far end splits in the
 same way. It is one flat block, ``bnd``, in ASAP7, signed off at SS (0.63 V,
-100 C) on a 680 ps core clock (1.47 GHz). At the planned eight reorder contexts
-it has about 81,000 cells and 46 SRAM macros. Where this document and the
+100 C) on a 680 ps core clock (1.47 GHz). The plan estimated about 81,000
+cells and 46 SRAM macros at eight reorder contexts. The block is built at three
+contexts, which the first synthesis showed to come nearest that cell count
+(see Sizing), and then has 36 SRAM macros. Where this document and the
 requirements (Immingham-BND requirements) differ, the requirements hold. Ports
 and registers are specified in Immingham-BND interface. R1 to R14 and cases 1
 to 6 name the findings listed in Immingham-BND design review.
@@ -534,8 +536,8 @@ Memories
    * - Descriptors
      - fakeram7_256x34
      - 8.93 x 42
-     - 16
-     - 6,001
+     - 6
+     - 2,250
      - one per macro: arrival, release fetch or timer read
    * - Cell links and free list
      - fakeram7_256x32
@@ -552,8 +554,8 @@ Memories
    * - Total
      -
      -
-     - 46
-     - 54,902
+     - 36
+     - 51,151
      -
 
 The FIFO macros are four for each laser direction and one for each E-band
@@ -920,10 +922,31 @@ and scan_mode bypasses them. Clock gates are ICG cells with SE on scan_en.
 Sizing
 ------
 
-CONTEXTS is planned at 8 and accepted from 3 to 9. Each context adds about
-5,600 cells and two descriptor macros, down to about 53,000 cells and six
-descriptor macros at 3. It is set after the first synthesis to come nearest
-81,000 cells. The packet store keeps 4096 cells at every setting.
+CONTEXTS was planned at 8 and is accepted from 3 to 9. It is set after the
+first synthesis to come nearest 81,000 cells. The plan estimated 5,600 cells
+for each context. The first synthesis of the complete RTL measured about
+14,600, on a base of about 43,400, mostly in the window's two 512-bit flop
+arrays, the one-hot pointer and the first-arrived finder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTEXTS
+     - Cells after synthesis
+     - Descriptor macros
+     - SRAM macros
+   * - 8
+     - 160,225
+     - 16
+     - 46
+   * - 3
+     - 87,212
+     - 6
+     - 36
+
+We therefore build the block at three contexts. The packet store keeps 4096
+cells at every setting, so at three contexts it cannot run out of cells and
+the no-free-cell drop is never taken.
 
 Model checking
 --------------
