@@ -70,18 +70,21 @@ module cell_alloc (
 
   assign offer_valid = offer_keep;
   assign offer_cell = offer_reg_cell;
-  assign refill_needed = ~&offer_keep;
+
+  // The refill is chosen from the registered offers alone, so an offer consumed in this cycle is
+  // refilled one cycle later and its bank still counts as offered; this keeps stage C off the path.
+  assign refill_needed = ~&offer_reg_valid;
 
   always_comb begin
     refill_slot = 2'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (!offer_keep[k]) begin
+      if (!offer_reg_valid[k]) begin
         refill_slot = 2'(k);
       end
     end
     offered_banks = '0;
     for (int k = 0; k < 4; k++) begin
-      if (offer_keep[k]) begin
+      if (offer_reg_valid[k]) begin
         offered_banks[offer_reg_cell[k][3:0]] = 1'b1;
       end
     end
@@ -104,12 +107,27 @@ module cell_alloc (
   logic [3:0]       gather_rotation;
   logic [11:0]      refill_cell;
 
+  // Bank of the offer consumed in the last cycle
+  logic consumed_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consumed_valid <= 1'b0;
+      consumed_bank <= 4'd0;
+    end else begin
+      consumed_valid <= consume_valid;
+      consumed_bank <= offer_reg_cell[consume_index][3:0];
+    end
+  end
+
   always_comb begin
-    consumed_bank = offer_reg_cell[consume_index][3:0];
     for (int s = 0; s < SLOTS; s++) begin
       slot_live[s] = (slot_count[s] != 3'd0);
-      slot_new_bank[s] = slot_live[s] & ~offered_banks[slot_bank[s]];
-      slot_other_bank[s] = slot_live[s] & ~(consume_valid & (slot_bank[s] == consumed_bank));
+      slot_new_bank[s] = slot_live[s];
+      for (int k = 0; k < 4; k++) begin
+        slot_new_bank[s] = slot_new_bank[s] & ~(offer_reg_valid[k] & (offer_reg_cell[k][3:0] == slot_bank[s]));
+      end
+      slot_other_bank[s] = slot_live[s] & ~(consumed_valid & (slot_bank[s] == consumed_bank));
     end
     for (int b = 0; b < BANKS; b++) begin
       gather_live[b] = (gather_count[b] != 3'd0) & ~spill[b];
@@ -136,32 +154,46 @@ module cell_alloc (
     end
   end
 
+  // The gather word is picked one-hot, and each bank's top entry is ready before the pick
+  logic [BANKS-1:0]      gather_pick;
+  logic [BANKS-1:0][7:0] gather_top;
+
   always_comb begin
-    logic found;
-    found = 1'b0;
-    gather_bank = 4'd0;
+    logic [BANKS-1:0] upper;
+    logic             found;
     for (int b = 0; b < BANKS; b++) begin
-      if (!found && gather_choice[b] && 4'(b) >= gather_rotation) begin
-        gather_bank = 4'(b);
+      upper[b] = gather_choice[b] & (4'(b) >= gather_rotation);
+      gather_top[b] = gather_entry[b][2'(gather_count[b] - 3'd1)];
+    end
+    gather_pick = '0;
+    found = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (!found && upper[b]) begin
+        gather_pick[b] = 1'b1;
         found = 1'b1;
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       if (!found && gather_choice[b]) begin
-        gather_bank = 4'(b);
+        gather_pick[b] = 1'b1;
         found = 1'b1;
       end
+    end
+    gather_bank = 4'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      gather_bank = gather_bank | (gather_pick[b] ? 4'(b) : 4'd0);
     end
   end
 
   always_comb begin
-    logic [1:0] top;
+    logic [1:0]  top;
+    logic [11:0] from_gather;
     top = 2'(slot_count[take_slot_index] - 3'd1);
-    refill_cell = {slot_entry[take_slot_index][top], slot_bank[take_slot_index]};
-    if (!take_slot) begin
-      top = 2'(gather_count[gather_bank] - 3'd1);
-      refill_cell = {gather_entry[gather_bank][top], gather_bank};
+    from_gather = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      from_gather = from_gather | (gather_pick[b] ? {gather_top[b], 4'(b)} : 12'd0);
     end
+    refill_cell = take_slot ? {slot_entry[take_slot_index][top], slot_bank[take_slot_index]} : from_gather;
   end
 
   always_ff @(posedge clk) begin
@@ -220,6 +252,14 @@ module cell_alloc (
       fill_better[b] = fill_able[b] & ~slot_banks[b];
     end
     fill_candidates = (|fill_better) ? fill_better : fill_able;
+  end
+
+  logic [BANKS-1:0] words_empty;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      words_empty[b] = (words[b] == 7'd0);
+    end
   end
 
   always_comb begin
@@ -313,7 +353,7 @@ module cell_alloc (
         request_valid <= 1'b1;
         request_bank <= fill_bank;
         request_target <= fill_target;
-        request_fresh <= (words[fill_bank] == 7'd0);
+        request_fresh <= words_empty[fill_bank];
         fill_rotation <= fill_bank + 4'd1;
       end
       read_valid <= fill_memory;
@@ -412,7 +452,7 @@ module cell_alloc (
     assign fresh_word[b] = fresh_next[5:0];
 
     assign push_here = free_q_valid & (free_q_cell[3:0] == 4'(b));
-    assign pop_here = take_gather & (gather_bank == 4'(b));
+    assign pop_here = take_gather & gather_pick[b];
     assign push_position = 2'(count - 3'(pop_here));
 
     bnd_icg u_icg (

@@ -90,7 +90,6 @@ module release_unit #(
   logic [CONTEXTS-1:0]      hole;
   logic [CONTEXTS-1:0]      flush;
   logic [CONTEXTS-1:0]      generation;
-  logic [CONTEXTS-1:0]      fast_here;
   logic [CONTEXTS-1:0]      fast_issue;
 
   // fetch_mark is the next entry to fetch while anything is fetched or a hole is open; otherwise
@@ -123,9 +122,8 @@ module release_unit #(
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       passed[c] = 10'(ptr_seq[c] - rd_seq[c]);
-      fast_here[c] = fast_hit & (fast_ctx == 4'(c));
       flush[c] = hole[c] & (passed[c] != 10'd0);
-      fetch_wanted[c] = (some_q[c] | (look_q[c] & (passed[c] == 10'd0) & ~fast_here[c]))
+      fetch_wanted[c] = (some_q[c] | (look_q[c] & (passed[c] == 10'd0)))
                         & room_q[c] & ~flush[c];
     end
   end
@@ -190,7 +188,9 @@ module release_unit #(
         found = 1'b1;
       end
     end
-    fetch_start = found & plan_free;
+    // A fast hit in the chosen context cancels its fetch ahead for this cycle. The hit gates the
+    // start instead of the choice, to keep the compare off the round robin.
+    fetch_start = found & plan_free & ~(fast_hit & (fast_ctx == fetch_ctx));
   end
 
   logic       chosen_two;
@@ -341,29 +341,38 @@ module release_unit #(
 
   assign read_room = (outstanding <= READ_LIMIT);
 
-  // A read issued next cycle must not hit the bank written this cycle
+  // A kept arrival in stage C lies less than 512 ahead of both rd_seq and ptr_seq, so nine bits
+  // decide the fast hit. A read issued next cycle must not hit the bank written this cycle.
   always_comb begin
     fast_hit = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (fast_ctx == 4'(c)) begin
-        fast_hit = fast_valid & (rd_seq[c] == fast_seq) & (ptr_seq[c] == fast_seq);
+        fast_hit = fast_valid & (rd_seq[c][8:0] == fast_seq[8:0]) & (ptr_seq[c][8:0] == fast_seq[8:0]);
       end
     end
     fast_take = fast_hit & read_room & ~(wr_valid & (wr_bank == fast_cell[3:0]));
     // A fetched cell can be issued in the cycle it returns, before it is written into the queue
+    // Every queue entry is checked against the written bank before the head is selected
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic arriving;
+      logic             arriving;
+      logic             head_clash;
+      logic [QUEUE-1:0] entry_clash;
+      for (int q = 0; q < QUEUE; q++) begin
+        entry_clash[q] = (queue_cell[c][q][3:0] == wr_bank);
+      end
       arriving = 1'b0;
       head_cell[c] = queue_cell[c][queue_head[c]];
+      head_clash = entry_clash[queue_head[c]];
       for (int p = 0; p < 2; p++) begin
         if (fetch_rsp_valid[p] && return_ctx_2[p] == 4'(c) && return_generation_2[p] == generation[c]
             && return_position_2[p] == queue_head[c] && !queue_ready[c][queue_head[c]]) begin
           arriving = 1'b1;
           head_cell[c] = fetch_rsp_data[p][11:0];
+          head_clash = (fetch_rsp_data[p][3:0] == wr_bank);
         end
       end
       backlog_ready[c] = (fetched[c] != 4'd0) & ~hole[c] & (queue_ready[c][queue_head[c]] | arriving)
-                         & ~(wr_valid & (wr_bank == head_cell[c][3:0]));
+                         & ~(wr_valid & head_clash);
     end
   end
 
@@ -610,6 +619,10 @@ module release_unit #(
       for (int c = 0; c < CONTEXTS; c++) begin
         assert (passed[c] <= 10'd512)
           else $error("release: context %0d has more than 512 entries unread", c);
+        assert (!(fast_valid && fast_ctx == 4'(c)
+                  && ((rd_seq[c][8:0] == fast_seq[8:0]) != (rd_seq[c] == fast_seq)
+                      || (ptr_seq[c][8:0] == fast_seq[8:0]) != (ptr_seq[c] == fast_seq))))
+          else $error("release: fast arrival of context %0d is 512 or more ahead", c);
       end
     end
   end

@@ -110,13 +110,28 @@ module reorder_window (
     end
   end
 
-  // An entry may pass only while it is less than 512 ahead of the oldest unread entry
+  // An entry may pass only while it is less than 512 ahead of the oldest unread entry.
+  // The room and empty flags are registered: every count that the pass and the read can leave
+  // is compared in advance, and the loop selects the result.
+  logic [3:0]  room_q;
+  logic        queue_empty_q;
+  logic [3:0]  room_after [5][2];
+  logic        empty_after [5][2];
+
   assign queued = 10'(ptr_seq - rd_seq);
-  assign queue_empty = (queued == 10'd0);
+  assign queue_empty = queue_empty_q;
+  assign room = room_q;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      room[j] = (queued <= 10'(511 - j));
+    for (int k = 0; k < 5; k++) begin
+      for (int r = 0; r < 2; r++) begin
+        logic [9:0] after;
+        after = 10'(queued + 10'(k) - 10'(r));
+        empty_after[k][r] = (after == 10'd0);
+        for (int j = 0; j < 4; j++) begin
+          room_after[k][r][j] = (after <= 10'(511 - j));
+        end
+      end
     end
   end
 
@@ -409,21 +424,47 @@ module reorder_window (
     end
   end
 
-  assign result_gap = result_seq - near_any_seq;
-  assign near_before_result = (result_gap != 16'd0) & (result_gap <= 16'd512);
+  // Both candidates are compared with the result at once and the answer is selected after
+  logic [15:0] result_gap_update;
+  logic        update_before_result;
+  logic        near_seq_before_result;
+
+  assign result_gap = result_seq - near_seq;
+  assign result_gap_update = result_seq - update_seq;
+  assign near_seq_before_result = (result_gap != 16'd0) & (result_gap <= 16'd512);
+  assign update_before_result = (result_gap_update != 16'd0) & (result_gap_update <= 16'd512);
+  assign near_before_result = (update_set && (!near_valid || arrival_before_near)) ? update_before_result
+                                                                                 : near_seq_before_result;
 
   assign search_start = (mode != UNSYNC) & (search_step == 2'd0) & ~result_valid & ~f_valid & ~search_nothing & ~timer_busy
                         & (skip_state == SKIP_IDLE) & ~ahead[0] & ~empty & ~moved;
 
   // EXPIRY
-  logic [15:0] limit;
   logic        aged;
   logic        near_expire;
   logic        far_expire;
   logic        sweep_done;
 
-  assign limit = (timeout == 16'd0) ? 16'd1 : timeout;
-  assign aged = (16'(now - f_time) >= limit);
+  // Age is judged one cycle ahead for every time that f_time can take, and registered with it,
+  // so a new TIMEOUT takes effect one cycle late. The next age (now + 1 - t) reaches
+  // max(TIMEOUT, 1) when now - t reaches one less, unless now - t is 0xFFFF.
+  logic        aged_hold;
+  logic        aged_update;
+  logic        aged_near;
+  logic        aged_timer;
+  logic        aged_near_any;
+  logic [15:0] limit_less;
+
+  function automatic logic aged_after(input logic [15:0] elapsed, input logic [15:0] bound);
+    return (elapsed >= bound) & (elapsed != 16'hFFFF);
+  endfunction
+
+  assign limit_less = (timeout == 16'd0) ? 16'd0 : timeout - 16'd1;
+  assign aged_hold = aged_after(now - f_time, limit_less);
+  assign aged_update = aged_after(now - update_time, limit_less);
+  assign aged_near = aged_after(now - near_time, limit_less);
+  assign aged_timer = aged_after(now - timer_time, limit_less);
+  assign aged_near_any = (update_set && (!near_valid || arrival_before_near)) ? aged_update : aged_near;
   assign near_expire = (skip_state == SKIP_IDLE) & f_valid & ~f_far & ~ahead[0]
                        & (((mode == SYNC) & f_time_ok & aged) | (mode == SWEEP));
   assign far_expire = (mode != SWEEP) & f_valid & f_far & aged & empty & ~update_busy;
@@ -435,6 +476,21 @@ module reorder_window (
   logic [15:0] rd_seq_next;
 
   assign rd_seq_next = (read_issue | lost_pass) ? rd_plus : rd_seq;
+
+  always_ff @(posedge clk) begin
+    if (rst || update_take) begin
+      room_q <= 4'b1111;
+      queue_empty_q <= 1'b1;
+    end else begin
+      logic [2:0] k;
+      logic       r;
+      k = 3'(pass[0]) + 3'(pass[1]) + 3'(pass[2]) + 3'(pass[3]);
+      r = read_issue | lost_pass;
+      room_q <= room_after[k][r];
+      queue_empty_q <= empty_after[k][r];
+    end
+  end
+
   assign skip_busy = (skip_state != SKIP_IDLE);
   assign timer_busy = timer_request | timer_outstanding;
 
@@ -454,6 +510,7 @@ module reorder_window (
       f_far <= 1'b0;
       f_seq <= 16'd0;
       f_time <= 16'd0;
+      aged <= 1'b0;
       f_time_ok <= 1'b0;
       near_valid <= 1'b0;
       near_seq <= 16'd0;
@@ -557,6 +614,7 @@ module reorder_window (
       end
 
       // timer reference
+      aged <= aged_hold;
       if (moved || update_sweep) begin
         f_valid <= 1'b0;
         timer_wait <= 1'b0;
@@ -566,6 +624,7 @@ module reorder_window (
           f_far <= 1'b0;
           f_seq <= near_any_seq;
           f_time <= near_any_time;
+          aged <= aged_near_any;
           f_time_ok <= 1'b1;
         end else if (result_ahead) begin
           f_valid <= 1'b1;
@@ -589,15 +648,18 @@ module reorder_window (
         f_far <= 1'b0;
         f_seq <= update_seq;
         f_time <= update_time;
+        aged <= aged_update;
         f_time_ok <= 1'b1;
         timer_wait <= 1'b0;
       end else if (update_far && empty && !f_valid) begin
         f_valid <= 1'b1;
         f_far <= 1'b1;
         f_time <= update_time;
+        aged <= aged_update;
         f_time_ok <= 1'b1;
       end else if (timer_response && timer_wait) begin
         f_time <= timer_time;
+        aged <= aged_timer;
         f_time_ok <= 1'b1;
         timer_wait <= 1'b0;
       end
@@ -625,6 +687,12 @@ module reorder_window (
         else $error("reorder_window: pointer is not one-hot");
       assert (10'(ptr_seq - rd_seq) <= 10'd512)
         else $error("reorder_window: more than 512 entries unread");
+      assert (queue_empty_q == (queued == 10'd0))
+        else $error("reorder_window: registered queue empty flag is wrong");
+      for (int j = 0; j < 4; j++) begin
+        assert (room_q[j] == (queued <= 10'(511 - j)))
+          else $error("reorder_window: registered room flag is wrong");
+      end
       assert (!(read_issue && queue_empty && !pass[0]))
         else $error("reorder_window: read issued with an empty queue");
     end
