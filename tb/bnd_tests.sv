@@ -1,0 +1,1748 @@
+module bnd_tests;
+
+  import bnd_model_pkg::*;
+
+  string step = "start";
+  string test_name = "workload";
+  bit [31:0] random_state = 32'hC0FF_EE11;
+  int contexts = 8;
+
+  // Lane to sw_out bound for an in-order packet: 12 core cycles from the FIFO read, plus the
+  // FIFO write and its three-flop pointer crossing, plus the output register.
+  localparam int IN_ORDER_BOUND = 20;
+
+  // Cells that the release side may read ahead of a held sw_out: read stages, output register and skid.
+  localparam int READ_PIPELINE = 16;
+
+  real run_length_ns = 3000.0;
+  int laser_seen_mark = 0;
+  int eb_seen_mark = 0;
+  logic [11:0] unmapped[10] = '{12'h014, 12'h018, 12'h01C, 12'h060, 12'h0FC, 12'h11C, 12'h24C, 12'h2FC, 12'h3F0, 12'hFFC};
+  int weights[4][2] = '{'{204, 51}, '{128, 128}, '{30, 90}, '{0, 77}};
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  function automatic real core_ns();
+    return bnd_tb.core_ns;
+  endfunction
+
+  // WAITING
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge bnd_tb.core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  task automatic say(string text);
+    step = text;
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endtask
+
+  // REGISTERS
+  // Writes and counter reads are refused while the core is seen in reset, so they wait for it.
+  task automatic wait_core_running();
+    while (bnd_tb.reset_active[bnd_tb.R_CORE] || bnd_tb.reset_active[bnd_tb.R_AHB] ||
+           $realtime < bnd_tb.reset_released[bnd_tb.R_CORE] + 80.0 ||
+           $realtime < bnd_tb.reset_released[bnd_tb.R_AHB] + 20.0) begin
+      #(1.0);
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    bit error;
+    wait_core_running();
+    // the core may take the value before this task returns
+    scoreboard.config_changed($realtime, 400.0);
+    bnd_tb.ahb.write(address, value, error);
+    scoreboard.now_ns = $realtime;
+    if (error) begin
+      scoreboard.error($sformatf("write of 0x%08x to 0x%03x got an error response", value, address));
+    end else begin
+      scoreboard.set_register(address, value, $realtime);
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    if (address >= ADDR_COUNT) begin
+      wait_core_running();
+    end
+    bnd_tb.ahb.read(address, value, error);
+    scoreboard.now_ns = $realtime;
+    if (error) begin
+      scoreboard.error($sformatf("read of 0x%03x got an error response", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      scoreboard.error($sformatf("%s: 0x%03x reads 0x%08x, expected 0x%08x", what, address, value, expected));
+    end
+  endtask
+
+  task automatic read_counters(output int unsigned value[COUNTERS]);
+    int id[COUNTERS];
+    bit error;
+    bit aborted;
+    logic [31:0] data;
+    wait_core_running();
+    for (int i = 0; i < COUNTERS; i++) begin
+      id[i] = bnd_tb.ahb.post(0, ADDR_COUNT + 12'(4 * i), '0);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      bnd_tb.ahb.collect(id[i], data, error, aborted);
+      value[i] = data;
+      if (error || aborted) begin
+        scoreboard.error($sformatf("COUNT[%0d] read failed", i));
+      end
+    end
+  endtask
+
+  task automatic check_counters(string where);
+    int unsigned value[COUNTERS];
+    read_counters(value);
+    scoreboard.check_counters(value, where);
+  endtask
+
+  task automatic set_timeout(int cycles);
+    reg_write(ADDR_TIMEOUT, cycles);
+  endtask
+
+  // START
+  task automatic power_up();
+    real length;
+    real release_at[6];
+    say("power-up reset");
+    for (int r = 0; r < 6; r++) begin
+      bnd_tb.assert_reset(r);
+    end
+    length = 0.0;
+    for (int r = 0; r < 6; r++) begin
+      if (bnd_tb.reset_min_ns(r) > length) length = bnd_tb.reset_min_ns(r);
+    end
+    for (int r = 0; r < 6; r++) begin
+      release_at[r] = length + real'(random_range(0, 400)) / 10.0;
+    end
+    for (int t = 0; t < 6; t++) begin
+      int first;
+      first = -1;
+      for (int r = 0; r < 6; r++) begin
+        if (bnd_tb.reset_active[r] && (first < 0 || release_at[r] < release_at[first])) first = r;
+      end
+      if (release_at[first] > $realtime) begin
+        #(release_at[first] - $realtime);
+      end
+      bnd_tb.release_reset(first);
+    end
+    wait_ns(100.0);
+    reg_expect(ADDR_ID, ID_VALUE, "identity");
+    begin
+      logic [31:0] params;
+      reg_read(ADDR_PARAMS, params);
+      contexts = params[3:0];
+      if (contexts < 3 || contexts > 9 || params[31:4] != 0) begin
+        scoreboard.error($sformatf("PARAMS reads 0x%08x", params));
+        contexts = 8;
+      end
+      scoreboard.contexts = contexts;
+      bnd_tb.source.contexts = 16'((1 << contexts) - 1);
+    end
+    reg_expect(ADDR_CTRL, CTRL_DEFAULT, "CTRL after reset");
+    reg_expect(ADDR_TIMEOUT, TIMEOUT_DEFAULT, "TIMEOUT after reset");
+    begin
+      logic [31:0] epoch;
+      // one core reset exit is counted, unless hresetn was still in effect when it happened
+      reg_read(ADDR_EPOCH, epoch);
+      if (epoch > 1) begin
+        scoreboard.error($sformatf("EPOCH reads %0d after the power-up reset", epoch));
+      end
+      scoreboard.epoch_register = epoch;
+      scoreboard.tx_epoch = epoch;
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+  endtask
+
+  // FAR-END SENDER
+  int far_seq[16];
+  int far_epoch = 1;
+  int far_restart_left[16];
+
+  // Our own frames carry our epoch, so the far end's own stream starts one epoch later.
+  function automatic void far_mode(bit own_frames);
+    if (own_frames && bnd_tb.laser_far.loop && scoreboard.tx_epoch >= 0) begin
+      far_epoch = (scoreboard.tx_epoch + 1) & 3;
+    end
+    bnd_tb.laser_far.loop = !own_frames;
+    bnd_tb.eb_far.loop = !own_frames;
+  endfunction
+
+  // paths: 1 laser, 2 E-band, 3 both (a duplicate)
+  function automatic int unsigned far_send_seq(int ctx, int seq, int paths, real laser_delay, real eb_delay,
+                                               bit corrupt = 0);
+    int unsigned tag;
+    logic [FRAME_BITS-1:0] frame;
+    bit restart;
+    restart = far_restart_left[ctx & 15] > 0;
+    tag = scoreboard.register_far_packet(ctx, seq, far_epoch, restart, paths == 3);
+    frame = build_frame(seq, ctx, paths == 3, restart, far_epoch, payload_of(tag));
+    if (corrupt) begin
+      frame[31:24] = ~frame[31:24];
+      scoreboard.packets[tag].ctx = 99;
+    end
+    if (paths[0]) bnd_tb.laser_far.send_frame(frame, tag, $realtime + laser_delay);
+    if (paths[1]) bnd_tb.eb_far.send_frame(frame, tag, $realtime + eb_delay);
+    return tag;
+  endfunction
+
+  function automatic int unsigned far_send(int ctx, int paths, real laser_delay = 0.0, real eb_delay = 0.0);
+    int unsigned tag;
+    tag = far_send_seq(ctx, far_seq[ctx], paths, laser_delay, eb_delay);
+    far_seq[ctx] = (far_seq[ctx] + 1) & 'hFFFF;
+    if (far_restart_left[ctx] > 0) far_restart_left[ctx]--;
+    return tag;
+  endfunction
+
+  function automatic void far_restart();
+    far_epoch = (far_epoch + 1) & 3;
+    for (int c = 0; c < 16; c++) begin
+      far_seq[c] = 0;
+      far_restart_left[c] = RESTART_SPAN;
+    end
+  endfunction
+
+  function automatic int random_path();
+    return (next_random() % 5) == 0 ? 2 : 1;
+  endfunction
+
+  task automatic wait_far_idle();
+    while (!bnd_tb.laser_far.idle() || !bnd_tb.eb_far.idle()) begin
+      core_cycles(8);
+    end
+  endtask
+
+  task automatic wait_delivered(int unsigned tag, real limit_ns, string what);
+    real start;
+    start = $realtime;
+    while (!scoreboard.packets[tag].delivered && $realtime - start < limit_ns) begin
+      core_cycles(1);
+    end
+    if (!scoreboard.packets[tag].delivered) begin
+      scoreboard.error($sformatf("%s: tag %0d (ctx %0d seq %0d) not delivered within %0.0f ns (%0d arrivals, far-end queues %0d/%0d)",
+                                 what, tag, scoreboard.packets[tag].ctx, scoreboard.packets[tag].seq, limit_ns,
+                                 scoreboard.packets[tag].arrivals, bnd_tb.laser_far.out_queue.size(),
+                                 bnd_tb.eb_far.out_queue.size()));
+    end
+  endtask
+
+  task automatic wait_arrived(int unsigned tag);
+    while (scoreboard.packets[tag].arrivals == 0) begin
+      core_cycles(2);
+    end
+  endtask
+
+  // One in-order packet per context, so that no context is left unsynchronised.
+  // A context may drop the first arrivals of a new epoch while it sweeps its old window.
+  task automatic synchronise_contexts();
+    int unsigned tag;
+    for (int c = 0; c < contexts; c++) begin
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        tag = far_send(c, 1);
+        wait_arrived(tag);
+        for (int i = 0; i < 600 && !scoreboard.packets[tag].delivered; i++) core_cycles(1);
+        if (scoreboard.packets[tag].delivered) break;
+      end
+      if (!scoreboard.packets[tag].delivered) begin
+        scoreboard.error($sformatf("ctx %0d does not take the far end's stream", c));
+      end
+    end
+  endtask
+
+  // Keeps both far-end queues full, so that every group has nine words.
+  bit filler_on = 0;
+  task automatic start_filler();
+    filler_on = 1;
+    fork
+      while (filler_on) begin
+        if (bnd_tb.laser_far.out_queue.size() < 12) void'(far_send(random_range(0, contexts - 1), 1));
+        if (bnd_tb.eb_far.out_queue.size() < 4) void'(far_send(random_range(0, contexts - 1), 2));
+        core_cycles(1);
+      end
+    join_none
+  endtask
+
+  // TRAFFIC
+  task automatic stop_traffic();
+    bnd_tb.source.load_percent = 0;
+    while (!bnd_tb.source.idle()) begin
+      core_cycles(4);
+    end
+  endtask
+
+  // Everything offered has been sent, has crossed the links and has been released or timed out.
+  task automatic drain();
+    int stable;
+    longint last;
+    stop_traffic();
+    bnd_tb.sink.hold = 0;
+    bnd_tb.sink.ready_percent = 100;
+    wait_ns(300.0);
+    wait_far_idle();
+    wait_ns(scoreboard.timeout_cycles * core_ns() + 250.0);
+    stable = 0;
+    last = bnd_tb.sink.delivered;
+    while (stable < 200) begin
+      core_cycles(1);
+      stable = bnd_tb.sink.delivered == last ? stable + 1 : 0;
+      last = bnd_tb.sink.delivered;
+    end
+    scoreboard.check_tx($realtime - 500.0);
+    scoreboard.check_rx($realtime - 300.0);
+  endtask
+
+  task automatic checkpoint(string where, bit counters = 1);
+    say($sformatf("checkpoint %s", where));
+    drain();
+    if (counters) begin
+      check_counters(where);
+    end
+  endtask
+
+  function automatic int unsigned count_of(int unsigned value[COUNTERS], int ctx, int slot);
+    return value[SLOTS * ctx + slot];
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int release_ctx;
+    int unsigned tags[$];
+    int unsigned first_tag;
+    real start_ns;
+    longint first;
+    longint last;
+    int cycles;
+
+    power_up();
+
+    // accept figure: 300 idle cycles, then 64 beats of one context below its threshold
+    say("accept figure");
+    core_cycles(300);
+    bnd_tb.source.accept_cycles.delete();
+    bnd_tb.source.record = 1;
+    bnd_tb.source.queue_packets(0, 64);
+    stop_traffic();
+    bnd_tb.source.record = 0;
+    first = bnd_tb.source.accept_cycles[0];
+    last = bnd_tb.source.accept_cycles[63];
+    $display("FIGURE accept_pct %0.2f", 6400.0 / real'(last - first + 1));
+    wait_ns(800.0);
+
+    // release figure: one sequence number held until the next 256 have arrived
+    say("release figure");
+    release_ctx = contexts - 1;
+    bnd_tb.laser_far.loop_contexts[release_ctx] = 0;
+    bnd_tb.eb_far.loop_contexts[release_ctx] = 0;
+    first_tag = far_send(release_ctx, 1);
+    wait_delivered(first_tag, 500.0, "release figure start");
+    first_tag = far_send(release_ctx, 1, 2000.0);
+    for (int i = 0; i < 256; i++) begin
+      tags.push_back(far_send(release_ctx, random_path()));
+    end
+    foreach (tags[i]) wait_arrived(tags[i]);
+    bnd_tb.sink.record_cycles.delete();
+    bnd_tb.sink.record_context = release_ctx;
+    bnd_tb.sink.record = 1;
+    wait_delivered(first_tag, 3000.0, "release figure gap");
+    wait_delivered(tags[255], 1000.0, "release figure backlog");
+    bnd_tb.sink.record = 0;
+    if (bnd_tb.sink.record_cycles.size() >= 257) begin
+      cycles = int'(bnd_tb.sink.record_cycles[256] - bnd_tb.sink.record_cycles[0] + 1);
+      $display("FIGURE release_pct %0.2f", 25700.0 / real'(cycles));
+    end else begin
+      scoreboard.error($sformatf("release figure: only %0d beats released", bnd_tb.sink.record_cycles.size()));
+    end
+
+    // sustained load both ways, one context duplicated, both links looped with skew
+    say("sustained load");
+    set_timeout(1500);
+    reg_write(ADDR_THRESH + 0, 20);
+    bnd_tb.fade.send(204, 51, 60, 10);
+    bnd_tb.laser_far.delay_ns = 40.0;
+    bnd_tb.source.contexts = 16'((1 << release_ctx) - 1);
+    bnd_tb.source.load_percent = 100;
+    bnd_tb.sink.ready_percent = 100;
+    start_ns = $realtime;
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    wait_ns(run_length_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("sustained: %0d accepted, %0d delivered, %0d laser and %0d E-band frames",
+             bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen, bnd_tb.eb_far.frames_seen);
+    if (bnd_tb.eb_far.frames_dup_seen == 0) begin
+      scoreboard.error("sustained load sent no duplicates");
+    end
+    checkpoint("end of workload");
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    int unsigned value[COUNTERS];
+    power_up();
+    bnd_tb.source.noise = 0;
+    bnd_tb.fade.noise = 0;
+    say("idle links");
+    wait_ns(200.0);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_ns(run_length_ns * 2.0 / 3.0);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (bnd_tb.laser_far.words_seen != 0 || bnd_tb.eb_far.words_seen != 0) begin
+      scoreboard.error($sformatf("idle: %0d laser and %0d E-band words sent", bnd_tb.laser_far.words_seen,
+                                 bnd_tb.eb_far.words_seen));
+    end
+    if (bnd_tb.sink.delivered != 0) begin
+      scoreboard.error("idle: packets delivered");
+    end
+    read_counters(value);
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (value[i] != 0) scoreboard.error($sformatf("idle: COUNT[%0d] reads %0d", i, value[i]));
+    end
+
+    // A lone packet on each link, with 10 us of idle after the first: each leaves without a following frame.
+    say("lone packets with 10 us of idle");
+    bnd_tb.source.noise = 1;
+    for (int n = 0; n < 2; n++) begin
+      int unsigned tag;
+      if (n == 1) bnd_tb.fade.send(0, 51, 0, 0);
+      bnd_tb.source.queue_packets(n, 1);
+      core_cycles(2);
+      tag = scoreboard.tag_count;
+      wait_delivered(tag, 400.0, "lone packet");
+      wait_ns(n == 0 ? 10000.0 : 1000.0);
+    end
+    if (bnd_tb.laser_far.frames_seen != 1 || bnd_tb.eb_far.frames_seen != 1) begin
+      scoreboard.error("the lone packets did not take one path each");
+    end
+  endtask
+
+  // RESETS
+  task automatic loop_traffic(int load, int ready, real laser_delay);
+    far_mode(0);
+    bnd_tb.laser_far.delay_ns = laser_delay;
+    bnd_tb.source.load_percent = load;
+    bnd_tb.sink.ready_percent = ready;
+  endtask
+
+  // An access on every port starts in the first cycle after the reset pin rises.
+  task automatic reset_with_access(int which, real length);
+    int id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    if (which == bnd_tb.R_LASER_RX) bnd_tb.laser_far.paused = 1;
+    if (which == bnd_tb.R_EB_RX) bnd_tb.eb_far.paused = 1;
+    if (which == bnd_tb.R_CORE) reg_write(ADDR_THRESH, 100);
+    bnd_tb.assert_reset(which);
+    wait_ns(length);
+    bnd_tb.release_reset(which);
+    bnd_tb.laser_far.paused = 0;
+    bnd_tb.eb_far.paused = 0;
+    case (which)
+      bnd_tb.R_CORE: begin
+        // a fade update held over the first cycles after the reset is taken: context 0 duplicates
+        fork
+          bnd_tb.fade.send_cycles(204, 51, 200, 200, 5);
+        join_none
+        bnd_tb.sink.force_ready = 1;
+        id = bnd_tb.ahb.post(0, ADDR_COUNT, '0);
+        bnd_tb.source.queue_packets(random_range(0, contexts - 1), 1);
+        core_cycles(4);
+        bnd_tb.sink.force_ready = 0;
+        bnd_tb.ahb.collect(id, data, error, aborted);
+        if (!error && data > 10) begin
+          scoreboard.error($sformatf("COUNT[0] reads %0d just after a core reset", data));
+        end
+        wait_ns(600.0);
+        if (bnd_tb.eb_far.frames_dup_seen == 0) begin
+          scoreboard.error("no duplicate after a fade update in the first cycles after a core reset");
+        end
+        bnd_tb.fade.send(204, 51, 0, 0);
+        reg_write(ADDR_THRESH, THRESH_DEFAULT);
+      end
+      bnd_tb.R_AHB: begin
+        int id_thresh;
+        id = bnd_tb.ahb.post(0, ADDR_ID, '0);
+        scoreboard.config_changed($realtime, 400.0);
+        id_thresh = bnd_tb.ahb.post(1, ADDR_THRESH + 4, 32'h0000_0033);
+        bnd_tb.ahb.collect(id, data, error, aborted);
+        if (error || data != ID_VALUE) begin
+          scoreboard.error($sformatf("first read after hresetn: 0x%08x, error %0d", data, error));
+        end
+        bnd_tb.ahb.collect(id_thresh, data, error, aborted);
+        if (error) begin
+          scoreboard.error("first write after hresetn got an error response");
+        end else begin
+          scoreboard.set_register(ADDR_THRESH + 4, 32'h33, $realtime);
+        end
+        reg_expect(ADDR_THRESH + 4, 32'h33, "THRESH[1] written right after hresetn");
+        reg_expect(ADDR_TIMEOUT, TIMEOUT_DEFAULT, "TIMEOUT after hresetn");
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_reset_alone();
+    power_up();
+    set_timeout(400);
+    loop_traffic(60, 90, 30.0);
+    for (int which = 0; which < 6; which++) begin
+      say($sformatf("%s alone in mid-traffic", bnd_tb.reset_name(which)));
+      wait_ns(real'(random_range(300, 400)));
+      reset_with_access(which, bnd_tb.reset_min_ns(which));
+      if (which == bnd_tb.R_AHB) begin
+        set_timeout(400);
+        reg_write(ADDR_THRESH + 4, THRESH_DEFAULT);
+      end
+      wait_ns(750.0);
+      scoreboard.check_tx($realtime - 600.0);
+      scoreboard.check_rx($realtime - 450.0);
+    end
+    checkpoint("after single resets");
+  endtask
+
+  task automatic test_reset_mix();
+    real length;
+    power_up();
+    set_timeout(400);
+    loop_traffic(60, 90, 25.0);
+    length = 0.0;
+    for (int r = 0; r < 6; r++) begin
+      if (bnd_tb.reset_min_ns(r) > length) length = bnd_tb.reset_min_ns(r);
+    end
+
+    say("all resets together");
+    wait_ns(600.0);
+    for (int r = 0; r < 6; r++) bnd_tb.assert_reset(r);
+    wait_ns(length);
+    for (int r = 0; r < 6; r++) bnd_tb.release_reset(r);
+    set_timeout(400);
+    wait_ns(900.0);
+
+    say("all resets, released in random order");
+    for (int r = 0; r < 6; r++) bnd_tb.assert_reset(r);
+    wait_ns(length);
+    for (int k = 0; k < 6; k++) begin
+      int r;
+      do r = random_range(0, 5); while (!bnd_tb.reset_active[r]);
+      wait_ns(real'(random_range(0, 300)) / 10.0);
+      bnd_tb.release_reset(r);
+    end
+    set_timeout(400);
+    wait_ns(900.0);
+    scoreboard.check_tx($realtime - 700.0);
+    scoreboard.check_rx($realtime - 600.0);
+
+    say("overlapping resets at random");
+    for (int n = 0; n < 2; n++) begin
+      int mask;
+      real start[6];
+      real stop[6];
+      mask = random_range(1, 63);
+      for (int r = 0; r < 6; r++) begin
+        start[r] = $realtime + real'(random_range(0, 1500)) / 10.0;
+        stop[r] = start[r] + bnd_tb.reset_min_ns(r) + real'(random_range(0, 600)) / 10.0;
+      end
+      for (int e = 0; e < 12; e++) begin
+        int pick;
+        real when;
+        pick = -1;
+        when = 1.0e12;
+        for (int r = 0; r < 6; r++) begin
+          if (!mask[r]) continue;
+          if (!bnd_tb.reset_active[r] && start[r] > 0.0 && start[r] < when) begin
+            when = start[r];
+            pick = r;
+          end
+          if (bnd_tb.reset_active[r] && stop[r] < when) begin
+            when = stop[r];
+            pick = r + 8;
+          end
+        end
+        if (pick < 0) break;
+        if (when > $realtime) #(when - $realtime);
+        if (pick < 8) begin
+          bnd_tb.assert_reset(pick);
+          start[pick] = -1.0;
+        end else begin
+          bnd_tb.release_reset(pick - 8);
+        end
+      end
+      if (mask[bnd_tb.R_AHB]) set_timeout(400);
+      wait_ns(real'(random_range(800, 1000)));
+    end
+    scoreboard.check_tx($realtime - 700.0);
+    scoreboard.check_rx($realtime - 600.0);
+
+    // stored entries must not come out after a core reset
+    say("core reset with every context holding entries");
+    drain();
+    far_mode(1);
+    synchronise_contexts();
+    for (int c = 0; c < contexts; c++) begin
+      far_seq[c]++;
+      for (int i = 0; i < 20; i++) void'(far_send(c, random_path()));
+    end
+    wait_far_idle();
+    wait_ns(100.0);
+    bnd_tb.pulse_reset(bnd_tb.R_CORE, bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+    set_timeout(400);
+    wait_ns(300.0);
+    for (int c = 0; c < contexts; c++) begin
+      for (int i = 0; i < 10; i++) void'(far_send(c, random_path()));
+    end
+    checkpoint("after stale check", 0);
+  endtask
+
+  // A reset at each cycle offset of a configuration, counter or FIFO transfer.
+  task automatic test_reset_cross();
+    int id;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    power_up();
+    set_timeout(400);
+    loop_traffic(0, 100, 0.0);
+    bnd_tb.fade.send(128, 128, 0, 0);
+
+    say("core reset across a configuration write");
+    for (int k = 0; k < 18; k++) begin
+      logic [31:0] value;
+      value = k[0] ? 32'hE : 32'hD;
+      scoreboard.config_changed($realtime, 400.0);
+      id = bnd_tb.ahb.post(1, ADDR_CTRL, value);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+      #(real'(k) * 0.85);
+      bnd_tb.pulse_reset(bnd_tb.R_CORE, bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+      bnd_tb.ahb.collect(id, data, error, aborted);
+      if (!error) scoreboard.set_register(ADDR_CTRL, value, $realtime);
+      wait_ns(100.0);
+      reg_expect(ADDR_CTRL, scoreboard.ctrl, "CTRL after a core reset across its write");
+      set_timeout(400);
+      sparse_burst(4, 8, 80.0);
+    end
+    reg_write(ADDR_CTRL, 'hF);
+
+    say("hresetn across a configuration write");
+    laser_seen_mark = bnd_tb.laser_far.frames_seen;
+    eb_seen_mark = bnd_tb.eb_far.frames_seen;
+    for (int k = 0; k < 12; k++) begin
+      logic [31:0] value;
+      value = k[0] ? 32'hE : 32'hD;
+      scoreboard.config_changed($realtime, 400.0);
+      id = bnd_tb.ahb.post(1, ADDR_CTRL, value);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+      #(real'(k) * 0.85);
+      bnd_tb.pulse_reset(bnd_tb.R_AHB, bnd_tb.reset_min_ns(bnd_tb.R_AHB));
+      bnd_tb.ahb.collect(id, data, error, aborted);
+      wait_ns(100.0);
+      reg_expect(ADDR_CTRL, CTRL_DEFAULT, "CTRL after hresetn across its write");
+      set_timeout(400);
+      sparse_burst(4, 8, 80.0);
+    end
+    check_both_paths_used();
+
+    say("core reset across a counter read");
+    for (int k = 0; k < 8; k++) begin
+      id = bnd_tb.ahb.post(0, ADDR_COUNT + 4 * random_range(0, 8 * contexts - 1), '0);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+      #(real'(k) * 0.85);
+      bnd_tb.pulse_reset(bnd_tb.R_CORE, bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+      bnd_tb.ahb.collect(id, data, error, aborted);
+      wait_ns(100.0);
+      set_timeout(400);
+      reg_expect(ADDR_COUNT, 0, "COUNT[0] after a core reset across a counter read");
+    end
+
+    say("hresetn across a counter read");
+    for (int k = 0; k < 6; k++) begin
+      id = bnd_tb.ahb.post(0, ADDR_COUNT + 4 * (G_LASER_GOOD + random_range(0, 10)), '0);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+      #(real'(k) * 0.85);
+      bnd_tb.pulse_reset(bnd_tb.R_AHB, bnd_tb.reset_min_ns(bnd_tb.R_AHB));
+      bnd_tb.ahb.collect(id, data, error, aborted);
+      wait_ns(60.0);
+      set_timeout(400);
+      reg_expect(ADDR_ID, ID_VALUE, "ID after hresetn across a counter read");
+    end
+
+    say("receive resets across a frame crossing");
+    for (int k = 0; k < 8; k++) begin
+      int which;
+      int frames;
+      which = k[0] ? bnd_tb.R_EB_RX : bnd_tb.R_LASER_RX;
+      if (k % 6 == 5) which = bnd_tb.R_CORE;
+      bnd_tb.source.queue_packets(random_range(0, contexts - 1), 6);
+      frames = which == bnd_tb.R_EB_RX ? bnd_tb.eb_far.frames_sent : bnd_tb.laser_far.frames_sent;
+      while ((which == bnd_tb.R_EB_RX ? bnd_tb.eb_far.frames_sent : bnd_tb.laser_far.frames_sent) == frames) #0.1;
+      #(real'(k / 2) * 0.7);
+      bnd_tb.pulse_reset(which, bnd_tb.reset_min_ns(which));
+      wait_ns(250.0);
+      set_timeout(400);
+    end
+
+    say("transmit resets across a frame crossing");
+    for (int k = 0; k < 6; k++) begin
+      int which;
+      longint accepted;
+      which = k[0] ? bnd_tb.R_EB_TX : bnd_tb.R_LASER_TX;
+      accepted = bnd_tb.source.accepted;
+      bnd_tb.source.queue_packets(random_range(0, contexts - 1), 4);
+      while (bnd_tb.source.accepted == accepted) #0.1;
+      #(real'(k / 2) * 0.7);
+      bnd_tb.pulse_reset(which, bnd_tb.reset_min_ns(which));
+      wait_ns(200.0);
+    end
+    checkpoint("after crossing resets", 0);
+  endtask
+
+  // A few packets one at a time, so that path choice follows the configuration.
+  task automatic sparse_burst(int count, int spacing, real settle = 300.0);
+    for (int i = 0; i < count; i++) begin
+      bnd_tb.source.queue_packets(random_range(0, contexts - 1), 1);
+      core_cycles(spacing);
+    end
+    wait_ns(settle);
+  endtask
+
+  task automatic check_both_paths_used();
+    if (bnd_tb.laser_far.frames_seen == laser_seen_mark || bnd_tb.eb_far.frames_seen == eb_seen_mark) begin
+      scoreboard.error($sformatf("after hresetn the default configuration does not use both paths (%0d laser, %0d E-band frames)",
+                                 bnd_tb.laser_far.frames_seen - laser_seen_mark, bnd_tb.eb_far.frames_seen - eb_seen_mark));
+    end
+    laser_seen_mark = bnd_tb.laser_far.frames_seen;
+    eb_seen_mark = bnd_tb.eb_far.frames_seen;
+  endtask
+
+  // LOSS, LATE COPIES, WINDOW EDGES AND TIMEOUTS
+  task automatic test_loss();
+    int unsigned start_count[COUNTERS];
+    int unsigned after[COUNTERS];
+    int unsigned tag;
+    int unsigned tags[$];
+    int lost[16];
+    int late[16];
+    int range[16];
+    int duplicates[16];
+    int timeout;
+    int bad_ctx;
+    real t0;
+
+    power_up();
+    timeout = 300;
+    set_timeout(timeout);
+    far_mode(1);
+    synchronise_contexts();
+    read_counters(start_count);
+    for (int c = 0; c < 16; c++) begin
+      lost[c] = 0;
+      late[c] = 0;
+      range[c] = 0;
+      duplicates[c] = 0;
+    end
+
+    // context 0: one lost packet, skipped after the timeout and not before
+    say("single loss");
+    for (int i = 0; i < 20; i++) begin
+      if (i == 7) begin
+        far_seq[0]++;
+        continue;
+      end
+      tags.push_back(far_send(0, random_path()));
+    end
+    lost[0] += 1;
+    tag = tags[7];
+    wait_arrived(tag);
+    t0 = $realtime;
+    wait_delivered(tag, timeout * core_ns() + 200.0, "single loss");
+    if ($realtime - t0 < (timeout - 12) * core_ns()) begin
+      scoreboard.error($sformatf("gap skipped after %0.1f ns, timeout %0d cycles", $realtime - t0, timeout));
+    end
+    tags.delete();
+
+    // two losses ten apart are skipped within one timeout
+    say("two losses ten apart");
+    for (int i = 0; i < 24; i++) begin
+      if (i == 2 || i == 12) begin
+        far_seq[1]++;
+        continue;
+      end
+      tags.push_back(far_send(1, random_path()));
+    end
+    lost[1] += 2;
+    wait_arrived(tags[2]);
+    wait_delivered(tags[21], timeout * core_ns() + 200.0, "second gap within one timeout");
+    tags.delete();
+
+    // a run of losses and gaps in several contexts at once
+    say("scattered losses");
+    for (int i = 0; i < 120; i++) begin
+      int c;
+      c = (2 + i % 2) % contexts;
+      if (random_range(0, 9) == 0) begin
+        far_seq[c]++;
+        lost[c]++;
+      end else begin
+        void'(far_send(c, random_path()));
+      end
+      // paced so that no link queue outlasts the timeout
+      core_cycles(8);
+    end
+    // the last packet of each context is sent so that no loss trails
+    void'(far_send(2 % contexts, 1));
+    void'(far_send(3 % contexts, 1));
+    wait_far_idle();
+    wait_ns((timeout + 100) * core_ns());
+
+    // late copy: a packet that arrives after its gap timed out is dropped and counted
+    say("late copies");
+    tag = far_send(0, 1);
+    wait_delivered(tag, 500.0, "late copy start");
+    for (int n = 0; n < 4; n++) begin
+      int unsigned late_tag;
+      late_tag = far_send(0, 1, (timeout + 80) * core_ns());
+      for (int i = 0; i < 5; i++) void'(far_send(0, 1));
+      wait_ns((timeout + 140) * core_ns());
+      lost[0]++;
+      late[0]++;
+      if (scoreboard.packets[late_tag].delivered) begin
+        scoreboard.error("a packet arriving after its timeout was delivered");
+      end
+    end
+
+    // a duplicate whose second copy arrives after the first was released
+    say("late duplicate copies");
+    for (int n = 0; n < 6; n++) begin
+      tag = far_send(4 % contexts, 3, 0.0, 150.0);
+      duplicates[4 % contexts]++;
+    end
+    wait_far_idle();
+    wait_ns(200.0);
+
+    // window edges: 511 ahead of the pointer accepted, 512 dropped, one behind dropped
+    say("window edges");
+    begin
+      int c;
+      int base;
+      int unsigned gap_tag;
+      int unsigned edge_tag;
+      c = 5 % contexts;
+      set_timeout(6000);
+      tag = far_send(c, 1);
+      wait_delivered(tag, 500.0, "window start");
+      base = far_seq[c];
+      far_seq[c]++;
+      for (int i = 1; i < WINDOW; i++) void'(far_send(c, random_path()));
+      edge_tag = far_send(c, 1);
+      range[c]++;
+      wait_far_idle();
+      wait_ns(50.0);
+      gap_tag = far_send_seq(c, base, 1, 0.0, 0.0);
+      wait_delivered(gap_tag, 500.0, "window gap");
+      wait_ns(600.0);
+      if (scoreboard.packets[edge_tag].delivered) begin
+        scoreboard.error("an arrival 512 ahead of the oldest unread entry was accepted");
+      end
+      // behind the pointer
+      void'(far_send_seq(c, base + 3, 2, 0.0, 0.0));
+      late[c]++;
+      // the dropped sequence number is skipped after the timeout
+      set_timeout(timeout);
+      for (int i = 0; i < 4; i++) void'(far_send(c, 1));
+      lost[c]++;
+      wait_far_idle();
+      wait_ns((timeout + 100) * core_ns());
+    end
+
+    // an arrival in the cycle of its timeout skip: either released in order or dropped, never both
+    say("arrivals around the timeout skip");
+    begin
+      int c;
+      int skipped;
+      int unsigned gap_tags[$];
+      c = 6 % contexts;
+      skipped = 0;
+      timeout = 200;
+      set_timeout(timeout);
+      for (int n = 0; n < 20; n++) begin
+        int unsigned after_tag;
+        int gap_seq;
+        real arrival;
+        gap_seq = far_seq[c];
+        far_seq[c]++;
+        after_tag = far_send(c, 1);
+        wait_arrived(after_tag);
+        arrival = scoreboard.packets[after_tag].last_arrival;
+        // aim the missing packet at the expiry, one core cycle apart per trial
+        wait_ns(arrival + (timeout - 10 + n) * core_ns() - $realtime - 4.0 + real'(random_range(0, 68)) / 100.0);
+        gap_tags.push_back(far_send_seq(c, gap_seq, 1, 0.0, 0.0));
+        wait_ns(40.0);
+        void'(far_send(c, 1));
+        wait_ns(60.0);
+      end
+      wait_far_idle();
+      wait_ns((timeout + 100) * core_ns());
+      foreach (gap_tags[i]) begin
+        if (!scoreboard.packets[gap_tags[i]].delivered) begin
+          skipped++;
+        end
+      end
+      lost[c] += skipped;
+      late[c] += skipped;
+      $display("timeout race: %0d of 20 missing packets arrived after their skip", skipped);
+      if (skipped == 0 || skipped == 20) begin
+        scoreboard.error("timeout race trials did not straddle the expiry");
+      end
+    end
+
+    // A range drop while the release queue still holds cells starts no timer.
+    say("range drop behind a held output");
+    begin
+      int c;
+      int base;
+      int unsigned gap_tag;
+      int unsigned after_tag;
+      c = 7 % contexts;
+      bnd_tb.sink.hold = 1;
+      base = far_seq[c];
+      for (int i = 0; i < 500; i++) void'(far_send(c, 1));
+      wait_far_idle();
+      wait_ns(50.0);
+      void'(far_send_seq(c, base + 520, 1, 0.0, 0.0));
+      range[c]++;
+      wait_ns((timeout + 150) * core_ns());
+      bnd_tb.sink.hold = 0;
+      after_tag = far_send_seq(c, base + 501, 1, 0.0, 0.0);
+      gap_tag = far_send_seq(c, base + 500, 1, 6.0, 6.0);
+      far_seq[c] = (base + 502) & 'hFFFF;
+      wait_delivered(gap_tag, 2000.0, "in-order packet after a range drop behind a held output");
+      wait_delivered(after_tag, 200.0, "packet after a range drop behind a held output");
+    end
+
+    // contexts out of range and bad frame checks are dropped and counted
+    say("bad context and bad check");
+    bad_ctx = 0;
+    for (int i = 0; i < 6; i++) begin
+      void'(far_send_seq(contexts + (i % (16 - contexts)), 0, random_path(), 0.0, 0.0));
+      bad_ctx++;
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(far_send_seq(0, far_seq[0] + 100, 1, 0.0, 0.0, 1));
+    end
+    tag = far_send(0, 1);
+    wait_delivered(tag, 1000.0, "after bad frames");
+
+    drain();
+    read_counters(after);
+    for (int c = 0; c < contexts; c++) begin
+      if (after[SLOTS * c + C_LOST] - start_count[SLOTS * c + C_LOST] != lost[c]) begin
+        scoreboard.error($sformatf("ctx %0d lost counter moved by %0d, expected %0d", c,
+                                   after[SLOTS * c + C_LOST] - start_count[SLOTS * c + C_LOST], lost[c]));
+      end
+      if (after[SLOTS * c + C_RANGE] - start_count[SLOTS * c + C_RANGE] != range[c]) begin
+        scoreboard.error($sformatf("ctx %0d range counter moved by %0d, expected %0d", c,
+                                   after[SLOTS * c + C_RANGE] - start_count[SLOTS * c + C_RANGE], range[c]));
+      end
+      if ((after[SLOTS * c + C_LATE] - start_count[SLOTS * c + C_LATE]) +
+          (after[SLOTS * c + C_DUPLICATE] - start_count[SLOTS * c + C_DUPLICATE]) != late[c] + duplicates[c]) begin
+        scoreboard.error($sformatf("ctx %0d late and duplicate counters moved by %0d and %0d, expected %0d in all", c,
+                                   after[SLOTS * c + C_LATE] - start_count[SLOTS * c + C_LATE],
+                                   after[SLOTS * c + C_DUPLICATE] - start_count[SLOTS * c + C_DUPLICATE],
+                                   late[c] + duplicates[c]));
+      end
+    end
+    if (after[G_RX_CONTEXT] - start_count[G_RX_CONTEXT] != bad_ctx) begin
+      scoreboard.error($sformatf("receive context counter moved by %0d, expected %0d",
+                                 after[G_RX_CONTEXT] - start_count[G_RX_CONTEXT], bad_ctx));
+    end
+    if (after[G_LASER_BAD] - start_count[G_LASER_BAD] < 3) begin
+      scoreboard.error("frames with a bad check were not counted");
+    end
+    scoreboard.check_counters(after, "loss");
+  endtask
+
+  // CONFIGURATION AND PATH CHANGES
+  task automatic register_map();
+    logic [31:0] value;
+    say("register map");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFF0);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL reserved bits");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'hF, "CTRL reserved bits");
+    reg_write(ADDR_TIMEOUT, 32'hFFFF_1234);
+    reg_expect(ADDR_TIMEOUT, 32'h1234, "TIMEOUT field");
+    for (int c = 0; c < 16; c++) begin
+      if (c < contexts) begin
+        reg_expect(ADDR_THRESH + 12'(4 * c), THRESH_DEFAULT, "THRESH after reset");
+        reg_write(ADDR_THRESH + 12'(4 * c), 32'hABCD_EF00 | c);
+        reg_expect(ADDR_THRESH + 12'(4 * c), c, "THRESH field");
+        reg_write(ADDR_THRESH + 12'(4 * c), THRESH_DEFAULT);
+        reg_expect(ADDR_SKEW + 12'(4 * c), 0, "SKEW after reset");
+      end else begin
+        reg_write(ADDR_THRESH + 12'(4 * c), 32'h12);
+        reg_expect(ADDR_THRESH + 12'(4 * c), 0, "THRESH of a missing context");
+        reg_expect(ADDR_SKEW + 12'(4 * c), 0, "SKEW of a missing context");
+      end
+    end
+    reg_write(ADDR_ID, 32'h1);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_PARAMS, 32'hF);
+    reg_expect(ADDR_PARAMS, contexts, "PARAMS after a write");
+    reg_write(ADDR_EPOCH, 32'h3);
+    reg_read(ADDR_EPOCH, value);
+    if (value[31:2] != 0) begin
+      scoreboard.error($sformatf("EPOCH reads 0x%08x", value));
+    end
+    if (scoreboard.epoch_register >= 0 && value != scoreboard.epoch_register) begin
+      scoreboard.error($sformatf("EPOCH reads %0d, expected %0d", value, scoreboard.epoch_register));
+    end
+    reg_write(ADDR_COUNT, 32'h55);
+    reg_expect(ADDR_COUNT, scoreboard.delivered_count[0], "COUNT[0] after a write");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 0, "unmapped address");
+    end
+    reg_write(ADDR_TIMEOUT, TIMEOUT_DEFAULT);
+    // haddr[1:0] and hsize are not decoded
+    reg_expect(ADDR_ID + 3, ID_VALUE, "ID at a byte address");
+    reg_write(ADDR_THRESH + 2, 32'h0000_0042);
+    reg_expect(ADDR_THRESH, 32'h42, "THRESH[0] written at a byte address");
+    reg_write(ADDR_THRESH, THRESH_DEFAULT);
+  endtask
+
+  task automatic test_config();
+    int laser_before;
+    int eb_before;
+    int laser_count;
+    int eb_count;
+    logic [31:0] value;
+    bit error;
+
+    power_up();
+    register_map();
+    set_timeout(500);
+    loop_traffic(0, 100, 0.0);
+
+    // weighted split, one packet at a time
+    say("weighted path split");
+    foreach (weights[i]) begin
+      bnd_tb.fade.send(weights[i][0], weights[i][1], 0, 0);
+      laser_before = bnd_tb.laser_far.frames_seen;
+      eb_before = bnd_tb.eb_far.frames_seen;
+      sparse_burst(25, 20);
+      laser_count = bnd_tb.laser_far.frames_seen - laser_before;
+      eb_count = bnd_tb.eb_far.frames_seen - eb_before;
+      if (laser_count + eb_count != 25 ||
+          (laser_count * (weights[i][0] + weights[i][1]) - 25 * weights[i][0]) > 2 * (weights[i][0] + weights[i][1]) ||
+          (25 * weights[i][0] - laser_count * (weights[i][0] + weights[i][1])) > 2 * (weights[i][0] + weights[i][1])) begin
+        scoreboard.error($sformatf("weights %0d/%0d gave %0d laser and %0d E-band frames",
+                                   weights[i][0], weights[i][1], laser_count, eb_count));
+      end
+    end
+
+    // both weights zero: nothing leaves and sw_in fills up
+    say("no usable path");
+    bnd_tb.fade.send(0, 0, 0, 0);
+    laser_before = bnd_tb.laser_far.frames_seen + bnd_tb.eb_far.frames_seen;
+    bnd_tb.source.queue_packets(1, 4);
+    core_cycles(200);
+    if (bnd_tb.laser_far.frames_seen + bnd_tb.eb_far.frames_seen != laser_before) begin
+      scoreboard.error("frames sent with both weights at zero");
+    end
+    if (bnd_tb.sw_in_ready) begin
+      scoreboard.error("sw_in_ready still high with no usable path and a full holding register");
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+    stop_traffic();
+
+    // duplication against each context's threshold
+    say("thresholds and fades");
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), 12'(20 * c));
+    end
+    bnd_tb.fade.send(204, 51, 70, 30);
+    sparse_burst(16, 25);
+    bnd_tb.fade.send(204, 51, 10, 130);
+    sparse_burst(16, 25);
+    bnd_tb.fade.send(204, 0, 255, 255);
+    sparse_burst(8, 25);
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), THRESH_DEFAULT);
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+
+    // path enables in mid-traffic
+    say("path changes in mid-traffic");
+    bnd_tb.source.load_percent = 40;
+    bnd_tb.laser_far.delay_ns = 20.0;
+    wait_ns(250.0);
+    reg_write(ADDR_CTRL, 'hE);
+    wait_ns(250.0);
+    reg_write(ADDR_CTRL, 'hF);
+    wait_ns(200.0);
+    reg_write(ADDR_CTRL, 'hD);
+    wait_ns(250.0);
+    reg_write(ADDR_CTRL, 'hF);
+    wait_ns(200.0);
+    bnd_tb.fade.send(0, 51, 0, 0);
+    wait_ns(250.0);
+    bnd_tb.fade.send(204, 51, 0, 0);
+    reg_write(ADDR_THRESH + 0, 0);
+    bnd_tb.fade.send(204, 51, 5, 5);
+    wait_ns(250.0);
+    reg_write(ADDR_THRESH + 0, THRESH_DEFAULT);
+    set_timeout(400);
+    wait_ns(300.0);
+    wait_ns(500.0);
+    scoreboard.check_tx($realtime - 400.0);
+    scoreboard.check_rx($realtime - 300.0);
+
+    // receive disable: frames on that link are not taken
+    say("receive disable in mid-traffic");
+    bnd_tb.source.load_percent = 30;
+    wait_ns(500.0);
+    scoreboard.link_risk(LASER, $realtime - 10.0, $realtime + 1.0e9);
+    reg_write(ADDR_CTRL, 'hB);
+    wait_ns(500.0);
+    reg_write(ADDR_CTRL, 'hF);
+    scoreboard.link_spans[LASER][$].b = $realtime + 150.0;
+    wait_ns(800.0);
+    scoreboard.link_risk(EBAND, $realtime - 10.0, $realtime + 1.0e9);
+    reg_write(ADDR_CTRL, 'h7);
+    wait_ns(500.0);
+    reg_write(ADDR_CTRL, 'hF);
+    scoreboard.link_spans[EBAND][$].b = $realtime + 150.0;
+    wait_ns(500.0);
+    wait_ns(600.0);
+    scoreboard.check_rx($realtime - 500.0);
+
+    // duplicates with the E-band FIFO full
+    say("fade with E-band full");
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), 10);
+    end
+    bnd_tb.fade.send(204, 51, 200, 40);
+    bnd_tb.source.load_percent = 100;
+    wait_ns(700.0);
+    stop_traffic();
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), THRESH_DEFAULT);
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+    wait_ns(500.0);
+
+    // path skew from duplicates, measured in core cycles
+    say("path skew");
+    reg_write(ADDR_THRESH + 4, 0);
+    bnd_tb.fade.send(204, 51, 50, 50);
+    bnd_tb.laser_far.delay_ns = 200.0;
+    for (int i = 0; i < 6; i++) begin
+      bnd_tb.source.queue_packets(1, 1);
+      core_cycles(60);
+    end
+    wait_ns(600.0);
+    reg_read(ADDR_SKEW + 4, value);
+    begin
+      int skew;
+      int expected;
+      skew = value[15:0];
+      if (skew > 32768) skew = 65536 - skew;
+      expected = int'(200.0 / core_ns());
+      if (value[31:16] != 0 || skew < expected - 40 || skew > expected + 40) begin
+        scoreboard.error($sformatf("SKEW[1] reads 0x%08x with 200 ns of laser delay (about %0d cycles)", value, expected));
+      end
+    end
+    reg_write(ADDR_THRESH + 4, THRESH_DEFAULT);
+    bnd_tb.fade.send(204, 51, 0, 0);
+    bnd_tb.laser_far.delay_ns = 0.0;
+
+    // sparse traffic with contexts out of range
+    say("sparse mixed traffic");
+    bnd_tb.source.bad_context_percent = 10;
+    bnd_tb.source.load_percent = 1;
+    bnd_tb.sink.ready_percent = 80;
+    wait_ns(600.0);
+    bnd_tb.source.bad_context_percent = 0;
+
+    // errors while the core is in reset
+    say("access while the core is in reset");
+    stop_traffic();
+    wait_ns(500.0);
+    bnd_tb.assert_reset(bnd_tb.R_CORE);
+    wait_ns(20.0);
+    bnd_tb.ahb.write(ADDR_CTRL, 32'h3, error);
+    if (!error) scoreboard.error("a write while the core is in reset was not refused");
+    bnd_tb.ahb.read(ADDR_COUNT + 4, value, error);
+    if (!error) scoreboard.error("a counter read while the core is in reset was not refused");
+    bnd_tb.ahb.read(ADDR_SKEW, value, error);
+    if (!error) scoreboard.error("a SKEW read while the core is in reset was not refused");
+    bnd_tb.ahb.read(ADDR_ID, value, error);
+    if (error || value != ID_VALUE) scoreboard.error("an ID read while the core is in reset failed");
+    wait_ns(bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+    bnd_tb.release_reset(bnd_tb.R_CORE);
+    wait_ns(200.0);
+    reg_expect(ADDR_CTRL, 'hF, "CTRL after a refused write");
+    bnd_tb.source.load_percent = 20;
+    wait_ns(600.0);
+    checkpoint("end of config");
+  endtask
+
+  // COPIES AND A FULL STORE
+  // Every context fills its window behind one missing packet while sw_out is held off.
+  task automatic fill_store(string where);
+    int gaps[16];
+    int unsigned gap_tags[16];
+    int unsigned edge_tags[16];
+    int unsigned last_tags[16];
+    int unsigned value[COUNTERS];
+    int unsigned start_count[COUNTERS];
+    int used;
+    int saved_timeout;
+    used = contexts < 8 ? contexts : 8;
+    say($sformatf("fill every window behind a gap (%s)", where));
+    read_counters(start_count);
+    saved_timeout = scoreboard.timeout_cycles;
+    set_timeout(40000);
+    bnd_tb.sink.hold = 1;
+    for (int c = 0; c < used; c++) begin
+      gaps[c] = far_seq[c];
+      far_seq[c]++;
+    end
+    for (int i = 1; i < WINDOW; i++) begin
+      for (int c = 0; c < used; c++) last_tags[c] = far_send(c, random_path());
+    end
+    wait_far_idle();
+    for (int c = 0; c < used; c++) gap_tags[c] = far_send_seq(c, gaps[c], 1, 0.0, 0.0);
+    wait_far_idle();
+    wait_ns(200.0);
+    // The pointer has passed every entry but sw_out is held, so only the few cells in the read
+    // pipeline can have been read: an arrival that far past 512 ahead is still out of range.
+    for (int c = 0; c < used; c++) begin
+      far_seq[c] = (far_seq[c] + READ_PIPELINE) & 'hFFFF;
+      edge_tags[c] = far_send(c, 2);
+    end
+    wait_far_idle();
+    wait_ns(200.0);
+    bnd_tb.sink.hold = 0;
+    for (int c = 0; c < used; c++) wait_delivered(gap_tags[c], 10000.0, "fill gap");
+    for (int c = 0; c < used; c++) wait_delivered(last_tags[c], 8000.0, "fill drain");
+    wait_ns(100.0);
+    for (int c = 0; c < used; c++) begin
+      if (scoreboard.packets[edge_tags[c]].delivered) begin
+        scoreboard.error($sformatf("ctx %0d accepted an arrival 512 ahead of its oldest unread entry", c));
+      end
+    end
+    set_timeout(saved_timeout);
+    for (int c = 0; c < used; c++) void'(far_send(c, 1));
+    wait_far_idle();
+    wait_ns((scoreboard.timeout_cycles + 200) * core_ns());
+    read_counters(value);
+    for (int c = 0; c < used; c++) begin
+      if (value[SLOTS * c + C_NO_CELL] != start_count[SLOTS * c + C_NO_CELL]) begin
+        scoreboard.error($sformatf("ctx %0d dropped for want of a cell with every window full", c));
+      end
+      if (value[SLOTS * c + C_RANGE] - start_count[SLOTS * c + C_RANGE] != 1) begin
+        scoreboard.error($sformatf("ctx %0d range counter moved by %0d, expected 1", c,
+                                   value[SLOTS * c + C_RANGE] - start_count[SLOTS * c + C_RANGE]));
+      end
+    end
+  endtask
+
+  // A re-base releases every stored entry of the old window without waiting for the timeout.
+  task automatic rebase_with_held_cells();
+    int unsigned tags[$];
+    int used;
+    int saved_timeout;
+    real released;
+    used = contexts < 8 ? contexts : 8;
+    say("re-base with held cells");
+    saved_timeout = scoreboard.timeout_cycles;
+    set_timeout(20000);
+    synchronise_contexts();
+    for (int c = 0; c < used; c++) begin
+      far_seq[c]++;
+      for (int i = 0; i < 100; i++) tags.push_back(far_send(c, random_path()));
+    end
+    wait_far_idle();
+    wait_ns(200.0);
+    far_restart();
+    released = $realtime;
+    for (int c = 0; c < used; c++) void'(far_send(c, 1));
+    foreach (tags[i]) wait_delivered(tags[i], 3000.0, "re-base releases the old window");
+    if ($realtime - released > 2000.0) begin
+      scoreboard.error("re-base waited for the timeout before releasing the old window");
+    end
+    set_timeout(saved_timeout);
+    synchronise_contexts();
+  endtask
+
+  task automatic test_copies();
+    int unsigned tag;
+    int c;
+    int trials;
+    int close;
+    power_up();
+    set_timeout(1500);
+    far_mode(1);
+    for (int k = 0; k < contexts; k++) begin
+      tag = far_send(k, 1);
+      wait_delivered(tag, 500.0, "copies start");
+    end
+
+    // two copies whose arrivals sweep across each other
+    say("copies at small gaps");
+    c = 1;
+    trials = 48;
+    close = 0;
+    for (int i = 0; i < trials; i++) begin
+      real offset;
+      real arrival[2];
+      offset = -9.0 + 0.37 * real'(i);
+      arrival = '{-1.0e9, 1.0e9};
+      tag = far_send(c, 3, 10.0, 10.0 - 3.84 + offset);
+      wait_ns(30.0);
+      foreach (scoreboard.arrival_log[c][k]) begin
+        if (scoreboard.arrival_log[c][k].tag == tag) arrival[scoreboard.arrival_log[c][k].link] = scoreboard.arrival_log[c][k].t;
+      end
+      // copies within two core cycles of each other at the lanes
+      if (arrival[LASER] - arrival[EBAND] < 2.0 * core_ns() && arrival[EBAND] - arrival[LASER] < 2.0 * core_ns()) begin
+        close++;
+      end
+      if (i % 4 == 3) void'(far_send(c, random_path()));
+    end
+    $display("copies: %0d of %0d pairs arrived within two core cycles of each other", close, trials);
+    if (close < 4) begin
+      scoreboard.error("the copy sweep did not bring the copies within two cycles");
+    end
+    wait_far_idle();
+    wait_ns(300.0);
+    drain();
+    check_counters("copies");
+
+    // a full fill after the copies and a re-base: the free list is back at 4096
+    rebase_with_held_cells();
+    fill_store("after copies and a re-base");
+    if (contexts == 9) begin
+      say("nine contexts: a full store drops and counts");
+      fill_nine();
+    end
+    checkpoint("end of copies");
+  endtask
+
+  // With nine contexts the windows cover more than the store: arrivals without a cell are dropped.
+  task automatic fill_nine();
+    int unsigned start_count[COUNTERS];
+    int unsigned after[COUNTERS];
+    longint dropped;
+    read_counters(start_count);
+    bnd_tb.sink.hold = 1;
+    for (int c = 0; c < 9; c++) far_seq[c]++;
+    for (int i = 1; i < WINDOW; i++) begin
+      for (int c = 0; c < 9; c++) void'(far_send(c, random_path()));
+    end
+    wait_far_idle();
+    wait_ns(500.0);
+    bnd_tb.sink.hold = 0;
+    wait_ns((scoreboard.timeout_cycles + 5000) * core_ns());
+    read_counters(after);
+    dropped = 0;
+    for (int c = 0; c < 9; c++) dropped += after[SLOTS * c + C_NO_CELL] - start_count[SLOTS * c + C_NO_CELL];
+    if (dropped == 0) begin
+      scoreboard.error("nine full windows dropped nothing for want of a cell");
+    end
+    scoreboard.check_counters(after, "nine contexts");
+  endtask
+
+  // IN-ORDER ARRIVALS DURING BACKLOGS
+  task automatic in_order_latency(int count, int link, output int worst);
+    worst = 0;
+    for (int i = 0; i < count; i++) begin
+      int unsigned tag;
+      int latency;
+      tag = far_send(0, link);
+      wait_delivered(tag, 200.0, "in-order packet");
+      latency = int'((scoreboard.packets[tag].delivered_at - scoreboard.packets[tag].last_arrival) / core_ns());
+      if (latency > worst) worst = latency;
+      core_cycles(random_range(3, 9));
+    end
+  endtask
+
+  task automatic test_backlog();
+    int quiet[2];
+    int busy[2];
+    int used;
+    power_up();
+    set_timeout(3000);
+    far_mode(1);
+    used = contexts < 8 ? contexts : 8;
+    for (int k = 0; k < used; k++) begin
+      void'(far_send(k, 1));
+    end
+    wait_far_idle();
+    wait_ns(200.0);
+
+    say("in-order latency, quiet");
+    in_order_latency(20, 1, quiet[0]);
+    in_order_latency(20, 2, quiet[1]);
+    $display("in-order latency quiet: laser %0d, E-band %0d cycles", quiet[0], quiet[1]);
+
+    for (int round = 0; round < 2; round++) begin
+      int gaps[16];
+      int unsigned gap_tags[16];
+      say($sformatf("in-order arrivals during backlogs, round %0d", round));
+      for (int c = 1; c < used; c++) begin
+        gaps[c] = far_seq[c];
+        far_seq[c]++;
+        for (int i = 0; i < 80; i++) void'(far_send(c, random_path()));
+      end
+      wait_far_idle();
+      wait_ns(50.0);
+      for (int c = 1; c < used; c++) gap_tags[c] = far_send_seq(c, gaps[c], 1, 0.0, 0.0);
+      wait_arrived(gap_tags[used - 1]);
+      in_order_latency(20, round == 1 ? 2 : 1, busy[round == 1 ? 1 : 0]);
+      if (busy[round == 1 ? 1 : 0] > quiet[round == 1 ? 1 : 0] + 2 || busy[round == 1 ? 1 : 0] > IN_ORDER_BOUND) begin
+        scoreboard.error($sformatf("in-order packet took %0d cycles behind backlogs (quiet %0d)",
+                                   busy[round == 1 ? 1 : 0], quiet[round == 1 ? 1 : 0]));
+      end
+      wait_ns(600.0);
+    end
+    if (quiet[0] > IN_ORDER_BOUND || quiet[1] > IN_ORDER_BOUND) begin
+      scoreboard.error($sformatf("in-order packet took %0d/%0d cycles from the lanes", quiet[0], quiet[1]));
+    end
+
+    // arrivals 0 to 4 cycles after the context's own queue empties keep their order
+    say("arrivals as the queue empties");
+    for (int n = 0; n < 10; n++) begin
+      int gap;
+      int unsigned gap_tag;
+      gap = far_seq[0];
+      far_seq[0]++;
+      for (int i = 0; i < 20; i++) void'(far_send(0, 1));
+      wait_far_idle();
+      gap_tag = far_send_seq(0, gap, 1, 0.0, 0.0);
+      wait_arrived(gap_tag);
+      // the queue drains in about 21 cycles after the gap's release
+      wait_ns(real'(14 + n) * core_ns() + real'(random_range(0, 68)) / 100.0);
+      void'(far_send(0, random_path()));
+      void'(far_send(0, 1));
+      wait_ns(150.0);
+    end
+    set_timeout(400);
+    checkpoint("end of backlog");
+  endtask
+
+  // LINK FAULTS
+  // A fault waits for its word position; it is dropped if that word does not come within 2 us.
+  task automatic impair_and_wait(int link, int kind, int word_position, int phase, int lane);
+    int count;
+    real start;
+    start = $realtime;
+    if (link == LASER) begin
+      count = bnd_tb.laser_far.impair_count;
+      bnd_tb.laser_far.impair(kind, word_position, phase, lane);
+      while (bnd_tb.laser_far.impair_count == count && $realtime - start < 2000.0) core_cycles(2);
+      bnd_tb.laser_far.impair_kind = NO_FAULT;
+    end else begin
+      count = bnd_tb.eb_far.impair_count;
+      bnd_tb.eb_far.impair(kind, word_position, phase, lane);
+      while (bnd_tb.eb_far.impair_count == count && $realtime - start < 2000.0) core_cycles(2);
+      bnd_tb.eb_far.impair_kind = NO_FAULT;
+    end
+  endtask
+
+  task automatic test_link();
+    int unsigned start_count[COUNTERS];
+    int unsigned after[COUNTERS];
+    power_up();
+    set_timeout(400);
+    far_mode(1);
+    synchronise_contexts();
+    read_counters(start_count);
+    start_filler();
+
+    for (int link = 0; link < 2; link++) begin
+      say($sformatf("far-end transmit reset at each word of a group, link %0d", link));
+      for (int word = 0; word < GROUP_WORDS; word++) begin
+        impair_and_wait(link, FAR_RESET, word, 0, 0);
+        wait_ns(real'(random_range(150, 250)));
+      end
+      scoreboard.check_rx($realtime - 300.0);
+    end
+
+    // idle cycles inside groups from here on
+    bnd_tb.laser_far.gap_percent = 5;
+    bnd_tb.eb_far.gap_percent = 5;
+    for (int link = 0; link < 2; link++) begin
+      say($sformatf("flipped valid, lost words and bit errors, link %0d", link));
+      for (int n = 0; n < 4; n++) begin
+        impair_and_wait(link, FLIP_VALID, random_range(0, GROUP_WORDS - 1), 0, 0);
+        wait_ns(80.0);
+        impair_and_wait(link, LOSE_WORD, random_range(0, GROUP_WORDS - 1), 0, 0);
+        wait_ns(80.0);
+        impair_and_wait(link, FLIP_PARITY, random_range(0, GROUP_WORDS - 1), n % 2, 0);
+        wait_ns(80.0);
+        impair_and_wait(link, FLIP_DATA, random_range(0, GROUP_WORDS - 1), n % 2, random_range(0, 127));
+        wait_ns(80.0);
+        impair_and_wait(link, FLIP_DATA_PAIR, random_range(0, GROUP_WORDS - 1), n % 2, random_range(0, 126));
+        wait_ns(120.0);
+      end
+    end
+
+    filler_on = 0;
+    bnd_tb.laser_far.gap_percent = 0;
+    bnd_tb.eb_far.gap_percent = 0;
+    wait_far_idle();
+    wait_ns(500.0);
+    say("spurious valid on idle lanes");
+    loop_traffic(10, 100, 0.0);
+    for (int n = 0; n < 8; n++) begin
+      impair_and_wait(n % 2, SPURIOUS_WORD, -1, 0, 0);
+      wait_ns(150.0);
+    end
+
+    say("lost words under light load");
+    for (int n = 0; n < 8; n++) begin
+      impair_and_wait(n % 2, LOSE_WORD, -1, 0, 0);
+      wait_ns(120.0);
+    end
+
+    drain();
+    read_counters(after);
+    if (after[G_LASER_BAD] == start_count[G_LASER_BAD] || after[G_EB_BAD] == start_count[G_EB_BAD]) begin
+      scoreboard.error("link faults were not counted as bad frames");
+    end
+    scoreboard.check_counters(after, "link");
+  endtask
+
+  // RESTARTS
+  task automatic test_restart();
+    int unsigned tag;
+    int unsigned tags[$];
+    real released;
+    power_up();
+    set_timeout(800);
+
+    // our core reset in mid-traffic: delivery resumes within one timeout
+    say("core reset in mid-traffic, looped");
+    loop_traffic(60, 100, 150.0);
+    wait_ns(600.0);
+    bnd_tb.pulse_reset(bnd_tb.R_CORE, bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+    released = $realtime;
+    // every context delivers again within one timeout of the release
+    wait_ns(800 * core_ns() + 400.0);
+    for (int c = 0; c < contexts; c++) begin
+      if (scoreboard.delivery_log[c].size() == 0 || scoreboard.delivery_log[c][$].t < released) begin
+        scoreboard.error($sformatf("ctx %0d delivered nothing within one timeout of a core reset", c));
+      end
+    end
+    wait_ns(300.0);
+    checkpoint("after our core reset", 0);
+
+    // far-end restarts with late copies in flight
+    say("far-end restart with late flagged copies");
+    // The timeout must exceed the skew of the late copies, or one of them can be taken as the
+    // pointer after a fallen-behind expiry and delivered twice.
+    set_timeout(3000);
+    far_mode(1);
+    synchronise_contexts();
+    for (int i = 0; i < 60; i++) begin
+      void'(far_send(i % 3, 3, 0.0, 400.0));
+      if (i % 8 == 7) core_cycles(6);
+    end
+    far_restart();
+    released = $realtime;
+    for (int i = 0; i < 40; i++) begin
+      tags.push_back(far_send(i % 3, 3, 0.0, 400.0));
+      if (i % 8 == 7) core_cycles(6);
+    end
+    // Copies of the first epoch must be gone before the second restart, or an epoch two ahead
+    // reads as newer again (2-bit epoch).
+    wait_far_idle();
+    for (int i = 0; i < 20; i++) begin
+      tags.push_back(far_send(i % 3, 3, 0.0, 400.0));
+      if (i % 8 == 7) core_cycles(6);
+    end
+    far_restart();
+    for (int i = 0; i < 40; i++) begin
+      tags.push_back(far_send(i % 3, 3, 0.0, 400.0));
+      if (i % 8 == 7) core_cycles(6);
+    end
+    wait_far_idle();
+    wait_ns(1000.0);
+    for (int i = 0; i < 40; i++) begin
+      tags.push_back(far_send(i % 3, 1));
+    end
+    wait_delivered(tags[$], 800 * core_ns() + 1500.0, "delivery after far-end restarts");
+    tags.delete();
+    wait_far_idle();
+    set_timeout(800);
+    checkpoint("after far-end restarts", 0);
+
+    // Three far-end restarts while a context hears nothing: its next arrivals are one epoch
+    // behind, and the fallen-behind timer ends the lockout.
+    say("three restarts with a context idle");
+    far_restart();
+    begin
+      int c;
+      int unsigned first_tag;
+      real first_at;
+      real earliest;
+      c = 5 % contexts;
+      first_tag = far_send(c, 1);
+      wait_arrived(first_tag);
+      first_at = scoreboard.packets[first_tag].last_arrival;
+      for (int i = 0; i < 30; i++) begin
+        tags.push_back(far_send(c, random_path()));
+        core_cycles(40);
+      end
+      wait_delivered(tags[$], 2000.0, "delivery after three restarts");
+      earliest = 1.0e12;
+      foreach (tags[i]) begin
+        if (scoreboard.packets[tags[i]].delivered && scoreboard.packets[tags[i]].delivered_at < earliest) begin
+          earliest = scoreboard.packets[tags[i]].delivered_at;
+        end
+      end
+      if (earliest - first_at > (800 + 150) * core_ns()) begin
+        scoreboard.error($sformatf("a context locked out after three restarts resumed %0.0f ns after its first arrival",
+                                   earliest - first_at));
+      end
+      tags.delete();
+    end
+    synchronise_contexts();
+
+    // a re-base releases every stored entry, so a full fill still fits
+    // a context falls 512 and more behind, then resumes within one timeout
+    say("context falls behind by more than a window");
+    begin
+      int c;
+      int unsigned first_tag;
+      int unsigned resume_tag;
+      real first_at;
+      c = 2;
+      tag = far_send(c, 1);
+      wait_delivered(tag, 800.0, "fall-behind start");
+      far_seq[c] = (far_seq[c] + 700) & 'hFFFF;
+      first_tag = far_send(c, 1);
+      wait_arrived(first_tag);
+      first_at = $realtime;
+      for (int i = 0; i < 30; i++) begin
+        resume_tag = far_send(c, random_path());
+        core_cycles(40);
+      end
+      wait_delivered(resume_tag, 800 * core_ns() + 1500.0, "resume after falling behind");
+      if (scoreboard.packets[resume_tag].delivered_at - first_at > (800 + 200) * core_ns() + 30 * 40 * core_ns()) begin
+        scoreboard.error("delivery did not resume within one timeout after falling behind");
+      end
+    end
+    checkpoint("end of restart", 0);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    power_up();
+    set_timeout(random_range(200, 1500));
+    loop_traffic(random_range(20, 100), random_range(50, 100), real'(random_range(0, 300)));
+    for (int n = 0; n < 8; n++) begin
+      int action;
+      action = random_range(0, 9);
+      say($sformatf("random action %0d", action));
+      case (action)
+        0: bnd_tb.fade.send(random_range(0, 255), random_range(0, 255), random_range(0, 255), random_range(0, 255));
+        1: reg_write(ADDR_THRESH + 12'(4 * random_range(0, contexts - 1)), random_range(0, 255));
+        2: reg_write(ADDR_CTRL, random_range(1, 3) | 32'hC);
+        3: bnd_tb.laser_far.delay_ns = real'(random_range(0, 300));
+        4: bnd_tb.eb_far.delay_ns = real'(random_range(0, 300));
+        5: impair_and_wait(random_range(0, 1), random_range(LOSE_WORD, FAR_RESET), random_range(-1, 1), random_range(0, 1),
+                           random_range(0, 126));
+        6: begin
+          int which;
+          which = random_range(2, 5);
+          bnd_tb.pulse_reset(which, bnd_tb.reset_min_ns(which) + real'(random_range(0, 50)));
+        end
+        7: bnd_tb.source.load_percent = random_range(0, 100);
+        8: bnd_tb.sink.ready_percent = random_range(20, 100);
+        default: bnd_tb.fade.send(random_range(1, 255), random_range(1, 255), random_range(0, 255),
+                                  random_range(0, 255));
+      endcase
+      wait_ns(real'(random_range(300, 700)));
+    end
+    reg_write(ADDR_CTRL, 'hF);
+    checkpoint("end of random run", 0);
+  endtask
+
+  // DISPATCH
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("length_ns=%f", run_length_ns));
+    if ($test$plusargs("debug")) scoreboard.debug = 1;
+    void'($value$plusargs("debug_tag=%d", scoreboard.debug_tag));
+    random_state = 32'hC0FF_EE11 ^ (seed * 32'h85EB_CA6B);
+    void'(next_random());
+    bnd_tb.source.random_state = next_random() | 1;
+    bnd_tb.sink.random_state = next_random() | 1;
+    bnd_tb.fade.random_state = next_random() | 1;
+    bnd_tb.laser_far.random_state = next_random() | 1;
+    bnd_tb.eb_far.random_state = next_random() | 1;
+    bnd_tb.source.core_ns = bnd_tb.core_ns;
+    #0.001;
+    bnd_tb.source.core_ns = bnd_tb.core_ns;
+    bnd_tb.sink.core_ns = bnd_tb.core_ns;
+    bnd_tb.fade.core_ns = bnd_tb.core_ns;
+    scoreboard.core_ns = bnd_tb.core_ns;
+    if (!bnd_model_pkg::crc8_matches_package()) begin
+      scoreboard.error("frame check of the model and of bnd_pkg::frame_crc8 differ");
+    end
+    for (int c = 0; c < 16; c++) begin
+      far_seq[c] = random_range(0, 65535);
+      far_restart_left[c] = 0;
+    end
+    far_epoch = random_range(0, 3);
+    case (test_name)
+      "idle": bnd_tb.watchdog_us = 40.0;
+      "reset_cross", "config", "copies": bnd_tb.watchdog_us = 80.0;
+      default: bnd_tb.watchdog_us = 50.0;
+    endcase
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "reset_alone": test_reset_alone();
+      "reset_mix": test_reset_mix();
+      "reset_cross": test_reset_cross();
+      "loss": test_loss();
+      "config": test_config();
+      "copies": test_copies();
+      "backlog": test_backlog();
+      "link": test_link();
+      "restart": test_restart();
+      "random": test_random();
+      default: scoreboard.error($sformatf("unknown test '%s'", test_name));
+    endcase
+    $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent",
+             test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
+             bnd_tb.eb_far.frames_seen);
+    bnd_tb.finish_run();
+  end
+
+endmodule
