@@ -84,7 +84,11 @@ $(REPORT_DIR)/place.rpt: $(BUILD)/5_place.odb flow/report.tcl
 	@mkdir -p $(REPORT_DIR)
 	STAGE=report STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(PIN) $(LAYOUT) flow/report.tcl > $(BUILD)/logs/report.log 2>&1 \
 	  || { grep -E "ERROR|Error" $(BUILD)/logs/report.log | tail -5; exit 1; }
-reports: $(REPORT_DIR)/place.rpt
+$(REPORT_DIR)/place_named.rpt: $(BUILD)/5_place.odb flow/report_named.tcl
+	@mkdir -p $(REPORT_DIR)
+	STAGE=report STAGE_INPUT=$< REPORT_DIR=$(REPORT_DIR) $(PIN) $(LAYOUT) flow/report_named.tcl > $(BUILD)/logs/report_named.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD)/logs/report_named.log | tail -5; exit 1; }
+reports: $(REPORT_DIR)/place.rpt $(REPORT_DIR)/place_named.rpt
 
 IMAGE_DIR = $(BUILD)/images
 $(IMAGE_DIR)/layout.png: $(BUILD)/5_place.odb flow/image.tcl

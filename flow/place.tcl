@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # scan_en is held by case analysis in both modes, so it is buffered only when asked for.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# SETUP REPAIR
+# Sizes, buffers and LVT swaps against placement parasitics. Hold waits for the clock tree.
+repair_timing -setup
 detailed_placement
 check_placement
 
