@@ -51,18 +51,27 @@ module cdc_fifo #(
     .q   (rrst_at_write)
   );
 
-  assign w_rst = wrst_own | rrst_at_write;
-  assign r_rst = rrst_own | wrst_at_read;
+  // Each side's reset comes from a flop of its own, which keeps the core reset tree out of the pointer
+  // enables. It follows its sources by one cycle.
+  always_ff @(posedge wclk) begin
+    w_rst <= wrst_own | rrst_at_write;
+  end
+
+  always_ff @(posedge rclk) begin
+    r_rst <= rrst_own | wrst_at_read;
+  end
 
   // POINTERS
-  logic [7:0] wbin;
+  logic [6:0] wbin;            // macro write address
   logic [7:0] wgray;
-  logic [7:0] rbin;
+  logic [6:0] rbin;            // macro read address
   logic [7:0] rgray;
   logic [7:0] rgray_at_write;
   logic [7:0] wgray_at_read;
   logic       write;
   logic       read;
+  logic       write_step;
+  logic       read_step;
 
   bnd_sync #(.WIDTH(8), .STAGES(WRITE_SYNC)) u_rptr_sync (
     .clk (wclk),
@@ -77,13 +86,49 @@ module cdc_fifo #(
   );
 
   // WRITE SIDE
+  // Full is a register: the next pointer and its Gray code are kept ready, so the compare with the
+  // synchronised read pointer ends at a flop. It is one cycle older than the read pointer, so it can only
+  // hold full a cycle longer.
   logic [7:0] full_gray;
+  logic [7:0] wbin_next;       // next write pointer, binary
+  logic [7:0] wgray_now;       // write pointer, Gray
+  logic [7:0] wgray_next;      // next write pointer, Gray
+  logic       full;
+  logic [7:0] room_bin;        // write pointer for the room count
   logic [7:0] rbin_at_write;
   logic [7:0] used;
 
   assign full_gray = {~rgray_at_write[7:6], rgray_at_write[5:0]};
-  assign w_full = w_rst | (to_gray(wbin) == full_gray);
-  assign write = w_en & ~w_full;
+
+  // The pointers take the reset first, so their enable leaves the reset out and stays short. The
+  // macros and the column never write in reset.
+  assign w_full = w_rst | full;
+  assign write_step = w_en & ~full;
+  assign write = write_step & ~w_rst;
+
+  always_ff @(posedge wclk) begin
+    if (w_rst) begin
+      wbin <= '0;
+      wbin_next <= 8'd1;
+      wgray_next <= to_gray(8'd1);
+      room_bin <= '0;
+    end else if (write_step) begin
+      wbin <= wbin_next[6:0];
+      wbin_next <= wbin_next + 8'd1;
+      wgray_next <= to_gray(wbin_next + 8'd1);
+      room_bin <= wbin_next;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (w_rst) begin
+      full <= 1'b0;
+    end else if (write_step) begin
+      full <= wgray_next == full_gray;
+    end else begin
+      full <= wgray_now == full_gray;
+    end
+  end
 
   // Registered room for a writer with two words in flight: one more write in each of the next three
   // cycles still fits. The read pointer goes to binary in a register stage of its own, which only makes
@@ -94,7 +139,7 @@ module cdc_fifo #(
     end
   end
 
-  assign used = wbin - rbin_at_write;
+  assign used = room_bin - rbin_at_write;
 
   always_ff @(posedge wclk) begin
     if (w_rst) begin
@@ -109,52 +154,71 @@ module cdc_fifo #(
   logic       side_write;
   logic [6:0] side_addr;
 
-  always_ff @(posedge wclk) begin
-    if (w_rst) begin
-      wbin <= '0;
-    end else if (write) begin
-      wbin <= wbin + 8'd1;
-    end
-  end
-
   if (SIDE_LATE) begin : g_late
+    always_ff @(posedge wclk) begin
+      if (w_rst) begin
+        wgray_now <= '0;
+      end else if (write_step) begin
+        wgray_now <= wgray_next;
+      end
+    end
+
     always_ff @(posedge wclk) begin
       if (w_rst) begin
         side_write <= 1'b0;
         wgray <= '0;
       end else begin
         side_write <= write;
-        wgray <= to_gray(wbin);
+        wgray <= wgray_now;
       end
     end
 
     always_ff @(posedge wclk) begin
-      side_addr <= wbin[6:0];
+      side_addr <= wbin;
     end
   end else begin : g_early
     assign side_write = write;
-    assign side_addr = wbin[6:0];
+    assign side_addr = wbin;
+    assign wgray_now = wgray;
 
     always_ff @(posedge wclk) begin
       if (w_rst) begin
         wgray <= '0;
-      end else if (write) begin
-        wgray <= to_gray(wbin + 8'd1);
+      end else if (write_step) begin
+        wgray <= wgray_next;
       end
     end
   end
 
   // READ SIDE
-  assign r_empty = r_rst | (rgray == wgray_at_read);
-  assign read = r_en & ~r_empty;
+  // Empty stays a compare of two registers, so that a word is readable in the cycle its pointer leaves the
+  // synchroniser and the receive latency is unchanged
+  logic [7:0]  rbin_next;      // next read pointer, binary
+  logic [7:0]  rgray_next;     // next read pointer, Gray
+  logic        empty;
+  logic [7:0]  read_group;     // one-hot of rbin[6:4]
+  logic [15:0] read_entry;     // one-hot of rbin[3:0]
+
+  assign empty = rgray == wgray_at_read;
+  assign r_empty = r_rst | empty;
+  assign read_step = r_en & ~empty;
+  assign read = read_step & ~r_rst;
 
   always_ff @(posedge rclk) begin
     if (r_rst) begin
       rbin <= '0;
+      rbin_next <= 8'd1;
       rgray <= '0;
-    end else if (read) begin
-      rbin <= rbin + 8'd1;
-      rgray <= to_gray(rbin + 8'd1);
+      rgray_next <= to_gray(8'd1);
+      read_group <= 8'd1;
+      read_entry <= 16'd1;
+    end else if (read_step) begin
+      rbin <= rbin_next[6:0];
+      rbin_next <= rbin_next + 8'd1;
+      rgray <= rgray_next;
+      rgray_next <= to_gray(rbin_next + 8'd1);
+      read_group <= 8'd1 << rbin_next[6:4];
+      read_entry <= 16'd1 << rbin_next[3:0];
     end
   end
 
@@ -163,11 +227,11 @@ module cdc_fifo #(
     bnd_regfile u_regfile (
       .wclk  (wclk),
       .we    (write),
-      .waddr (wbin[6:0]),
+      .waddr (wbin),
       .wdata (w_data[64*m +: 64]),
       .rclk  (rclk),
       .re    (read),
-      .raddr (rbin[6:0]),
+      .raddr (rbin),
       .rdata (r_data[64*m +: 64])
     );
   end
@@ -201,9 +265,24 @@ module cdc_fifo #(
     end
   end
 
+  // Column read by the one-hot read address, an AND-OR of two levels in place of a 128-way mux
+  logic [SIDE_BITS-1:0] group_side [8];
+  logic [SIDE_BITS-1:0] side_read;
+
+  always_comb begin
+    side_read = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_side[g] = '0;
+      for (int e = 0; e < 16; e++) begin
+        group_side[g] = group_side[g] | (column[16*g + e] & {SIDE_BITS{read_entry[e]}});
+      end
+      side_read = side_read | (group_side[g] & {SIDE_BITS{read_group[g]}});
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (read) begin
-      r_side <= column[rbin[6:0]];
+      r_side <= side_read;
     end
   end
 

@@ -85,6 +85,7 @@ module eb_tx (
   // LAUNCH REGISTER
   // Lane order: ctl[3:0] above data[63:0]; with no word the lanes hold and only valid drops
   logic [67:0] launch;
+  logic [67:0] launch_n;       // complement of launch
   logic        launch_clk;
 
   bnd_icg u_launch_icg (
@@ -95,15 +96,19 @@ module eb_tx (
     .gclk    (launch_clk)
   );
 
+  // The register holds the complement of the lanes, because the flops in use have only an inverted output.
+  // That output then drives the output cell with no gate between.
   always_ff @(posedge launch_clk) begin
     if (modem_rst) begin
-      launch <= '0;
+      launch_n <= '1;
     end else if (read_pending) begin
-      launch <= {toggle, ^read_data, read_group, 1'b1, read_data};
+      launch_n <= ~{toggle, ^read_data, read_group, 1'b1, read_data};
     end else begin
-      launch[64 + bnd_pkg::CTL_VALID] <= 1'b0;
+      launch_n[64 + bnd_pkg::CTL_VALID] <= 1'b1;
     end
   end
+
+  assign launch = ~launch_n;
 
   // OUTPUT CELLS
   // Both phase inputs take the same bit, so the cell passes it straight through and matches the clock cell

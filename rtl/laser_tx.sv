@@ -88,6 +88,8 @@ module laser_tx (
   logic [128:0] stage;         // parity and word[255:128]
   logic [131:0] rise;
   logic [131:0] fall;
+  logic [131:0] rise_n;        // complement of rise
+  logic [131:0] fall_n;        // complement of fall
   logic         stage_clk;
   logic         launch_clk;
 
@@ -115,21 +117,26 @@ module laser_tx (
     end
   end
 
+  // The launch registers hold the complement of the lane, because the flops in use have only an inverted
+  // output. That output then drives the output cell with no gate between.
   // Lane order: ctl[3:0] above data[127:0]
   always_ff @(posedge launch_clk) begin
     if (modem_rst) begin
-      rise <= '0;
+      rise_n <= '1;
     end else if (read_pending) begin
-      rise <= {toggle, ^read_data[127:0], read_group, 1'b1, read_data[127:0]};
+      rise_n <= ~{toggle, ^read_data[127:0], read_group, 1'b1, read_data[127:0]};
     end else begin
-      rise <= {fall[131:129], 1'b0, fall[127:0]};
+      rise_n <= ~{fall[131:129], 1'b0, fall[127:0]};
     end
   end
 
   // No reset here: a word in flight at reset entry still gets its low phase, and zeros follow
   always_ff @(negedge launch_clk) begin
-    fall <= {rise[131], stage[128], rise[129:128], stage[127:0]};
+    fall_n <= ~{rise[131], stage[128], rise[129:128], stage[127:0]};
   end
+
+  assign rise = ~rise_n;
+  assign fall = ~fall_n;
 
   // OUTPUT CELLS
   for (genvar i = 0; i < 132; i++) begin : g_lane
