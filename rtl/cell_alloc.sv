@@ -216,6 +216,7 @@ module cell_alloc (
   // FILL REQUEST REGISTER
   logic       request_valid;
   logic [3:0] request_bank;
+  logic [BANKS-1:0] request_select;                // one-hot of request_bank while request_valid
 
   // FILL CHOICE
   // An empty slot is filled from the next bank in turn that has free cells outside its gather
@@ -248,7 +249,7 @@ module cell_alloc (
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      fill_able[b] = ((words[b] != 7'd0) | fresh_left[b]) & ~(request_valid & (request_bank == 4'(b)));
+      fill_able[b] = ((words[b] != 7'd0) | fresh_left[b]) & ~request_select[b];
       fill_better[b] = fill_able[b] & ~slot_banks[b];
     end
     fill_candidates = (|fill_better) ? fill_better : fill_able;
@@ -262,21 +263,30 @@ module cell_alloc (
     end
   end
 
+  // The bank is picked one-hot, so that its fresh flag is an AND-OR rather than a mux behind the pick
+  logic [BANKS-1:0] fill_pick;
+  logic             fill_fresh_pick;
+
   always_comb begin
     fill_found = 1'b0;
-    fill_bank = 4'd0;
+    fill_pick = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (!fill_found && fill_candidates[b] && 4'(b) >= fill_rotation) begin
-        fill_bank = 4'(b);
+        fill_pick[b] = 1'b1;
         fill_found = 1'b1;
       end
     end
     for (int b = 0; b < BANKS; b++) begin
       if (!fill_found && fill_candidates[b]) begin
-        fill_bank = 4'(b);
+        fill_pick[b] = 1'b1;
         fill_found = 1'b1;
       end
     end
+    fill_bank = 4'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      fill_bank = fill_bank | (fill_pick[b] ? 4'(b) : 4'd0);
+    end
+    fill_fresh_pick = |(fill_pick & words_empty);
   end
 
   // FILL REQUEST
@@ -329,6 +339,7 @@ module cell_alloc (
       request_bank <= 4'd0;
       request_target <= 2'd0;
       request_fresh <= 1'b0;
+      request_select <= '0;
       fill_slot <= 2'd0;
       fill_rotation <= 4'd0;
     end else begin
@@ -344,6 +355,7 @@ module cell_alloc (
       end
       if (fill_fresh || fill_memory) begin
         request_valid <= 1'b0;
+        request_select <= '0;
       end
       if (fill_memory) begin
         memory_ce[request_bank[3:2]] <= 1'b1;
@@ -353,7 +365,8 @@ module cell_alloc (
         request_valid <= 1'b1;
         request_bank <= fill_bank;
         request_target <= fill_target;
-        request_fresh <= words_empty[fill_bank];
+        request_fresh <= fill_fresh_pick;
+        request_select <= fill_pick;
         fill_rotation <= fill_bank + 4'd1;
       end
       read_valid <= fill_memory;

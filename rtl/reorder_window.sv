@@ -9,9 +9,9 @@ module reorder_window (
   input  logic [15:0]  timeout,
 
   // LOOKUP FOR STAGE A
-  input  logic [8:0]   lookup_slot,
-  output logic         lookup_arrived,
-  output logic         lookup_dup,
+  input  logic [1:0][5:0] lookup_block,
+  output logic [1:0][7:0] lookup_arrived,
+  output logic [1:0][7:0] lookup_dup,
   output logic [1:0]   mode,
   output logic [1:0]   epoch,
   output logic         epoch_known,
@@ -75,12 +75,23 @@ module reorder_window (
   assign empty = ~|group_any;
 
   // LOOKUP
-  // The read issued last cycle clears its arrived bit only now, so the lookup masks that slot
+  // Each link reads its own block of eight slots before the arbitration, and stage B picks the
+  // slot, which keeps the arbitration and most of the 512-way selection out of one cycle. The
+  // read issued last cycle clears its arrived bit only now, so the lookup masks that slot.
   logic [8:0] cleared_slot;
+  logic [7:0] cleared_bit;
 
   assign cleared_slot = rd_seq[8:0] - 9'd1;
-  assign lookup_arrived = arrived[lookup_slot] & ~(read_clear & (lookup_slot == cleared_slot));
-  assign lookup_dup = dup[lookup_slot];
+  assign cleared_bit = 8'd1 << cleared_slot[2:0];
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [7:0] mask;
+      mask = {8{read_clear & (lookup_block[l] == cleared_slot[8:3])}} & cleared_bit;
+      lookup_arrived[l] = arrived[8*lookup_block[l] +: 8] & ~mask;
+      lookup_dup[l] = dup[8*lookup_block[l] +: 8];
+    end
+  end
 
   // POINTER LOOP
   // Passing is one cycle: four AND-OR selections, a chain of four passes and a one-hot shift
@@ -377,7 +388,6 @@ module reorder_window (
 
   logic [15:0] f_gap;
   logic [15:0] near_gap;
-  logic [15:0] result_gap;
 
   assign f_gap = f_seq - update_seq;
   assign near_gap = near_seq - update_seq;
@@ -407,7 +417,17 @@ module reorder_window (
   // cycle: a queue entry read since then still has its arrived bit for a cycle
   assign result_distance = result_slot_q - ptr_seq[8:0];
   assign result_ahead = result_found & ({1'b0, result_distance} < result_limit);
-  assign result_seq = ptr_seq + 16'(result_distance);
+  // The hit lies less than 512 ahead of the pointer, so its sequence number is the slot under
+  // the pointer's upper bits, or under those bits plus one when the slot wrapped below the pointer.
+  // Both candidates are compared with the arrivals at once, which keeps a 16-bit adder off the path.
+  logic        result_wrap;
+  logic [15:0] result_seq_same;
+  logic [15:0] result_seq_next;
+
+  assign result_wrap = (result_slot_q < ptr_seq[8:0]);
+  assign result_seq_same = {ptr_seq[15:9], result_slot_q};
+  assign result_seq_next = {ptr_seq[15:9] + 7'd1, result_slot_q};
+  assign result_seq = result_wrap ? result_seq_next : result_seq_same;
   // An arrival in the cycle of the result counts as one made during the search
   logic        near_any;
   logic [15:0] near_any_seq;
@@ -425,14 +445,17 @@ module reorder_window (
   end
 
   // Both candidates are compared with the result at once and the answer is selected after
-  logic [15:0] result_gap_update;
   logic        update_before_result;
   logic        near_seq_before_result;
 
-  assign result_gap = result_seq - near_seq;
-  assign result_gap_update = result_seq - update_seq;
-  assign near_seq_before_result = (result_gap != 16'd0) & (result_gap <= 16'd512);
-  assign update_before_result = (result_gap_update != 16'd0) & (result_gap_update <= 16'd512);
+  function automatic logic within_512(input logic [15:0] gap);
+    return (gap != 16'd0) & (gap <= 16'd512);
+  endfunction
+
+  assign near_seq_before_result = result_wrap ? within_512(result_seq_next - near_seq)
+                                              : within_512(result_seq_same - near_seq);
+  assign update_before_result = result_wrap ? within_512(result_seq_next - update_seq)
+                                            : within_512(result_seq_same - update_seq);
   assign near_before_result = (update_set && (!near_valid || arrival_before_near)) ? update_before_result
                                                                                  : near_seq_before_result;
 
@@ -461,7 +484,8 @@ module reorder_window (
 
   assign limit_less = (timeout == 16'd0) ? 16'd0 : timeout - 16'd1;
   assign aged_hold = aged_after(now - f_time, limit_less);
-  assign aged_update = aged_after(now - update_time, limit_less);
+  // An update carries the time of its stage A, exactly one cycle before now
+  assign aged_update = aged_after(16'd1, limit_less);
   assign aged_near = aged_after(now - near_time, limit_less);
   assign aged_timer = aged_after(now - timer_time, limit_less);
   assign aged_near_any = (update_set && (!near_valid || arrival_before_near)) ? aged_update : aged_near;

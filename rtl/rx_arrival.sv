@@ -19,9 +19,9 @@ module rx_arrival #(
   output logic [15:0]                now,
 
   // WINDOW LOOKUP
-  output logic [8:0]                 lookup_slot,
-  input  logic [CONTEXTS-1:0]        win_arrived,
-  input  logic [CONTEXTS-1:0]        win_dup,
+  output logic [1:0][5:0]            lookup_block,
+  input  logic [CONTEXTS-1:0][1:0][7:0] win_arrived,
+  input  logic [CONTEXTS-1:0][1:0][7:0] win_dup,
   input  logic [CONTEXTS-1:0][1:0]   win_mode,
   input  logic [CONTEXTS-1:0][1:0]   win_epoch,
   input  logic [CONTEXTS-1:0]        win_epoch_known,
@@ -116,7 +116,8 @@ module rx_arrival #(
   assign a_ctx = a_frame[HDR_CTX_LSB +: 4];
   assign a_epoch = a_frame[HDR_EPOCH_LSB +: 2];
   assign a_process = a_valid & rx_enable[pick_eb];
-  assign lookup_slot = a_seq[8:0];
+  assign lookup_block[0] = laser_frame[HDR_SEQ_LSB + 3 +: 6];
+  assign lookup_block[1] = eb_frame[HDR_SEQ_LSB + 3 +: 6];
 
   // The link that waited wins the next tie
   always_ff @(posedge clk) begin
@@ -134,24 +135,22 @@ module rx_arrival #(
 
   // STAGE A: LOOKUP
   logic        a_ctx_ok;
-  logic        a_arrived;
-  logic        a_dup_bit;
+  logic [CONTEXTS-1:0][7:0] a_arrived;
+  logic [CONTEXTS-1:0][7:0] a_dup_bit;
 
   assign a_ctx_ok = (a_ctx < 4'(CONTEXTS));
 
+  // Window blocks of every context are taken from the winning link and registered, and stage B
+  // picks the context and the slot
   always_comb begin
-    a_arrived = 1'b0;
-    a_dup_bit = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (a_ctx == 4'(c)) begin
-        a_arrived = win_arrived[c];
-        a_dup_bit = win_dup[c];
-      end
+      a_arrived[c] = win_arrived[c][pick_eb];
+      a_dup_bit[c] = win_dup[c][pick_eb];
     end
   end
 
-  // Position checks are formed for both links at once and chosen after the arbitration, so that
-  // the arbitration is not in front of the subtractions
+  // Position checks are formed for both links and every context at once, then chosen by the
+  // context and the arbitration, so that neither is in front of the subtractions
   logic [1:0] link_behind;
   logic [1:0] link_in_reach;
   logic [1:0] link_unread;
@@ -166,37 +165,31 @@ module rx_arrival #(
     for (int l = 0; l < 2; l++) begin
       logic [15:0] seq;
       logic [3:0]  ctx;
-      logic [15:0] ptr;
-      logic [15:0] rd;
-      logic        busy;
-      logic [15:0] target;
-      logic [15:0] d_ptr;
-      logic [15:0] d_rd;
-      logic [15:0] to_target;
       logic [15:0] d_prev;
       seq = (l == 0) ? laser_frame[HDR_SEQ_LSB +: 16] : eb_frame[HDR_SEQ_LSB +: 16];
       ctx = (l == 0) ? laser_frame[HDR_CTX_LSB +: 4] : eb_frame[HDR_CTX_LSB +: 4];
-      ptr = win_ptr_seq[0];
-      rd = win_rd_seq[0];
-      busy = 1'b0;
-      target = win_skip_target[0];
+      link_behind[l] = 1'b0;
+      link_in_reach[l] = 1'b0;
+      link_unread[l] = 1'b0;
+      link_out_of_range[l] = 1'b0;
+      link_below_target[l] = 1'b0;
       for (int c = 0; c < CONTEXTS; c++) begin
+        logic [15:0] d_ptr;
+        logic [15:0] d_rd;
+        logic [15:0] to_target_less;
+        d_ptr = seq - win_ptr_seq[c];
+        d_rd = seq - win_rd_seq[c];
+        // target - seq in [1, 512] is target - seq - 1 = target + ~seq in [0, 511]
+        to_target_less = win_skip_target[c] + ~seq;
         if (ctx == 4'(c)) begin
-          ptr = win_ptr_seq[c];
-          rd = win_rd_seq[c];
-          busy = win_skip_busy[c];
-          target = win_skip_target[c];
+          link_behind[l] = d_ptr[15];
+          link_in_reach[l] = (d_ptr >= 16'hFE00);
+          link_unread[l] = ~d_rd[15];
+          link_out_of_range[l] = ~d_ptr[15] & (d_rd >= 16'd512);
+          link_below_target[l] = win_skip_busy[c] & (to_target_less < 16'd512);
         end
       end
-      d_ptr = seq - ptr;
-      d_rd = seq - rd;
-      to_target = target - seq;
       d_prev = seq - b_seq;
-      link_behind[l] = d_ptr[15];
-      link_in_reach[l] = (d_ptr >= 16'hFE00);
-      link_unread[l] = ~d_rd[15];
-      link_out_of_range[l] = ~d_ptr[15] & (d_rd >= 16'd512);
-      link_below_target[l] = busy & (to_target != 16'd0) & (to_target <= 16'd512);
       link_same_seq[l] = (b_seq == seq);
       link_prev_behind[l] = d_prev[15];
       link_prev_out_of_range[l] = ~d_prev[15] & (d_prev >= 16'd512);
@@ -244,6 +237,8 @@ module rx_arrival #(
   logic [1:0]  b_epoch;
   logic        b_path;
   logic [15:0] b_time;
+  logic [CONTEXTS-1:0][7:0] b_arrived_block;
+  logic [CONTEXTS-1:0][7:0] b_dup_block;
   logic        b_arrived;
   logic        b_dup_bit;
   logic        b_behind;
@@ -300,8 +295,8 @@ module rx_arrival #(
     b_epoch <= a_epoch;
     b_path <= pick_eb;
     b_time <= now;
-    b_arrived <= a_arrived;
-    b_dup_bit <= a_dup_bit;
+    b_arrived_block <= a_arrived;
+    b_dup_block <= a_dup_bit;
     b_behind <= link_behind[pick_eb];
     b_in_reach <= link_in_reach[pick_eb];
     b_unread <= link_unread[pick_eb];
@@ -314,6 +309,18 @@ module rx_arrival #(
     b_prev_epoch_rel <= a_epoch - b_epoch;
     wr_cell <= offer_cell[a_offer];
     wr_data <= a_frame[HDR_BITS +: DATA_BITS];
+  end
+
+  // STAGE B: CONTEXT AND SLOT OF THE LOOKUP
+  always_comb begin
+    b_arrived = 1'b0;
+    b_dup_bit = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (b_ctx == 4'(c)) begin
+        b_arrived = b_arrived_block[c][b_seq[2:0]];
+        b_dup_bit = b_dup_block[c][b_seq[2:0]];
+      end
+    end
   end
 
   // STAGE B: MERGE WITH STAGE C

@@ -49,9 +49,9 @@ module rx_path #(
 
   // WINDOW SIGNALS
   logic [15:0]                now;
-  logic [8:0]                 lookup_slot;
-  logic [CONTEXTS-1:0]        win_arrived;
-  logic [CONTEXTS-1:0]        win_dup;
+  logic [1:0][5:0]            lookup_block;
+  logic [CONTEXTS-1:0][1:0][7:0] win_arrived;
+  logic [CONTEXTS-1:0][1:0][7:0] win_dup;
   logic [CONTEXTS-1:0][1:0]   win_mode;
   logic [CONTEXTS-1:0][1:0]   win_epoch;
   logic [CONTEXTS-1:0]        win_epoch_known;
@@ -121,7 +121,7 @@ module rx_path #(
     .eb_frame_take     (eb_frame_take),
     .rx_enable         (rx_enable),
     .now               (now),
-    .lookup_slot       (lookup_slot),
+    .lookup_block      (lookup_block),
     .win_arrived       (win_arrived),
     .win_dup           (win_dup),
     .win_mode          (win_mode),
@@ -180,7 +180,7 @@ module rx_path #(
       .test_en          (test_en),
       .now              (now),
       .timeout          (timeout),
-      .lookup_slot      (lookup_slot),
+      .lookup_block     (lookup_block),
       .lookup_arrived   (win_arrived[c]),
       .lookup_dup       (win_dup[c]),
       .mode             (win_mode[c]),
