@@ -210,12 +210,17 @@ result supplies [expr {![llength $bad]}] "[llength $bad] unconnected [lrange $ba
 # SCAN CHAINS
 # Each chain runs from its scan_in bit through scan flops of the clock and edge that the table gives to
 # its scan_out bit, every scan flop is on one chain, and no chain ends on a synchroniser's first stage.
+# Timing repair may put buffers or inverter pairs into a chain, so both are followed. A chain that starts
+# at its port through an input buffer ends at that port.
 proc driver_inst {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set cell [$driver getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} { return $cell }
+    if {![regexp {^(BUF|INV|CKINV)} [[$cell getMaster] getName]]} { return $cell }
     set net [[$cell findITerm A] getNet]
   }
   return ""
@@ -228,6 +233,7 @@ for {set bit 0} {$bit < [llength $scan_chains]} {incr bit} {
   set flop [driver_inst $net]
   set length 0
   set last 1
+  set started 0
   while {$flop ne "" && [string match SDF* [[$flop getMaster] getName]]} {
     lassign [clock_source [$flop findITerm CLK]] source inverted
     set rising [expr {[string match SDFH* [[$flop getMaster] getName]] != $inverted}]
@@ -235,15 +241,16 @@ for {set bit 0} {$bit < [llength $scan_chains]} {incr bit} {
     if {$last && [first_stage $flop $clock]} { lappend bad "scan_out\[$bit\] ends on synchroniser [$flop getName]" }
     set last 0
     incr length
-    set si [[$flop findITerm SI] getNet]
-    if {[llength [$si getBTerms]]} {
-      if {[[lindex [$si getBTerms] 0] getName] ne "scan_in\[$bit\]"} { lappend bad "chain $bit starts at the wrong port" }
+    set flop [driver_inst [[$flop findITerm SI] getNet]]
+    if {[lindex $flop 0] eq "port"} {
+      if {[lindex $flop 1] ne "scan_in\[$bit\]"} { lappend bad "chain $bit starts at [lindex $flop 1]" }
+      set started 1
       break
     }
-    set flop [driver_inst $si]
     if {$length > 100000} { lappend bad "chain $bit loops"; break }
   }
   if {$length == 0} { lappend bad "scan_out\[$bit\] is not driven by a scan flop" }
+  if {$length && !$started} { lappend bad "chain $bit breaks after $length flops" }
   incr on_chain $length
 }
 set scan_flops 0
