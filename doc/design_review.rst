@@ -30,7 +30,7 @@ First review
      - serious
      - The window bits read in stage 3 are merged with the context and sequence
        number of the arrival in stage 4, so only the first copy is kept.
-     - r1_copies, model arrival_pipeline
+     - copies, model arrival_pipeline
    * - R2
      - With sw_out_ready low, acceptance measured from the release pointer
        reaches entries whose cells are still unread, so a context holds more
@@ -38,7 +38,7 @@ First review
      - serious
      - An arrival is accepted only within 512 sequence numbers of the context's
        oldest entry whose cell is unread.
-     - r2_full_store, model arrival_pipeline
+     - copies, model arrival_pipeline
    * - R3
      - A frame that ends inside a link word waits for the next frame, so at
        light load a packet waits for its successor and the last packet before
@@ -46,7 +46,7 @@ First review
      - serious
      - The gearbox sends a partial word at once, padded, and the next frame
        starts a new group. The receiver discards partial bits at a group start.
-     - r3_flush
+     - idle
    * - R4
      - With the E-band FIFO full and the laser FIFO not full, a packet that must
        be duplicated is accepted. Making sw_in_ready depend on sw_in_ctx leaves
@@ -54,7 +54,7 @@ First review
      - serious
      - A two-entry holding register, with sw_in_ready from a flop. A duplicate
        leaves the register only when both paths have room.
-     - r4_fade_full, workload (accept_pct), post-CTS STA
+     - config, workload (accept_pct), post-CTS STA
    * - R5
      - Counted from a frame's first word, E-band reaches sw_out in cycle 14.
        Behind other contexts' backlogs the round robin adds up to seven cycles,
@@ -64,21 +64,21 @@ First review
        of a next-in-order arrival whose context has an empty release queue is
        issued ahead of backlog reads, which keeps order within the context. The
        planned bypass is not built, because this path meets the bound.
-     - r5_latency
+     - backlog
    * - R6
      - During rst_core_n the window groups' clock gates stay closed, so arrived
        bits survive the reset and stale descriptors are released.
      - serious
      - The domain's reset is ORed into every clock gate enable whose registers
        have a reset value, and the minimum reset length gives them two edges.
-     - resets, reset_random
+     - reset_alone, reset_mix, reset_cross
    * - R7
      - The FIFO macros store data only, so group start is lost and a far-end
        transmit reset misframes every later frame.
      - serious
      - A 128-entry flop column beside each FIFO macro carries the word's
        sideband bits on the macro's pointers.
-     - r7_link_words
+     - link
    * - R8
      - After a core reset at either end the release pointer and the far end's
        sequence numbers disagree, and every arrival is dropped until the numbers
@@ -87,14 +87,14 @@ First review
      - A restart flag and a restart epoch in the header. A newer epoch re-bases
        the context, and a receiver takes each context's first arrival after its
        own reset (with case 2 and case 4).
-     - r8_restart, model link_protocol
+     - restart, model link_protocol
    * - R9
      - Above eight contexts, a full store stalls the arrival stage and the
        receive FIFOs overflow.
      - serious
      - The receive FIFOs are never stalled by the store. An arrival that finds
        no free cell is dropped and counted.
-     - r2_full_store, run at CONTEXTS = 9
+     - copies, run at CONTEXTS = 9
    * - R10
      - The north band's strips add up to about 281 µm against a 256 µm die.
      - serious
@@ -115,20 +115,20 @@ First review
      - minor
      - The timer runs from the arrival time of the first arrived entry past the
        gap, which its descriptor holds.
-     - loss_timeout
+     - loss
    * - R13
      - A reset of one side of the configuration handshake can give a lost or
        spurious write.
      - minor
      - The core reloads the whole configuration after either side leaves reset.
-     - resets, reset_random
+     - reset_alone, reset_mix, reset_cross
    * - R14
      - Frames held in a transmit FIFO whose clock stops for more than about
        75 µs can return inside the window after the numbers wrap.
      - minor
      - A modem holds its reset while its clock is stopped, and that reset clears
        the FIFO. The integration notes state the rule.
-     - resets, Immingham-BND integration notes, Resets
+     - reset_alone, Immingham-BND integration notes, Resets
 
 Second review
 -------------
@@ -152,7 +152,7 @@ Second review
        window and the release queue empty, an arrival ahead of the range is
        dropped but starts the timeout, and at expiry the context takes the next
        arrival of any epoch as its pointer.
-     - loss_timeout, r2_full_store, model link_protocol
+     - loss, copies, model link_protocol
    * - 2
      - After a far-end restart, the slower path's flagged copy of packet 0
        re-bases the window backwards, and packets are delivered twice.
@@ -161,7 +161,7 @@ Second review
        older one is dropped, and a flagged copy of the current epoch is an
        ordinary copy. A sender's core resets lie further apart than the longest
        frame transit, so at most two epochs are in flight.
-     - r8_restart, model link_protocol
+     - restart, model link_protocol
    * - 3
      - An arrival reaches stage 4 in the cycle in which its entry is skipped.
        Its arrived bit is set behind the pointer, and the packet is later
@@ -171,7 +171,7 @@ Second review
        from then on. The skip starts only when stage 4 holds no earlier
        accepted arrival of that context, and an entry filled meanwhile is
        released.
-     - loss_timeout, model arrival_pipeline
+     - loss, model arrival_pipeline
    * - 4
      - A re-base abandons the cells of the old window, or keeps its bits and
        releases old packets under new numbers.
@@ -179,7 +179,7 @@ Second review
      - The context first sweeps its old window, releasing every stored entry in
        order, and drops its own arrivals meanwhile. It then waits for the next
        arrival of the new epoch.
-     - r8_restart, model link_protocol
+     - restart, model link_protocol
    * - 5
      - A bit error on the valid lane hides one E-band word. The frame is built
        from the wrong words, its header check passes, and a corrupt packet is
@@ -187,7 +187,7 @@ Second review
      - serious
      - A word toggle lane, a frame check over the header and the payload, and a
        hunt for the next group start after any parity or toggle error.
-     - r7_link_words
+     - link
    * - 6
      - A modem reset reaches running core logic through a synchroniser that
        times only the release, so some flops clear and others do not.
@@ -195,4 +195,4 @@ Second review
      - Where the receiving domain keeps running, assertion and release are both
        synchronised with ordinary flops, and the minimum reset length covers
        the extra edges.
-     - resets, reset_random, sign-off crossing check
+     - reset_alone, reset_mix, reset_cross, sign-off crossing check

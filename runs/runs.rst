@@ -1,0 +1,64 @@
+Runs
+====
+
+Every figure is at SS with ideal clocks unless the record says otherwise. WNS and TNS are for
+setup over all path groups; the core_clk column is the core clock's own worst slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - core_clk WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S8
+     - bd91ae0
+     - synthesis, CONTEXTS = 8
+     - 
+     - -896 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 75,910 with macros
+     - 2026-12-22-first-synthesis
+   * - S3
+     - bd91ae0
+     - synthesis, CONTEXTS = 3
+     - 
+     - -936 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 62,689 with macros
+     - 2026-12-22-first-synthesis
+   * - P1
+     - 2718e49
+     - placement
+     - -1,177
+     - -552
+     - -2,127
+     - -0.6
+     - 201,656
+     - not routed
+     - 67,814 with macros
+     - 2026-12-22-placement
+   * - P2
+     - b677ae4
+     - placement with setup repair
+     - -1,208
+     - -247
+     - -523
+     - -4.3
+     - 180,494
+     - not routed
+     - 68,671 with macros
+     - 2026-12-22-placement
