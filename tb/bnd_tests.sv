@@ -433,6 +433,34 @@ module bnd_tests;
     if (bnd_tb.laser_far.frames_seen != 1 || bnd_tb.eb_far.frames_seen != 1) begin
       scoreboard.error("the lone packets did not take one path each");
     end
+
+    // Reset weights and fades apply after a core reset until the first fade update: 4 of 5 on laser, no duplicates
+    say("clear-sky split after a core reset");
+    reg_write(ADDR_THRESH, 8);
+    bnd_tb.fade.send(128, 128, 0, 0);
+    wait_ns(100.0);
+    bnd_tb.assert_reset(bnd_tb.R_CORE);
+    wait_ns(bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+    bnd_tb.release_reset(bnd_tb.R_CORE);
+    wait_core_running();
+    wait_ns(200.0);
+    begin
+      int laser_before;
+      int eb_before;
+      int dup_before;
+      laser_before = bnd_tb.laser_far.frames_seen;
+      eb_before = bnd_tb.eb_far.frames_seen;
+      dup_before = bnd_tb.eb_far.frames_dup_seen + bnd_tb.laser_far.frames_dup_seen;
+      bnd_tb.source.queue_packets(0, 20);
+      stop_traffic();
+      wait_ns(400.0);
+      if (bnd_tb.laser_far.frames_seen - laser_before != 16 || bnd_tb.eb_far.frames_seen - eb_before != 4 ||
+          bnd_tb.eb_far.frames_dup_seen + bnd_tb.laser_far.frames_dup_seen != dup_before) begin
+        scoreboard.error($sformatf("after a core reset 20 packets gave %0d laser, %0d E-band and %0d duplicate frames, expected 16, 4 and 0",
+                                   bnd_tb.laser_far.frames_seen - laser_before, bnd_tb.eb_far.frames_seen - eb_before,
+                                   bnd_tb.eb_far.frames_dup_seen + bnd_tb.laser_far.frames_dup_seen - dup_before));
+      end
+    end
   endtask
 
   // RESETS
@@ -1150,28 +1178,35 @@ module bnd_tests;
     bnd_tb.fade.send(204, 51, 0, 0);
     wait_ns(500.0);
 
-    // path skew from duplicates, measured in core cycles
+    // path skew from duplicates, measured in core cycles, with a laser delay of its own for each context
     say("path skew");
-    reg_write(ADDR_THRESH + 4, 0);
-    bnd_tb.fade.send(204, 51, 50, 50);
-    bnd_tb.laser_far.delay_ns = 200.0;
-    for (int i = 0; i < 6; i++) begin
-      bnd_tb.source.queue_packets(1, 1);
-      core_cycles(60);
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), 0);
     end
-    wait_ns(600.0);
-    reg_read(ADDR_SKEW + 4, value);
-    begin
+    bnd_tb.fade.send(204, 51, 50, 50);
+    for (int c = 0; c < contexts; c++) begin
+      bnd_tb.laser_far.delay_ns = 120.0 + 80.0 * c;
+      for (int i = 0; i < 4; i++) begin
+        bnd_tb.source.queue_packets(c, 1);
+        core_cycles(60);
+      end
+      wait_ns(bnd_tb.laser_far.delay_ns + 250.0);
+    end
+    for (int c = 0; c < contexts; c++) begin
       int skew;
       int expected;
+      reg_read(ADDR_SKEW + 12'(4 * c), value);
       skew = value[15:0];
       if (skew > 32768) skew = 65536 - skew;
-      expected = int'(200.0 / core_ns());
+      expected = int'((120.0 + 80.0 * c) / core_ns());
       if (value[31:16] != 0 || skew < expected - 40 || skew > expected + 40) begin
-        scoreboard.error($sformatf("SKEW[1] reads 0x%08x with 200 ns of laser delay (about %0d cycles)", value, expected));
+        scoreboard.error($sformatf("SKEW[%0d] reads 0x%08x with %0.0f ns of laser delay (about %0d cycles)", c, value,
+                                   120.0 + 80.0 * c, expected));
       end
     end
-    reg_write(ADDR_THRESH + 4, THRESH_DEFAULT);
+    for (int c = 0; c < contexts; c++) begin
+      reg_write(ADDR_THRESH + 12'(4 * c), THRESH_DEFAULT);
+    end
     bnd_tb.fade.send(204, 51, 0, 0);
     bnd_tb.laser_far.delay_ns = 0.0;
 
