@@ -126,7 +126,7 @@
       "+test=reset_alone +seed=2 +verilator+error+limit+1000",
       "+test=reset_mix +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+error+limit+1000",
       "+test=reset_cross +seed=4 +verilator+error+limit+1000",
-      "+test=loss +seed=1 +verilator+error+limit+1000",
+      "+test=loss +seed=31 +verilator+rand+reset+2 +verilator+seed+31 +verilator+error+limit+1000",
       "+test=config +seed=6 +verilator+error+limit+1000",
       "+test=copies +seed=7 +verilator+error+limit+1000",
       "+test=backlog +seed=8 +verilator+error+limit+1000",

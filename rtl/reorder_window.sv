@@ -515,6 +515,21 @@ module reorder_window (
     end
   end
 
+  // SKIP DISTANCE
+  // An entry that arrived in the expiry cycle is passed while the skip is pending, so the count
+  // is taken from the pointer after that cycle's passes. Every outcome is formed from registers.
+  logic [9:0] pending_count [5];
+  logic [4:0] pending_end;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      logic [15:0] distance;
+      distance = skip_target - ptr_seq - 16'(k);
+      pending_count[k] = 10'(distance);
+      pending_end[k] = (distance == 16'd0) | (distance > 16'd512);
+    end
+  end
+
   assign skip_busy = (skip_state != SKIP_IDLE);
   assign timer_busy = timer_request | timer_outstanding;
 
@@ -585,14 +600,17 @@ module reorder_window (
           end
         end
         SKIP_PENDING: begin
-          logic [15:0] distance;
-          distance = skip_target - ptr_seq;
-          if (distance == 16'd0 || distance > 16'd512) begin
-            skip_state <= SKIP_IDLE;
-          end else begin
-            skip_state <= SKIP_ACTIVE;
-            skip_remaining <= 10'(distance);
-          end
+          logic       ends;
+          logic [9:0] count;
+          case (pass)
+            4'b0001: {ends, count} = {pending_end[1], pending_count[1]};
+            4'b0011: {ends, count} = {pending_end[2], pending_count[2]};
+            4'b0111: {ends, count} = {pending_end[3], pending_count[3]};
+            4'b1111: {ends, count} = {pending_end[4], pending_count[4]};
+            default: {ends, count} = {pending_end[0], pending_count[0]};
+          endcase
+          skip_state <= ends ? SKIP_IDLE : SKIP_ACTIVE;
+          skip_remaining <= count;
         end
         default: begin
           if ((pass[0] && skip_remaining == 10'd1) || (pass[1] && skip_remaining == 10'd2)
