@@ -170,8 +170,10 @@ Second review
      - The skip target is registered first, and arrivals below it are dropped
        from then on. The skip starts only when stage 4 holds no earlier
        accepted arrival of that context, and an entry filled meanwhile is
-       released.
-     - loss, model arrival_pipeline
+       released. The skip count is taken from the pointer after the passes of
+       the pending cycle, since an entry kept in the expiry cycle is passed
+       then (the loss run at seed 31 failed before this rule).
+     - loss (seed 31), model arrival_pipeline
    * - 4
      - A re-base abandons the cells of the old window, or keeps its bits and
        releases old packets under new numbers.

@@ -370,7 +370,10 @@ Lookups from t + 1 on drop arrivals below it as late. The arrival already in
 stage B in t + 1 was looked up earlier, and if it is kept its bit is set at the
 end of t + 1. Missing entries are passed as lost only from t + 2, and an entry
 filled meanwhile is released, not skipped. No arrived bit is ever left behind
-the pointer.
+the pointer. An entry kept in stage B in the expiry cycle itself is passed in
+t + 1, so the number of entries left to skip is counted from the pointer after
+the passes of t + 1. Counted before them, it would skip the next missing entry
+as lost while its packet is still on time.
 
 Fallen-behind context
 ~~~~~~~~~~~~~~~~~~~~~
