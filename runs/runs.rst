@@ -62,3 +62,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - not routed
      - 68,671 with macros
      - 2026-12-22-placement
+   * - P3
+     - 7adcccf
+     - placement with setup repair (CI)
+     - -1,208
+     - -201
+     - -529
+     - -4.5
+     - 288,395
+     - not routed
+     - 68,970 with macros
+     - 2026-12-22-placement
