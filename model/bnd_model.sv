@@ -249,6 +249,7 @@ package bnd_model_pkg;
     int tx_bad_context;
     int rx_good[2];
     int rx_bad_context;
+    int unsigned overflow_expected[2] = '{0, 0};   // receive FIFO overflow counts since core reset
     bit tx_exact = 1;
     bit [1:0] rx_exact = 2'b11;
     bit accounting_exact = 1;
@@ -658,6 +659,7 @@ package bnd_model_pkg;
       now_ns = t;
       core_in_reset = 1;
       core_resets.push_back(t);
+      overflow_expected = '{0, 0};
       foreach (tx_pending[i]) begin
         if (!packets[tx_pending[i]].seen[0]) packets[tx_pending[i]].excused[0] = 1;
         if (!packets[tx_pending[i]].seen[1]) packets[tx_pending[i]].excused[1] = 1;
@@ -953,8 +955,9 @@ package bnd_model_pkg;
           error($sformatf("%s: receive context counter %0d, expected %0d", where, value[G_RX_CONTEXT], rx_bad_context));
         end
       end
-      if (value[G_LASER_OVERFLOW] != 0 || value[G_EB_OVERFLOW] != 0) begin
-        error($sformatf("%s: receive FIFO overflow counters %0d/%0d", where, value[G_LASER_OVERFLOW], value[G_EB_OVERFLOW]));
+      if (value[G_LASER_OVERFLOW] != overflow_expected[LASER] || value[G_EB_OVERFLOW] != overflow_expected[EBAND]) begin
+        error($sformatf("%s: receive FIFO overflow counters %0d/%0d, expected %0d/%0d", where, value[G_LASER_OVERFLOW],
+                        value[G_EB_OVERFLOW], overflow_expected[LASER], overflow_expected[EBAND]));
       end
 
       // every good frame is delivered or dropped under one reason

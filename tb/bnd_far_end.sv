@@ -49,6 +49,7 @@ module bnd_far_end #(
   // STATISTICS
   int frames_seen = 0;
   int words_seen = 0;
+  int words_sent = 0;
   int frames_sent = 0;
   int frames_dup_seen = 0;
   real last_tx_edge = 0.0;
@@ -454,6 +455,7 @@ module bnd_far_end #(
 
     // lanes
     if (valid) begin
+      words_sent++;
       rx_data = high;
       rx_ctl = {far_toggle, high_parity, group_start, 1'b1};
       drive_low_data = low;

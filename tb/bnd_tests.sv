@@ -1566,6 +1566,110 @@ module bnd_tests;
       scoreboard.error("link faults were not counted as bad frames");
     end
     scoreboard.check_counters(after, "link");
+
+    overflow_phase();
+  endtask
+
+  // RECEIVE FIFO OVERFLOW
+  // The core clock is slowed to 4 ns for a while, outside the specified period, so that full-rate
+  // far-end traffic on both links overflows both receive FIFOs. The FIFOs start empty and hold 128
+  // words, so at most the words sent beyond 128 are lost, and at least those beyond 128 plus one read
+  // per core cycle. Lanes then stay idle for a while at the slow clock, where nothing may be counted.
+  localparam int RX_FIFO_WORDS = 128;
+  bit overflow_feed = 0;
+
+  task automatic overflow_phase();
+    int unsigned earlier[COUNTERS];
+    int unsigned after[COUNTERS];
+    int unsigned later[COUNTERS];
+    int start_words[2];
+    int sent[2];
+    int lost[2];
+    int low;
+    int high;
+    longint start_cycle;
+    longint cycles;
+    real nominal;
+    real start;
+    int unsigned tags[$];
+
+    say("receive FIFO overflow with a slow core clock");
+    read_counters(earlier);
+    if (earlier[G_LASER_OVERFLOW] != 0 || earlier[G_EB_OVERFLOW] != 0) begin
+      scoreboard.error($sformatf("overflow counters %0d/%0d before the overflow phase", earlier[G_LASER_OVERFLOW],
+                                 earlier[G_EB_OVERFLOW]));
+    end
+    nominal = bnd_tb.core_ns;
+    start = $realtime;
+    scoreboard.link_risk(LASER, start - 50.0, start + 3000.0);
+    scoreboard.link_risk(EBAND, start - 50.0, start + 3000.0);
+    start_words[LASER] = bnd_tb.laser_far.words_sent;
+    start_words[EBAND] = bnd_tb.eb_far.words_sent;
+    start_cycle = bnd_tb.core_cycle;
+    bnd_tb.core_ns = 4.0;
+
+    // full-rate frames on both links
+    overflow_feed = 1;
+    fork
+      while (overflow_feed) begin
+        while (bnd_tb.laser_far.out_queue.size() < 12) void'(far_send(random_range(0, contexts - 1), 1));
+        while (bnd_tb.eb_far.out_queue.size() < 4) void'(far_send(random_range(0, contexts - 1), 2));
+        wait_ns(1.0);
+      end
+    join_none
+    wait_ns(600.0);
+    overflow_feed = 0;
+    while (!bnd_tb.laser_far.idle() || !bnd_tb.eb_far.idle()) wait_ns(1.0);
+    wait_ns(600.0);
+    sent[LASER] = bnd_tb.laser_far.words_sent - start_words[LASER];
+    sent[EBAND] = bnd_tb.eb_far.words_sent - start_words[EBAND];
+    cycles = bnd_tb.core_cycle - start_cycle;
+    bnd_tb.core_ns = nominal;
+
+    // the counts against the words sent
+    wait_ns(300.0);
+    read_counters(after);
+    lost[LASER] = after[G_LASER_OVERFLOW];
+    lost[EBAND] = after[G_EB_OVERFLOW];
+    for (int link = 0; link < 2; link++) begin
+      high = sent[link] - RX_FIFO_WORDS;
+      low = sent[link] - RX_FIFO_WORDS - int'(cycles) - 8;
+      $display("overflow link %0d: %0d words sent in %0d core cycles, %0d counted as lost (bounds %0d..%0d)", link,
+               sent[link], cycles, lost[link], low, high);
+      if (lost[link] == 0 || lost[link] > high || lost[link] < low) begin
+        scoreboard.error($sformatf("link %0d overflow counter reads %0d after %0d words in %0d slow cycles, expected %0d..%0d",
+                                   link, lost[link], sent[link], cycles, low, high));
+      end
+    end
+    scoreboard.overflow_expected[LASER] = lost[LASER];
+    scoreboard.overflow_expected[EBAND] = lost[EBAND];
+
+    // framing and delivery recover at the specified period
+    say("recovery after overflow");
+    wait_ns(400 * core_ns() + 300.0);
+    synchronise_contexts();
+    for (int i = 0; i < 40; i++) begin
+      tags.push_back(far_send(i % contexts, i % 3 == 2 ? 2 : 1));
+      core_cycles(4);
+    end
+    foreach (tags[i]) wait_delivered(tags[i], 2000.0, "delivery after overflow");
+    drain();
+    read_counters(later);
+    if (later[G_LASER_GOOD] == after[G_LASER_GOOD] || later[G_EB_GOOD] == after[G_EB_GOOD]) begin
+      scoreboard.error("no good frames after the overflow phase");
+    end
+    if (later[G_LASER_BAD] != after[G_LASER_BAD] || later[G_EB_BAD] != after[G_EB_BAD]) begin
+      scoreboard.error($sformatf("bad frames after the overflow phase: %0d/%0d", later[G_LASER_BAD] - after[G_LASER_BAD],
+                                 later[G_EB_BAD] - after[G_EB_BAD]));
+    end
+    scoreboard.check_counters(later, "after overflow");
+  endtask
+
+  // Both overflow counters at the end of a run, while the core is out of reset.
+  task automatic check_overflow_counters();
+    if (bnd_tb.reset_active[bnd_tb.R_CORE] || bnd_tb.reset_active[bnd_tb.R_AHB]) return;
+    reg_expect(ADDR_COUNT + 12'(4 * G_LASER_OVERFLOW), scoreboard.overflow_expected[LASER], "laser overflow counter at the end");
+    reg_expect(ADDR_COUNT + 12'(4 * G_EB_OVERFLOW), scoreboard.overflow_expected[EBAND], "E-band overflow counter at the end");
   endtask
 
   // RESTARTS
@@ -1774,6 +1878,7 @@ module bnd_tests;
       "random": test_random();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
+    check_overflow_counters();
     $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent",
              test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
              bnd_tb.eb_far.frames_seen);
