@@ -56,3 +56,11 @@ Not run by CI
 Coverage, gate simulation, crossings, the whole timing and layout groups, and the decks: the
 design is not routed. The utilization check compares with the plan but does not fail above it;
 66.1% against 63% is listed in the README as open.
+
+Sign-off step on commit 5879f0b
+-------------------------------
+
+Commits after 7adcccf change only the bench, the documents and the records, so only the
+sign-off step was repeated on 5879f0b, from an empty build folder: lock, design and bench
+passed (20 of 20 items), and the mutants check stayed open at 22 of 30 with the control set
+passing.
