@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include model/murphi/model.mk
+include checks/sim_checks.mk
 
 DESIGN_TOP = bnd
 BUILD ?= build/bnd
