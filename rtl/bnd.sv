@@ -104,12 +104,13 @@ module bnd #(
   logic                       snap_busy;
   logic [31:0]                snap_value;
   logic [3:0]                 cfg_ctrl;
-  logic [15:0]                cfg_timeout;
+  logic [15:0]                cfg_timeout_less;
   logic [CONTEXTS-1:0][7:0]   cfg_thresh;
   logic [EPOCH_BITS-1:0]      cfg_epoch;
   logic                       cfg_loaded;
   logic                       snap_take;
   logic [7:0]                 snap_sel;
+  logic                       snap_capture;
   logic [COUNTERS-1:0][2:0]   count_inc;
   logic [CONTEXTS-1:0][15:0]  skew;
 
@@ -143,41 +144,43 @@ module bnd #(
   );
 
   cfg_sync #(.CONTEXTS(CONTEXTS)) u_cfg_sync (
-    .test_en       (test_en),
-    .hclk          (hclk),
-    .h_rst         (h_rst),
-    .core_rst_h    (core_rst_h),
-    .core_need_h   (core_need_h),
-    .cfg_send      (cfg_send),
-    .cfg_answer    (cfg_answer),
-    .cfg_ctrl_h    (cfg_ctrl_h),
-    .cfg_timeout_h (cfg_timeout_h),
-    .cfg_thresh_h  (cfg_thresh_h),
-    .cfg_epoch_h   (cfg_epoch_h),
-    .cfg_busy      (cfg_busy),
-    .snap_start    (snap_start),
-    .snap_sel_h    (snap_sel_h),
-    .snap_busy     (snap_busy),
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .cfg_ctrl      (cfg_ctrl),
-    .cfg_timeout   (cfg_timeout),
-    .cfg_thresh    (cfg_thresh),
-    .cfg_epoch     (cfg_epoch),
-    .cfg_loaded    (cfg_loaded),
-    .snap_take     (snap_take),
-    .snap_sel      (snap_sel)
+    .test_en          (test_en),
+    .hclk             (hclk),
+    .h_rst            (h_rst),
+    .core_rst_h       (core_rst_h),
+    .core_need_h      (core_need_h),
+    .cfg_send         (cfg_send),
+    .cfg_answer       (cfg_answer),
+    .cfg_ctrl_h       (cfg_ctrl_h),
+    .cfg_timeout_h    (cfg_timeout_h),
+    .cfg_thresh_h     (cfg_thresh_h),
+    .cfg_epoch_h      (cfg_epoch_h),
+    .cfg_busy         (cfg_busy),
+    .snap_start       (snap_start),
+    .snap_sel_h       (snap_sel_h),
+    .snap_busy        (snap_busy),
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .cfg_ctrl         (cfg_ctrl),
+    .cfg_timeout_less (cfg_timeout_less),
+    .cfg_thresh       (cfg_thresh),
+    .cfg_epoch        (cfg_epoch),
+    .cfg_loaded       (cfg_loaded),
+    .snap_take        (snap_take),
+    .snap_sel         (snap_sel),
+    .snap_capture     (snap_capture)
   );
 
   stats #(.CONTEXTS(CONTEXTS)) u_stats (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .test_en    (test_en),
-    .count_inc  (count_inc),
-    .skew       (skew),
-    .snap_take  (snap_take),
-    .snap_sel   (snap_sel),
-    .snap_value (snap_value)
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .test_en      (test_en),
+    .count_inc    (count_inc),
+    .skew         (skew),
+    .snap_take    (snap_take),
+    .snap_sel     (snap_sel),
+    .snap_capture (snap_capture),
+    .snap_value   (snap_value)
   );
 
   // TRANSMIT
@@ -275,12 +278,18 @@ module bnd #(
   // RECEIVE LINKS
   logic         laser_rx_frame_valid;
   logic [287:0] laser_rx_frame;
+  logic [31:0]  laser_rx_header;
+  logic [63:0]  laser_rx_block;
+  logic [7:0]   laser_rx_crc;
   logic         laser_rx_frame_take;
   logic         laser_good_event;
   logic         laser_bad_event;
   logic         laser_overflow_event;
   logic         eb_rx_frame_valid;
   logic [287:0] eb_rx_frame;
+  logic [31:0]  eb_rx_header;
+  logic [63:0]  eb_rx_block;
+  logic [7:0]   eb_rx_crc;
   logic         eb_rx_frame_take;
   logic         eb_good_event;
   logic         eb_bad_event;
@@ -296,6 +305,9 @@ module bnd #(
     .laser_rx_ctl   (laser_rx_ctl),
     .frame_valid    (laser_rx_frame_valid),
     .frame          (laser_rx_frame),
+    .frame_header   (laser_rx_header),
+    .frame_block    (laser_rx_block),
+    .frame_crc      (laser_rx_crc),
     .frame_take     (laser_rx_frame_take),
     .good_event     (laser_good_event),
     .bad_event      (laser_bad_event),
@@ -312,6 +324,9 @@ module bnd #(
     .eb_rx_ctl      (eb_rx_ctl),
     .frame_valid    (eb_rx_frame_valid),
     .frame          (eb_rx_frame),
+    .frame_header   (eb_rx_header),
+    .frame_block    (eb_rx_block),
+    .frame_crc      (eb_rx_crc),
     .frame_take     (eb_rx_frame_take),
     .good_event     (eb_good_event),
     .bad_event      (eb_bad_event),
@@ -343,12 +358,18 @@ module bnd #(
     .test_en           (test_en),
     .laser_frame_valid (laser_rx_frame_valid),
     .laser_frame       (laser_rx_frame),
+    .laser_header      (laser_rx_header),
+    .laser_block       (laser_rx_block),
+    .laser_frame_crc   (laser_rx_crc),
     .laser_frame_take  (laser_rx_frame_take),
     .eb_frame_valid    (eb_rx_frame_valid),
     .eb_frame          (eb_rx_frame),
+    .eb_header         (eb_rx_header),
+    .eb_block          (eb_rx_block),
+    .eb_frame_crc      (eb_rx_crc),
     .eb_frame_take     (eb_rx_frame_take),
     .rx_enable         (cfg_ctrl[3:2]),
-    .timeout           (cfg_timeout),
+    .timeout_less      (cfg_timeout_less),
     .wr_valid          (wr_valid),
     .wr_cell           (wr_cell),
     .wr_data           (wr_data),

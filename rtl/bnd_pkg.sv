@@ -81,6 +81,56 @@ package bnd_pkg;
   localparam logic [7:0] LASER_WEIGHT_RESET = 8'd204;
   localparam logic [7:0] EB_WEIGHT_RESET = 8'd51;
 
+  // SEQUENCE AND TIME ARITHMETIC
+  // Differences and compares of 16-bit sequence numbers and times are written as a carry-prefix network
+  // of four levels, so that synthesis keeps a fast form however much slack its own estimate sees.
+  function automatic logic [16:0] prefix_add(input logic [15:0] a, input logic [15:0] b, input logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [16:0] carry;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 16; span = span * 2) begin
+      logic [15:0] next_generate;
+      logic [15:0] next_propagate;
+      for (int i = 0; i < 16; i++) begin
+        if (i >= span) begin
+          next_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+          next_propagate[i] = group_propagate[i] & group_propagate[i - span];
+        end else begin
+          next_generate[i] = group_generate[i];
+          next_propagate[i] = group_propagate[i];
+        end
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    carry[0] = carry_in;
+    for (int i = 1; i <= 16; i++) begin
+      carry[i] = group_generate[i - 1];
+    end
+    return {carry[16], propagate_bits ^ carry[15:0]};
+  endfunction
+
+  // a - b modulo 65536
+  function automatic logic [15:0] seq_diff(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = prefix_add(a, ~b, 1'b1);
+    return sum[15:0];
+  endfunction
+
+  // a >= b as unsigned numbers
+  function automatic logic seq_ge(input logic [15:0] a, input logic [15:0] b);
+    logic [16:0] sum;
+    sum = prefix_add(a, ~b, 1'b1);
+    return sum[16];
+  endfunction
+
   // Frame check: CRC-8 (x^8+x^2+x+1), zero start, header bits 23:0 then the packet, LSB first
   function automatic logic [7:0] frame_crc8(input logic [FRAME_BITS-1:0] frame);
     logic [7:0] crc;

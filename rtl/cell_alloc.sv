@@ -7,6 +7,7 @@ module cell_alloc (
   // OFFERS
   output logic [3:0]       offer_valid,
   output logic [3:0][11:0] offer_cell,
+  output logic [3:0][3:0]  offer_bank,     // copy of the offers' bank bits for the release unit
   input  logic             consume_valid,
   input  logic [1:0]       consume_index,
 
@@ -18,6 +19,15 @@ module cell_alloc (
   localparam int BANKS = 16;
   localparam int GROUPS = 4;
   localparam int SLOTS = 4;
+
+  // Lowest set bit, each one formed from the bits below it, so that no chain runs through the word
+  function automatic logic [BANKS-1:0] first_one(input logic [BANKS-1:0] bits);
+    logic [BANKS-1:0] first;
+    for (int b = 0; b < BANKS; b++) begin
+      first[b] = bits[b] & ~|(bits & BANKS'((1 << b) - 1));
+    end
+    return first;
+  endfunction
 
   // FREE REGISTER
   logic        free_q_valid;
@@ -96,7 +106,6 @@ module cell_alloc (
   logic [SLOTS-1:0] slot_live;
   logic [SLOTS-1:0] slot_new_bank;
   logic [SLOTS-1:0] slot_other_bank;
-  logic [3:0]       consumed_bank;
   logic             take_slot;
   logic [1:0]       take_slot_index;
   logic [BANKS-1:0] gather_live;
@@ -107,49 +116,61 @@ module cell_alloc (
   logic [3:0]       gather_rotation;
   logic [11:0]      refill_cell;
 
-  // Bank of the offer consumed in the last cycle
-  logic consumed_valid;
+
+  // Which sources hold a bank that no offer holds only steers the preference, so those flags are
+  // formed a cycle ahead and registered; whether a source has a cell at all is always current.
+  logic [SLOTS-1:0] slot_fresh_bank_q;
+  logic [SLOTS-1:0] slot_apart_q;
+  logic [BANKS-1:0] offered_banks_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      consumed_valid <= 1'b0;
-      consumed_bank <= 4'd0;
+      slot_fresh_bank_q <= '0;
+      slot_apart_q <= '0;
+      offered_banks_q <= '0;
     end else begin
-      consumed_valid <= consume_valid;
-      consumed_bank <= offer_reg_cell[consume_index][3:0];
+      for (int s = 0; s < SLOTS; s++) begin
+        logic fresh;
+        fresh = 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          fresh = fresh & ~(offer_reg_valid[k] & (offer_reg_cell[k][3:0] == slot_bank[s]));
+        end
+        slot_fresh_bank_q[s] <= fresh;
+        slot_apart_q[s] <= ~(consume_valid & (slot_bank[s] == offer_reg_cell[consume_index][3:0]));
+      end
+      offered_banks_q <= offered_banks;
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_live[s] = (slot_count[s] != 3'd0);
-      slot_new_bank[s] = slot_live[s];
-      for (int k = 0; k < 4; k++) begin
-        slot_new_bank[s] = slot_new_bank[s] & ~(offer_reg_valid[k] & (offer_reg_cell[k][3:0] == slot_bank[s]));
-      end
-      slot_other_bank[s] = slot_live[s] & ~(consumed_valid & (slot_bank[s] == consumed_bank));
+      slot_new_bank[s] = slot_live[s] & slot_fresh_bank_q[s];
+      slot_other_bank[s] = slot_live[s] & slot_apart_q[s];
     end
     for (int b = 0; b < BANKS; b++) begin
       gather_live[b] = (gather_count[b] != 3'd0) & ~spill[b];
-      gather_new[b] = gather_live[b] & ~offered_banks[b];
+      gather_new[b] = gather_live[b] & ~offered_banks_q[b];
     end
     take_gather = refill_needed & ((~(|slot_new_bank) & (|gather_new)) | (~(|slot_live) & (|gather_live)));
     gather_choice = (~(|slot_new_bank) & (|gather_new)) ? gather_new : gather_live;
     take_slot = refill_needed & ~take_gather & (|slot_live);
-    // Within a class the emptiest slot goes first, so that slots run dry one at a time
+    // Within a class the emptiest slot goes first, so that slots run dry one at a time; ties go
+    // to the lower slot. Each slot is compared with every other at once.
     take_slot_index = 2'd0;
     begin
       logic [SLOTS-1:0] slot_class;
-      logic             picked;
       slot_class = (|slot_new_bank) ? slot_new_bank : ((|slot_other_bank) ? slot_other_bank : slot_live);
-      picked = 1'b0;
-      for (int n = 1; n <= 4; n++) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (!picked && slot_class[s] && slot_count[s] == 3'(n)) begin
-            take_slot_index = 2'(s);
-            picked = 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        logic beaten;
+        beaten = 1'b0;
+        for (int o = 0; o < SLOTS; o++) begin
+          if (o != s) begin
+            beaten = beaten | (slot_class[o] & ((slot_count[o] < slot_count[s])
+                                                | ((slot_count[o] == slot_count[s]) & (o < s))));
           end
         end
+        take_slot_index = take_slot_index | ({2{slot_class[s] & ~beaten}} & 2'(s));
       end
     end
   end
@@ -160,25 +181,11 @@ module cell_alloc (
 
   always_comb begin
     logic [BANKS-1:0] upper;
-    logic             found;
     for (int b = 0; b < BANKS; b++) begin
       upper[b] = gather_choice[b] & (4'(b) >= gather_rotation);
       gather_top[b] = gather_entry[b][2'(gather_count[b] - 3'd1)];
     end
-    gather_pick = '0;
-    found = 1'b0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (!found && upper[b]) begin
-        gather_pick[b] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      if (!found && gather_choice[b]) begin
-        gather_pick[b] = 1'b1;
-        found = 1'b1;
-      end
-    end
+    gather_pick = first_one((|upper) ? upper : gather_choice);
     gather_bank = 4'd0;
     for (int b = 0; b < BANKS; b++) begin
       gather_bank = gather_bank | (gather_pick[b] ? 4'(b) : 4'd0);
@@ -200,12 +207,14 @@ module cell_alloc (
     if (rst) begin
       offer_reg_valid <= 4'b0000;
       offer_reg_cell <= '0;
+      offer_bank <= '0;
       gather_rotation <= 4'd0;
     end else begin
       offer_reg_valid <= offer_keep;
       if (take_slot || take_gather) begin
         offer_reg_valid[refill_slot] <= 1'b1;
         offer_reg_cell[refill_slot] <= refill_cell;
+        offer_bank[refill_slot] <= refill_cell[3:0];
       end
       if (take_gather) begin
         gather_rotation <= gather_bank + 4'd1;
@@ -235,6 +244,10 @@ module cell_alloc (
   logic             fill_memory;
   logic             request_free;
 
+  // The banks that the slots hold only steer the preference, so they are taken from the last
+  // cycle's registers; whether a bank can fill at all is always current.
+  logic [BANKS-1:0] slot_banks_q;
+
   always_comb begin
     fill_open = 1'b0;
     fill_target = 2'd0;
@@ -250,9 +263,17 @@ module cell_alloc (
     end
     for (int b = 0; b < BANKS; b++) begin
       fill_able[b] = ((words[b] != 7'd0) | fresh_left[b]) & ~request_select[b];
-      fill_better[b] = fill_able[b] & ~slot_banks[b];
+      fill_better[b] = fill_able[b] & ~slot_banks_q[b];
     end
     fill_candidates = (|fill_better) ? fill_better : fill_able;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_banks_q <= '0;
+    end else begin
+      slot_banks_q <= slot_banks;
+    end
   end
 
   logic [BANKS-1:0] words_empty;
@@ -268,20 +289,12 @@ module cell_alloc (
   logic             fill_fresh_pick;
 
   always_comb begin
-    fill_found = 1'b0;
-    fill_pick = '0;
+    logic [BANKS-1:0] upper;
     for (int b = 0; b < BANKS; b++) begin
-      if (!fill_found && fill_candidates[b] && 4'(b) >= fill_rotation) begin
-        fill_pick[b] = 1'b1;
-        fill_found = 1'b1;
-      end
+      upper[b] = fill_candidates[b] & (4'(b) >= fill_rotation);
     end
-    for (int b = 0; b < BANKS; b++) begin
-      if (!fill_found && fill_candidates[b]) begin
-        fill_pick[b] = 1'b1;
-        fill_found = 1'b1;
-      end
-    end
+    fill_found = |fill_candidates;
+    fill_pick = first_one((|upper) ? upper : fill_candidates);
     fill_bank = 4'd0;
     for (int b = 0; b < BANKS; b++) begin
       fill_bank = fill_bank | (fill_pick[b] ? 4'(b) : 4'd0);

@@ -26,12 +26,13 @@ module cfg_sync
   input  logic                       core_clk,
   input  logic                       core_rst,
   output logic [3:0]                 cfg_ctrl,
-  output logic [15:0]                cfg_timeout,    // never 0
+  output logic [15:0]                cfg_timeout_less, // max(TIMEOUT, 1) - 1
   output logic [CONTEXTS-1:0][7:0]   cfg_thresh,
   output logic [EPOCH_BITS-1:0]      cfg_epoch,
   output logic                       cfg_loaded,     // answer received since core reset
   output logic                       snap_take,
-  output logic [7:0]                 snap_sel
+  output logic [7:0]                 snap_sel,
+  output logic                       snap_capture    // the cycle after snap_take
 );
 
   localparam int CFG_BITS = 1 + EPOCH_BITS + 8 * CONTEXTS + 16 + 4;
@@ -89,8 +90,10 @@ module cfg_sync
     .gclk    (cfg_hold_clk)
   );
 
+  // The held word carries max(TIMEOUT, 1) - 1, formed here on hclk, which the windows compare with
   always_ff @(posedge cfg_hold_clk) begin
-    cfg_hold_q <= {cfg_answer, cfg_epoch_h, cfg_thresh_h, cfg_timeout_h, cfg_ctrl_h};
+    cfg_hold_q <= {cfg_answer, cfg_epoch_h, cfg_thresh_h,
+                   (cfg_timeout_h == '0) ? 16'd0 : cfg_timeout_h - 16'd1, cfg_ctrl_h};
   end
 
   bnd_sync #(.WIDTH(1), .STAGES(2)) u_cfg_ack_sync (
@@ -106,7 +109,7 @@ module cfg_sync
   logic                     hold_answer;
   logic [EPOCH_BITS-1:0]    hold_epoch;
   logic [CONTEXTS-1:0][7:0] hold_thresh;
-  logic [15:0]              hold_timeout;
+  logic [15:0]              hold_timeout_less;
   logic [3:0]               hold_ctrl;
   logic                     cfg_clk;
   logic                     answered_c;
@@ -119,7 +122,7 @@ module cfg_sync
   );
 
   assign cfg_capture = (cfg_req_c != cfg_ack_c) & ~link_rst_c;
-  assign {hold_answer, hold_epoch, hold_thresh, hold_timeout, hold_ctrl} = cfg_hold_q;
+  assign {hold_answer, hold_epoch, hold_thresh, hold_timeout_less, hold_ctrl} = cfg_hold_q;
 
   always_ff @(posedge core_clk) begin
     if (link_rst_c) begin
@@ -141,12 +144,20 @@ module cfg_sync
   always_ff @(posedge cfg_clk) begin
     if (core_rst) begin
       cfg_ctrl <= CTRL_RESET[3:0];
-      cfg_timeout <= TIMEOUT_RESET;
       cfg_thresh <= {CONTEXTS{THRESH_RESET}};
     end else begin
       cfg_ctrl <= hold_ctrl;
-      cfg_timeout <= (hold_timeout == '0) ? 16'd1 : hold_timeout;
       cfg_thresh <= hold_thresh;
+    end
+  end
+
+  // The timeout limit feeds only the reorder windows. It loads at the same edges as the rest but
+  // on the plain clock, so that placement is free to put it beside the windows.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_timeout_less <= TIMEOUT_RESET - 16'd1;
+    end else if (cfg_capture) begin
+      cfg_timeout_less <= hold_timeout_less;
     end
   end
 
@@ -218,14 +229,20 @@ module cfg_sync
     .q   (snap_req_c)
   );
 
-  assign snap_take = (snap_req_c != snap_ack_c) & ~link_rst_c;
+  // The counters decode the selection at snap_take and capture the value one cycle later, so the
+  // acknowledge toggles at the end of the capture cycle.
+  assign snap_take = (snap_req_c != snap_ack_c) & ~snap_capture & ~link_rst_c;
   assign snap_sel = snap_sel_q;
 
   always_ff @(posedge core_clk) begin
     if (link_rst_c) begin
       snap_ack_c <= 1'b0;
+      snap_capture <= 1'b0;
     end else begin
-      snap_ack_c <= snap_req_c;
+      snap_capture <= snap_take;
+      if (snap_capture) begin
+        snap_ack_c <= snap_req_c;
+      end
     end
   end
 

@@ -13,6 +13,9 @@ module eb_deframer (
   // FRAMES
   output logic         frame_valid,
   output logic [287:0] frame,
+  output logic [31:0]  frame_header,
+  output logic [63:0]  frame_block,
+  output logic [7:0]   frame_crc,      // computed check byte, compared by the consumer
   input  logic         frame_take,
 
   // COUNTER EVENTS
@@ -65,7 +68,6 @@ module eb_deframer (
   logic [31:0]  gathered [8];
   logic [1:0]   free;
   logic         move;
-  logic         frame_ok;
   logic         new_frame;
   logic [287:0] assembled;
   logic         word_clk;
@@ -105,9 +107,12 @@ module eb_deframer (
     end
   end
 
-  frame_check u_check (
+  // The check byte is computed here and queued with the frame; the arrival stage compares it
+  logic [7:0] assembled_crc;
+
+  frame_crc u_crc (
     .frame (assembled),
-    .ok    (frame_ok)
+    .crc   (assembled_crc)
   );
 
   // A word that completes a frame waits while the output has no free entry
@@ -115,7 +120,7 @@ module eb_deframer (
 
   assign held_up = word_valid & word_completes & (free == 2'd0);
   assign move = word_valid & ~held_up;
-  assign new_frame = move & word_completes & frame_ok;
+  assign new_frame = move & word_completes;
 
   // GATHER REGISTER
   // Slice s of 32 bits takes word half h at word position p (frame 0: p = s/2, frame 1: slice 0 at 4)
@@ -167,27 +172,46 @@ module eb_deframer (
 
   // OUTPUT
   frame_queue u_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .test_en     (test_en),
-    .in_load     (move & word_completes),
-    .in_valid    (new_frame),
-    .in_frame    (assembled),
-    .free        (free),
-    .frame_valid (frame_valid),
-    .frame       (frame),
-    .frame_take  (frame_take)
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .in_load      (new_frame),
+    .in_frame     (assembled),
+    .in_crc       (assembled_crc),
+    .free         (free),
+    .frame_valid  (frame_valid),
+    .frame        (frame),
+    .frame_header (frame_header),
+    .frame_block  (frame_block),
+    .frame_crc    (frame_crc),
+    .frame_take   (frame_take)
   );
 
   // COUNTER EVENTS
-  // Registered, so that the frame check ends here; counts trail by one cycle
+  // The check of a completed frame is registered and compared a cycle later; counts trail by two cycles
+  logic       checked;
+  logic       dropped;
+  logic [7:0] checked_crc;
+  logic [7:0] checked_byte;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      checked <= 1'b0;
+      dropped <= 1'b0;
       good_event <= 1'b0;
       bad_event <= 1'b0;
     end else begin
-      good_event <= new_frame;
-      bad_event <= move & (word_discard | (word_completes & ~frame_ok));
+      checked <= new_frame;
+      dropped <= move & word_discard;
+      good_event <= checked & (checked_crc == checked_byte);
+      bad_event <= dropped | (checked & (checked_crc != checked_byte));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_frame) begin
+      checked_crc <= assembled_crc;
+      checked_byte <= assembled[bnd_pkg::HDR_CHECK_LSB +: 8];
     end
   end
 

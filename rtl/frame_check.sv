@@ -1,16 +1,15 @@
-// Frame check: recomputes the CRC-8 of a received frame and compares it with the header's check byte.
+// Frame check: compares the check byte computed by the deframer with the one in the header.
 module frame_check (
-  input  logic [287:0] frame,
-  output logic         ok
+  input  logic [31:0] header,
+  input  logic [7:0]  crc,
+  output logic        ok
 );
 
-  logic [7:0] crc;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] unused;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  frame_crc u_crc (
-    .frame (frame),
-    .crc   (crc)
-  );
-
-  assign ok = crc == frame[bnd_pkg::HDR_CHECK_LSB +: 8];
+  assign unused = header;
+  assign ok = crc == header[bnd_pkg::HDR_CHECK_LSB +: 8];
 
 endmodule

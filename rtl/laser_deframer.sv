@@ -13,6 +13,9 @@ module laser_deframer (
   // FRAMES
   output logic         frame_valid,
   output logic [287:0] frame,
+  output logic [31:0]  frame_header,
+  output logic [63:0]  frame_block,
+  output logic [7:0]   frame_crc,      // computed check byte, compared by the consumer
   input  logic         frame_take,
 
   // COUNTER EVENTS
@@ -77,7 +80,6 @@ module laser_deframer (
   logic [31:0] residue [8];
   logic [1:0]  free;
   logic        move;
-  logic        frame_ok;
   logic        new_frame;
   logic [287:0] assembled;
   logic        word_clk;
@@ -118,17 +120,49 @@ module laser_deframer (
     assembled[287:256] = word[7];
   end
 
-  frame_check u_check (
-    .frame (assembled),
-    .ok    (frame_ok)
+  // CHECK BYTE
+  // The check byte is queued with the frame and compared by the arrival stage. It is linear in the
+  // frame bits, so it is the XOR of each chunk's share at its place in the frame. The residue's shares
+  // are formed when the residue is loaded, which leaves only the word's shares for this cycle.
+  logic [7:0]   residue_share [8];
+  logic [7:0]   next_share [8];
+  logic [287:0] word_part;
+  logic [7:0]   word_crc;
+  logic [7:0]   residue_crc;
+  logic [7:0]   assembled_crc;
+
+  for (genvar k = 0; k < 8; k++) begin : g_share
+    frame_crc u_share (
+      .frame (288'(word[k]) << (32 * k)),
+      .crc   (next_share[k])
+    );
+  end
+
+  always_comb begin
+    word_part[31:0] = '0;
+    for (int k = 1; k < 8; k++) begin
+      word_part[32*k +: 32] = from_residue[k] ? 32'd0 : word[k-1];
+    end
+    word_part[287:256] = word[7];
+    residue_crc = residue_share[0];
+    for (int k = 1; k < 8; k++) begin
+      residue_crc = residue_crc ^ (from_residue[k] ? residue_share[k] : 8'd0);
+    end
+  end
+
+  frame_crc u_word_crc (
+    .frame (word_part),
+    .crc   (word_crc)
   );
+
+  assign assembled_crc = word_crc ^ residue_crc;
 
   // A word that completes a frame waits while the output has no free entry
   logic held_up;
 
   assign held_up = word_valid & word_completes & (free == 2'd0);
   assign move = word_valid & ~held_up;
-  assign new_frame = move & word_completes & frame_ok;
+  assign new_frame = move & word_completes;
 
   bnd_icg u_residue_icg (
     .clk     (clk),
@@ -140,6 +174,7 @@ module laser_deframer (
 
   always_ff @(posedge residue_clk) begin
     residue <= word;
+    residue_share <= next_share;
   end
 
   // READ ISSUE
@@ -152,27 +187,61 @@ module laser_deframer (
 
   // OUTPUT
   frame_queue u_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .test_en     (test_en),
-    .in_load     (move & word_completes),
-    .in_valid    (new_frame),
-    .in_frame    (assembled),
-    .free        (free),
-    .frame_valid (frame_valid),
-    .frame       (frame),
-    .frame_take  (frame_take)
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .in_load      (new_frame),
+    .in_frame     (assembled),
+    .in_crc       (assembled_crc),
+    .free         (free),
+    .frame_valid  (frame_valid),
+    .frame        (frame),
+    .frame_header (frame_header),
+    .frame_block  (frame_block),
+    .frame_crc    (frame_crc),
+    .frame_take   (frame_take)
   );
 
   // COUNTER EVENTS
-  // Registered, so that the frame check ends here; counts trail by one cycle
+  // The check of a completed frame is registered and compared a cycle later; counts trail by two cycles
+  logic       checked;
+  logic       dropped;
+  logic [7:0] checked_crc;
+  logic [7:0] checked_byte;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      checked <= 1'b0;
+      dropped <= 1'b0;
       good_event <= 1'b0;
       bad_event <= 1'b0;
     end else begin
-      good_event <= new_frame;
-      bad_event <= move & (word_discard | (word_completes & ~frame_ok));
+      checked <= new_frame;
+      dropped <= move & word_discard;
+      good_event <= checked & (checked_crc == checked_byte);
+      bad_event <= dropped | (checked & (checked_crc != checked_byte));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_frame) begin
+      checked_crc <= assembled_crc;
+      checked_byte <= assembled[bnd_pkg::HDR_CHECK_LSB +: 8];
+    end
+  end
+
+  // CHECKS
+  logic [7:0] direct_crc;
+
+  frame_crc u_direct_crc (
+    .frame (assembled),
+    .crc   (direct_crc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst && word_valid && word_completes) begin
+      assert (assembled_crc == direct_crc)
+        else $error("laser_deframer: check byte from shares is wrong");
     end
   end
 

@@ -13,6 +13,9 @@ module laser_rx (
   // FRAMES (core_clk)
   output logic         frame_valid,
   output logic [287:0] frame,
+  output logic [31:0]  frame_header,
+  output logic [63:0]  frame_block,
+  output logic [7:0]   frame_crc,
   input  logic         frame_take,
 
   // COUNTER EVENTS (core_clk)
@@ -122,18 +125,21 @@ module laser_rx (
 
   // DEFRAMER
   laser_deframer u_deframer (
-    .clk         (core_clk),
-    .rst         (core_side_rst),
-    .test_en     (test_en),
-    .fifo_empty  (fifo_empty),
-    .fifo_read   (fifo_read),
-    .fifo_data   (fifo_data),
-    .fifo_side   (fifo_side),
-    .frame_valid (frame_valid),
-    .frame       (frame),
-    .frame_take  (frame_take),
-    .good_event  (good_event),
-    .bad_event   (bad_event)
+    .clk          (core_clk),
+    .rst          (core_side_rst),
+    .test_en      (test_en),
+    .fifo_empty   (fifo_empty),
+    .fifo_read    (fifo_read),
+    .fifo_data    (fifo_data),
+    .fifo_side    (fifo_side),
+    .frame_valid  (frame_valid),
+    .frame        (frame),
+    .frame_header (frame_header),
+    .frame_block  (frame_block),
+    .frame_crc    (frame_crc),
+    .frame_take   (frame_take),
+    .good_event   (good_event),
+    .bad_event    (bad_event)
   );
 
 endmodule

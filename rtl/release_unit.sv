@@ -20,8 +20,9 @@ module release_unit #(
   input  logic [11:0]                fast_cell,
 
   // WRITE ISSUED THIS CYCLE
-  input  logic                       wr_valid,
-  input  logic [3:0]                 wr_bank,
+  input  logic [3:0][3:0]            offer_bank,     // banks of the offers stage A chooses the next write from
+  input  logic [3:0]                 wr_offer,       // offer taken by this cycle's write, one-hot
+  input  logic [3:0]                 wr_bank,        // bank of this cycle's write
 
   // DESCRIPTOR FETCH
   output logic [1:0]                 fetch_valid,
@@ -30,6 +31,7 @@ module release_unit #(
   input  logic [1:0]                 fetch_grant,
   input  logic [1:0]                 fetch_rsp_valid,
   input  logic [1:0][33:0]           fetch_rsp_data,
+  input  logic [1:0][3:0]            fetch_rsp_bank_next,
 
   // PACKET STORE READ
   output logic                       rd_valid,
@@ -97,16 +99,42 @@ module release_unit #(
   logic [CONTEXTS-1:0][9:0] fetch_mark;
   logic [CONTEXTS-1:0][9:0] fetch_from;
   logic [CONTEXTS-1:0][9:0] fetch_from_next;
+  logic [CONTEXTS-1:0][9:0] fetch_from_after;
+  logic [CONTEXTS-1:0][9:0] fetch_from_last;
+  logic [CONTEXTS-1:0][9:0] mark_next;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       fetch_from[c] = ((fetched[c] == 4'd0) && !hole[c]) ? rd_seq[c][9:0] : fetch_mark[c];
       fetch_from_next[c] = fetch_from[c] + 10'd1;
-      some_q[c] = ~hole[c] & (ptr_seq[c][9:0] != fetch_from[c]);
-      two_q[c] = some_q[c] & (ptr_seq[c][9:0] != fetch_from_next[c]);
+      fetch_from_after[c] = fetch_from[c] + 10'd2;
+      fetch_from_last[c] = fetch_from[c] + 10'd3;
+      // Both candidates are compared with the pointer before the choice
+      begin
+        logic [9:0] ptr_less;
+        logic       from_read;
+        ptr_less = ptr_seq[c][9:0] - 10'd1;
+        from_read = (fetched[c] == 4'd0) && !hole[c];
+        some_q[c] = ~hole[c] & (from_read ? (ptr_seq[c][9:0] != rd_seq[c][9:0])
+                                          : (ptr_seq[c][9:0] != fetch_mark[c]));
+        two_q[c] = some_q[c] & (from_read ? (ptr_less != rd_seq[c][9:0]) : (ptr_less != fetch_mark[c]));
+      end
       look_q[c] = (lookahead_q[c][0] & (fetched[c] == 4'd0) & ~hole[c])
                   | (lookahead_q[c][1] & (fetched[c] == 4'd1) & hole[c]);
       look_two_q[c] = lookahead_q[c][1] & ~hole[c];
+      // The next mark if this context is chosen: its own base plus its own count
+      begin
+        logic ahead_base;
+        logic two;
+        ahead_base = ~some_q[c] & ~hole[c];
+        two = some_q[c] ? two_q[c] : look_two_q[c];
+        case ({ahead_base, two})
+          2'b00: mark_next[c] = fetch_from_next[c];
+          2'b01: mark_next[c] = fetch_from_after[c];
+          2'b10: mark_next[c] = fetch_from_after[c];
+          default: mark_next[c] = fetch_from_last[c];
+        endcase
+      end
       room_q[c] = (fetched[c] <= 4'(QUEUE - 2));
     end
   end
@@ -121,9 +149,9 @@ module release_unit #(
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      passed[c] = 10'(ptr_seq[c] - rd_seq[c]);
-      flush[c] = hole[c] & (passed[c] != 10'd0);
-      fetch_wanted[c] = (some_q[c] | (look_q[c] & (passed[c] == 10'd0)))
+      passed[c] = 10'(bnd_pkg::seq_diff(ptr_seq[c], rd_seq[c]));
+      flush[c] = hole[c] & (ptr_seq[c][9:0] != rd_seq[c][9:0]);
+      fetch_wanted[c] = (some_q[c] | (look_q[c] & (ptr_seq[c][9:0] == rd_seq[c][9:0])))
                         & room_q[c] & ~flush[c];
     end
   end
@@ -134,7 +162,7 @@ module release_unit #(
     end else if (fetch_start) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (fetch_ctx == 4'(c)) begin
-          fetch_mark[c] <= chosen_base + 10'(fetch_count);
+          fetch_mark[c] <= mark_next[c];
         end
       end
     end
@@ -194,6 +222,7 @@ module release_unit #(
   end
 
   logic       chosen_two;
+  logic [9:0] chosen_second;
   logic       chosen_generation;
   logic [2:0] chosen_fetched;
   logic [2:0] chosen_head;
@@ -202,6 +231,7 @@ module release_unit #(
     chosen_two = 1'b0;
     chosen_generation = 1'b0;
     chosen_base = 10'd0;
+    chosen_second = 10'd0;
     chosen_fetched = 3'd0;
     chosen_head = 3'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -209,6 +239,7 @@ module release_unit #(
         chosen_two = some_q[c] ? two_q[c] : look_two_q[c];
         chosen_generation = generation[c];
         chosen_base = (~some_q[c] & ~hole[c]) ? fetch_from_next[c] : fetch_from[c];
+        chosen_second = (~some_q[c] & ~hole[c]) ? fetch_from_after[c] : fetch_from_next[c];
         chosen_fetched = fetched[c][2:0];
         chosen_head = queue_head[c];
       end
@@ -217,10 +248,11 @@ module release_unit #(
   end
 
   // FETCH PLAN
-  // The choice is registered as a plan; the slot is added up and mapped in the next cycle
+  // The choice is registered as a plan, with both slots, and they are mapped in the next cycle
   logic       plan_valid;
   logic [3:0] plan_ctx;
   logic [8:0] plan_base;
+  logic [8:0] plan_second;
   logic [2:0] plan_position;
   logic       plan_two;
   logic       plan_generation;
@@ -234,6 +266,7 @@ module release_unit #(
       plan_valid <= 1'b0;
       plan_ctx <= 4'd0;
       plan_base <= 9'd0;
+      plan_second <= 9'd0;
       plan_position <= 3'd0;
       plan_two <= 1'b0;
       plan_generation <= 1'b0;
@@ -245,6 +278,7 @@ module release_unit #(
         plan_valid <= 1'b1;
         plan_ctx <= fetch_ctx;
         plan_base <= chosen_base[8:0];
+        plan_second <= chosen_second[8:0];
         plan_position <= 3'(chosen_head + 3'(chosen_fetched));
         plan_two <= (fetch_count == 2'd2);
         plan_generation <= chosen_generation;
@@ -254,7 +288,7 @@ module release_unit #(
 
   always_comb begin
     fetch_slot0 = plan_base;
-    fetch_slot1 = fetch_slot0 + 9'd1;
+    fetch_slot1 = plan_second;
   end
 
   rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map0 (
@@ -341,6 +375,49 @@ module release_unit #(
 
   assign read_room = (outstanding <= READ_LIMIT);
 
+  // HEAD ENTRIES AND WRITE BANK CLASH, ONE CYCLE AHEAD
+  // Each queue's head entry of the next cycle (its cell and ready flag) is registered, so the read
+  // choice starts from flops. The bank written in the next cycle is that of one of the four offers
+  // that stage A chooses from now: the next head cell and the next fetch returns are compared with
+  // all four here, and the registered answers are picked by the offer that the write took. A kept
+  // arrival in stage C was written in the cycle before, so the fast path compares this cycle's write.
+  logic [CONTEXTS-1:0][QUEUE-1:0][11:0] queue_cell_next;
+  logic [CONTEXTS-1:0][11:0]            head_cell_q;
+  logic [CONTEXTS-1:0]                  head_ready_q;
+  logic [3:0][CONTEXTS-1:0]             clash_head_q;
+  logic [3:0][1:0]                      clash_return_q;
+  logic [3:0]                           clash_fast_q;
+  logic [CONTEXTS-1:0]                  head_clash_now;
+  logic [1:0]                           return_clash;
+  logic                                 fast_clash;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clash_return_q <= '0;
+      clash_fast_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          clash_return_q[k][p] <= (fetch_rsp_bank_next[p] == offer_bank[k]);
+        end
+        clash_fast_q[k] <= (wr_bank == offer_bank[k]);
+      end
+    end
+  end
+
+  always_comb begin
+    head_clash_now = '0;
+    return_clash = '0;
+    fast_clash = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      head_clash_now = head_clash_now | ({CONTEXTS{wr_offer[k]}} & clash_head_q[k]);
+      for (int p = 0; p < 2; p++) begin
+        return_clash[p] = return_clash[p] | (wr_offer[k] & clash_return_q[k][p]);
+      end
+      fast_clash = fast_clash | (wr_offer[k] & clash_fast_q[k]);
+    end
+  end
+
   // A kept arrival in stage C lies less than 512 ahead of both rd_seq and ptr_seq, so nine bits
   // decide the fast hit. A read issued next cycle must not hit the bank written this cycle.
   always_comb begin
@@ -350,67 +427,71 @@ module release_unit #(
         fast_hit = fast_valid & (rd_seq[c][8:0] == fast_seq[8:0]) & (ptr_seq[c][8:0] == fast_seq[8:0]);
       end
     end
-    fast_take = fast_hit & read_room & ~(wr_valid & (wr_bank == fast_cell[3:0]));
+    fast_take = fast_hit & read_room & ~fast_clash;
     // A fetched cell can be issued in the cycle it returns, before it is written into the queue
-    // Every queue entry is checked against the written bank before the head is selected
     for (int c = 0; c < CONTEXTS; c++) begin
-      logic             arriving;
-      logic             head_clash;
-      logic [QUEUE-1:0] entry_clash;
-      for (int q = 0; q < QUEUE; q++) begin
-        entry_clash[q] = (queue_cell[c][q][3:0] == wr_bank);
-      end
+      logic arriving;
+      logic head_clash;
       arriving = 1'b0;
-      head_cell[c] = queue_cell[c][queue_head[c]];
-      head_clash = entry_clash[queue_head[c]];
+      head_cell[c] = head_cell_q[c];
+      head_clash = head_clash_now[c];
       for (int p = 0; p < 2; p++) begin
         if (fetch_rsp_valid[p] && return_ctx_2[p] == 4'(c) && return_generation_2[p] == generation[c]
-            && return_position_2[p] == queue_head[c] && !queue_ready[c][queue_head[c]]) begin
+            && return_position_2[p] == queue_head[c] && !head_ready_q[c]) begin
           arriving = 1'b1;
           head_cell[c] = fetch_rsp_data[p][11:0];
-          head_clash = (fetch_rsp_data[p][3:0] == wr_bank);
+          head_clash = return_clash[p];
         end
       end
-      backlog_ready[c] = (fetched[c] != 4'd0) & ~hole[c] & (queue_ready[c][queue_head[c]] | arriving)
-                         & ~(wr_valid & head_clash);
+      backlog_ready[c] = (fetched[c] != 4'd0) & ~hole[c] & (head_ready_q[c] | arriving) & ~head_clash;
     end
   end
 
+  // The round robin picks a context as a one-hot flag, which drives the issue and the cell
+  // selection directly
+  logic [CONTEXTS-1:0] backlog_pick;
+  logic [CONTEXTS-1:0] backlog_issue;
+  logic                backlog_go;
+
   always_comb begin
-    logic found;
-    found = 1'b0;
+    logic [CONTEXTS-1:0] upper;
+    logic                upper_any;
+    logic                earlier_upper;
+    logic                earlier_any;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      upper[c] = backlog_ready[c] & (c >= int'(read_rotation));
+    end
+    upper_any = |upper;
+    earlier_upper = 1'b0;
+    earlier_any = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      backlog_pick[c] = upper_any ? (upper[c] & ~earlier_upper) : (backlog_ready[c] & ~earlier_any);
+      earlier_upper = earlier_upper | upper[c];
+      earlier_any = earlier_any | backlog_ready[c];
+    end
     backlog_ctx = 4'd0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (!found && backlog_ready[c] && c >= int'(read_rotation)) begin
+      if (backlog_pick[c]) begin
         backlog_ctx = 4'(c);
-        found = 1'b1;
       end
     end
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (!found && backlog_ready[c]) begin
-        backlog_ctx = 4'(c);
-        found = 1'b1;
-      end
-    end
-    backlog_take = found & read_room & ~fast_take;
+    backlog_go = read_room & ~fast_take;
+    backlog_take = (|backlog_ready) & backlog_go;
+    backlog_issue = backlog_pick & {CONTEXTS{backlog_go}};
   end
 
   assign read_take = fast_take | backlog_take;
   assign read_ctx = fast_take ? fast_ctx : backlog_ctx;
   always_comb begin
-    read_cell = fast_cell;
-    if (!fast_take) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (backlog_ctx == 4'(c)) begin
-          read_cell = head_cell[c];
-        end
-      end
+    read_cell = fast_take ? fast_cell : 12'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      read_cell = read_cell | ({12{backlog_issue[c]}} & head_cell[c]);
     end
   end
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      read_issue[c] = read_take & (read_ctx == 4'(c));
+      read_issue[c] = (fast_take & (fast_ctx == 4'(c))) | backlog_issue[c];
     end
   end
 
@@ -447,7 +528,7 @@ module release_unit #(
 
     assign queue_cell[c] = cells;
 
-    assign pop = backlog_take & (backlog_ctx == 4'(c));
+    assign pop = backlog_issue[c];
     assign added = (fetch_start && fetch_ctx == 4'(c)) ? fetch_count : 2'd0;
     assign fast_issue[c] = fast_take & (fast_ctx == 4'(c));
 
@@ -469,6 +550,66 @@ module release_unit #(
       .test_en (test_en),
       .gclk    (queue_clk)
     );
+
+    logic [QUEUE-1:0][11:0] cells_next;
+
+    always_comb begin
+      for (int q = 0; q < QUEUE; q++) begin
+        cells_next[q] = write_slot[q] ? write_cell[q] : cells[q];
+      end
+    end
+
+    assign queue_cell_next[c] = cells_next;
+
+    // The head of the next cycle: entry 0 after a flush, the next entry after a pop, else the same
+    logic [2:0]  head_plus;
+    logic [11:0] cell_same;
+    logic [11:0] cell_plus;
+    logic [11:0] cell_zero;
+
+    assign head_plus = queue_head[c] + 3'd1;
+    assign cell_same = queue_cell_next[c][queue_head[c]];
+    assign cell_plus = queue_cell_next[c][head_plus];
+    assign cell_zero = queue_cell_next[c][0];
+
+    // Each candidate is compared with the offers before the flush and the pop choose among them
+    logic [3:0]  clash_zero;
+    logic [3:0]  clash_plus;
+    logic [3:0]  clash_same;
+    logic        next_ready;
+    logic [11:0] next_cell;
+    logic [3:0]  next_clash;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        clash_zero[k] = (cell_zero[3:0] == offer_bank[k]);
+        clash_plus[k] = (cell_plus[3:0] == offer_bank[k]);
+        clash_same[k] = (cell_same[3:0] == offer_bank[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || flush[c]) begin
+        next_ready <= 1'b0;
+        next_cell <= cell_zero;
+        next_clash <= clash_zero;
+      end else if (pop) begin
+        next_ready <= write_slot[head_plus] | queue_ready[c][head_plus];
+        next_cell <= cell_plus;
+        next_clash <= clash_plus;
+      end else begin
+        next_ready <= write_slot[queue_head[c]] | queue_ready[c][queue_head[c]];
+        next_cell <= cell_same;
+        next_clash <= clash_same;
+      end
+    end
+
+    assign head_ready_q[c] = next_ready;
+    assign head_cell_q[c] = next_cell;
+
+    for (genvar k = 0; k < 4; k++) begin : g_clash
+      assign clash_head_q[k][c] = next_clash[k];
+    end
 
     always_ff @(posedge queue_clk) begin
       for (int q = 0; q < QUEUE; q++) begin
@@ -533,11 +674,35 @@ module release_unit #(
   assign skid_pop = out_free & (skid_count != 3'd0);
   assign skid_push = rd_data_valid & ~(out_free & (skid_count == 3'd0));
   assign out_load = out_free & ((skid_count != 3'd0) | rd_data_valid);
+  // The entry that feeds sw_out is kept as a registered one-hot flag, so the 260-bit selection
+  // starts at flops
+  logic [SKID-1:0] skid_pick;
+  logic [2:0]      skid_head_next;
+  logic [2:0]      skid_count_next;
+
   always_comb begin
     out_next = landing;
     for (int e = 0; e < SKID; e++) begin
-      if (skid_count != 3'd0 && skid_head == 3'(e)) begin
+      if (skid_pick[e]) begin
         out_next = skid_entry[e];
+      end
+    end
+  end
+
+  always_comb begin
+    skid_head_next = skid_head;
+    if (skid_pop) begin
+      skid_head_next = (skid_head == 3'(SKID - 1)) ? 3'd0 : skid_head + 3'd1;
+    end
+    skid_count_next = skid_count + 3'(skid_push) - 3'(skid_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_pick <= '0;
+    end else begin
+      for (int e = 0; e < SKID; e++) begin
+        skid_pick[e] <= (skid_count_next != 3'd0) & (skid_head_next == 3'(e));
       end
     end
   end
@@ -597,13 +762,11 @@ module release_unit #(
       if (out_free) begin
         sw_out_valid <= (skid_count != 3'd0) | rd_data_valid;
       end
-      if (skid_pop) begin
-        skid_head <= (skid_head == 3'(SKID - 1)) ? 3'd0 : skid_head + 3'd1;
-      end
+      skid_head <= skid_head_next;
       if (skid_push) begin
         skid_tail <= (skid_tail == 3'(SKID - 1)) ? 3'd0 : skid_tail + 3'd1;
       end
-      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
+      skid_count <= skid_count_next;
       outstanding <= outstanding + 3'(read_take) - 3'(take);
       for (int c = 0; c < CONTEXTS; c++) begin
         delivered[c] <= take & (sw_out_ctx == 4'(c));
@@ -616,6 +779,25 @@ module release_unit #(
     if (!rst) begin
       assert (!(skid_push && !skid_pop && skid_count == 3'(SKID)))
         else $error("release: skid buffer overflows");
+      for (int e = 0; e < SKID; e++) begin
+        assert (skid_pick[e] == ((skid_count != 3'd0) && skid_head == 3'(e)))
+          else $error("release: skid pick flag %0d is wrong", e);
+      end
+      for (int c = 0; c < CONTEXTS; c++) begin
+        assert (head_ready_q[c] == queue_ready[c][queue_head[c]])
+          else $error("release: registered head ready flag of context %0d is wrong", c);
+        assert (head_cell_q[c] == queue_cell[c][queue_head[c]] || !queue_ready[c][queue_head[c]])
+          else $error("release: registered head cell of context %0d is wrong", c);
+        assert (!queue_ready[c][queue_head[c]]
+                || head_clash_now[c] == ((|wr_offer) && head_cell_q[c][3:0] == wr_bank))
+          else $error("release: early bank clash of context %0d is wrong", c);
+      end
+      for (int p = 0; p < 2; p++) begin
+        assert (!fetch_rsp_valid[p] || return_clash[p] == ((|wr_offer) && fetch_rsp_data[p][3:0] == wr_bank))
+          else $error("release: early bank clash of fetch return %0d is wrong", p);
+      end
+      assert (!fast_valid || fast_clash == ((|wr_offer) && fast_cell[3:0] == wr_bank))
+        else $error("release: early bank clash of the fast path is wrong");
       for (int c = 0; c < CONTEXTS; c++) begin
         assert (passed[c] <= 10'd512)
           else $error("release: context %0d has more than 512 entries unread", c);

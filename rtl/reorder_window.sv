@@ -6,10 +6,10 @@ module reorder_window (
 
   // CONFIGURATION AND TIME
   input  logic [15:0]  now,
-  input  logic [15:0]  timeout,
+  input  logic [15:0]  timeout_less,   // max(TIMEOUT, 1) - 1
 
   // LOOKUP FOR STAGE A
-  input  logic [1:0][5:0] lookup_block,
+  input  logic [1:0][63:0] lookup_block,   // one-hot
   output logic [1:0][7:0] lookup_arrived,
   output logic [1:0][7:0] lookup_dup,
   output logic [1:0]   mode,
@@ -72,29 +72,63 @@ module reorder_window (
     end
   end
 
-  assign empty = ~|group_any;
+  // The window's empty flag is registered: the arrived bits of the next cycle are those of this one
+  // less the slot cleared now, unless an arrival sets one, so the 512-entry OR ends at a flop.
+  logic [7:0] group_left;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_left[g] = |(arrived[64*g +: 64] & ~(read_select[64*g +: 64] & {64{read_clear}}));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= ~|group_left & ~update_set & ~update_take;
+    end
+  end
 
   // LOOKUP
   // Each link reads its own block of eight slots before the arbitration, and stage B picks the
   // slot, which keeps the arbitration and most of the 512-way selection out of one cycle. The
   // read issued last cycle clears its arrived bit only now, so the lookup masks that slot.
-  logic [8:0] cleared_slot;
-  logic [7:0] cleared_bit;
+  // The slot cleared now is the one read last cycle, rd_seq of that cycle, which is kept as a slot
+  // number and as one-hot flags of its block and entry
+  logic [8:0]  cleared_slot;
+  logic [63:0] cleared_block;
+  logic [7:0]  cleared_bit;
 
-  assign cleared_slot = rd_seq[8:0] - 9'd1;
-  assign cleared_bit = 8'd1 << cleared_slot[2:0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_slot <= 9'd0;
+      cleared_block <= 64'd1;
+      cleared_bit <= 8'd1;
+    end else begin
+      cleared_slot <= rd_seq[8:0];
+      cleared_block <= 64'd1 << rd_seq[8:3];
+      cleared_bit <= 8'd1 << rd_seq[2:0];
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [7:0] mask;
-      mask = {8{read_clear & (lookup_block[l] == cleared_slot[8:3])}} & cleared_bit;
-      lookup_arrived[l] = arrived[8*lookup_block[l] +: 8] & ~mask;
-      lookup_dup[l] = dup[8*lookup_block[l] +: 8];
+      mask = {8{read_clear & |(lookup_block[l] & cleared_block)}} & cleared_bit;
+      lookup_arrived[l] = '0;
+      lookup_dup[l] = '0;
+      for (int b = 0; b < 64; b++) begin
+        lookup_arrived[l] = lookup_arrived[l] | ({8{lookup_block[l][b]}} & arrived[8*b +: 8]);
+        lookup_dup[l] = lookup_dup[l] | ({8{lookup_block[l][b]}} & dup[8*b +: 8]);
+      end
+      lookup_arrived[l] = lookup_arrived[l] & ~mask;
     end
   end
 
   // POINTER LOOP
-  // Passing is one cycle: four AND-OR selections, a chain of four passes and a one-hot shift
+  // Passing is one cycle: four selections from window_q, a chain of four passes and a rotation of the
+  // pointer's block and entry flags (the one-hot pointer is their product)
   logic [1:0]  skip_state;
   logic [9:0]  skip_remaining;
   logic [3:0]  ahead;
@@ -113,11 +147,44 @@ module reorder_window (
   logic        lost_pass;
   logic [9:0]  queued;
 
+  // The arrived bits at the pointer are read one cycle ahead. window_q holds the eight entries from
+  // the pointer up as they are at the start of this cycle, taken from the two 8-entry blocks at the
+  // pointer and corrected for the set and the clear of the last cycle. The loop then only picks four
+  // of them by the count passed in the last cycle, which keeps the 512-entry selection out of it.
+  logic [63:0]  ptr_block;       // 8-entry block of the pointer, one-hot, zero before the first take
+  logic [7:0]   ptr_bits;        // entry of the pointer within its block, one-hot
+  logic [15:0]  block_pair;
+  logic [7:0]   window_next;
+  logic [7:0]   window_q;
+  logic [2:0]   passed_q;
+
+  always_comb begin
+    block_pair = '0;
+    for (int b = 0; b < 64; b++) begin
+      block_pair[7:0] = block_pair[7:0] | ({8{ptr_block[b]}} & arrived[8*b +: 8]);
+      block_pair[15:8] = block_pair[15:8] | ({8{ptr_block[b]}} & arrived[8*((b+1)%64) +: 8]);
+    end
+  end
+
+  always_comb begin
+    logic [15:0] shifted;
+    logic [8:0]  set_offset;
+    logic [8:0]  clear_offset;
+    shifted = block_pair >> ptr_seq[2:0];
+    set_offset = 9'(bnd_pkg::seq_diff({7'd0, update_seq[8:0]}, {7'd0, ptr_seq[8:0]}));
+    clear_offset = 9'(bnd_pkg::seq_diff({7'd0, cleared_slot}, {7'd0, ptr_seq[8:0]}));
+    for (int m = 0; m < 8; m++) begin
+      logic set_here;
+      logic clear_here;
+      set_here = (update_set | update_take) & (set_offset == 9'(m));
+      clear_here = read_clear & (clear_offset == 9'(m));
+      window_next[m] = set_here | (shifted[m] & ~clear_here);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [511:0] rotated;
-      rotated = (arrived >> j) | (arrived << (512 - j));
-      ahead[j] = |(ptr & rotated);
+      ahead[j] = window_q[passed_q + 3'(j)];
     end
   end
 
@@ -129,18 +196,27 @@ module reorder_window (
   logic [3:0]  room_after [5][2];
   logic        empty_after [5][2];
 
-  assign queued = 10'(ptr_seq - rd_seq);
-  assign queue_empty = queue_empty_q;
-  assign room = room_q;
+  // The unread count ptr_seq - rd_seq is kept as a register of its own, moved by the same passes and
+  // reads, so the flags below start from it rather than from a subtraction
+  logic [9:0] queued_after [5][2];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       for (int r = 0; r < 2; r++) begin
-        logic [9:0] after;
-        after = 10'(queued + 10'(k) - 10'(r));
-        empty_after[k][r] = (after == 10'd0);
+        queued_after[k][r] = queued + 10'(k) - 10'(r);
+      end
+    end
+  end
+  assign queue_empty = queue_empty_q;
+  assign room = room_q;
+
+  // queued + k - r is compared by moving k and r to the constant side
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      for (int r = 0; r < 2; r++) begin
+        empty_after[k][r] = (queued == 10'(r - k));
         for (int j = 0; j < 4; j++) begin
-          room_after[k][r][j] = (after <= 10'(511 - j));
+          room_after[k][r][j] = ((k >= r) || (queued >= 10'(r - k))) && (queued <= 10'(511 - j - k + r));
         end
       end
     end
@@ -157,7 +233,6 @@ module reorder_window (
   // Arrived entries just past a missing pointer entry, for the release to fetch early
   assign lookahead = {ahead[2] & room[2], ahead[1] & room[1]} & {2{~ahead[0] & (mode != UNSYNC)}};
 
-  logic [511:0] ptr_next;
   logic [15:0]  ptr_seq_next;
   logic         moved;
   logic [15:0]  ptr_plus [4];
@@ -172,19 +247,6 @@ module reorder_window (
   end
 
   always_comb begin
-    logic [511:0] shift1;
-    logic [511:0] shift2;
-    logic [511:0] shift3;
-    logic [511:0] shift4;
-    shift1 = {ptr[510:0], ptr[511]};
-    shift2 = {ptr[509:0], ptr[511:510]};
-    shift3 = {ptr[508:0], ptr[511:509]};
-    shift4 = {ptr[507:0], ptr[511:508]};
-    ptr_next = (ptr & {512{~pass[0]}})
-             | (shift1 & {512{pass[0] & ~pass[1]}})
-             | (shift2 & {512{pass[1] & ~pass[2]}})
-             | (shift3 & {512{pass[2] & ~pass[3]}})
-             | (shift4 & {512{pass[3]}});
     ptr_seq_next = ptr_seq;
     case (pass)
       4'b0001: ptr_seq_next = ptr_plus[0];
@@ -205,7 +267,7 @@ module reorder_window (
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      ptr_group[g] = |ptr[64*g +: 64];
+      ptr_group[g] = |ptr_block[8*g +: 8];
     end
   end
 
@@ -213,20 +275,15 @@ module reorder_window (
 
   for (genvar g = 0; g < 8; g++) begin : g_group
     logic group_clk;
-    logic pointer_clk;
     logic group_enable;
-    logic pointer_enable;
     logic [63:0] arrived_bits;
     logic [63:0] dup_bits;
-    logic [63:0] ptr_bits;
 
     assign arrived[64*g +: 64] = arrived_bits;
     assign dup[64*g +: 64] = dup_bits;
-    assign ptr[64*g +: 64] = ptr_bits;
 
     assign group_enable = (update_group[g] & bit_write) | (read_group[g] & read_clear)
                           | (ptr_group[g] & lost_pass) | clear_all_dup;
-    assign pointer_enable = ptr_group[g] | ptr_group[(g + 7) % 8] | update_take;
 
     bnd_icg u_bits_icg (
       .clk     (clk),
@@ -234,14 +291,6 @@ module reorder_window (
       .rst     (rst),
       .test_en (test_en),
       .gclk    (group_clk)
-    );
-
-    bnd_icg u_pointer_icg (
-      .clk     (clk),
-      .en      (pointer_enable),
-      .rst     (rst),
-      .test_en (test_en),
-      .gclk    (pointer_clk)
     );
 
     always_ff @(posedge group_clk) begin
@@ -257,21 +306,9 @@ module reorder_window (
           end
           if (update_select[64*g+i] && (update_set || update_take)) begin
             dup_bits[i] <= update_dup;
-          end else if ((update_select[64*g+i] && update_clear_dup) || (ptr_bits[i] && lost_pass) || clear_all_dup) begin
+          end else if ((update_select[64*g+i] && update_clear_dup) || (ptr[64*g+i] && lost_pass) || clear_all_dup) begin
             dup_bits[i] <= 1'b0;
           end
-        end
-      end
-    end
-
-    always_ff @(posedge pointer_clk) begin
-      for (int i = 0; i < 64; i++) begin
-        if (rst) begin
-          ptr_bits[i] <= 1'b0;
-        end else if (update_take) begin
-          ptr_bits[i] <= update_select[64*g+i];
-        end else begin
-          ptr_bits[i] <= ptr_next[64*g+i];
         end
       end
     end
@@ -307,16 +344,41 @@ module reorder_window (
     end
   end
 
+  // The next group is found as a one-hot flag: a group with an arrived entry and none between the
+  // search group and it, circularly. It is formed a cycle ahead from the summary that group_any_q
+  // will hold and registered; the search group cannot change between, because it changes only
+  // when a search starts, and the next group is used only in its second step.
+  logic [7:0] next_hot;
+  logic [7:0] next_hot_early;
+  logic [7:0] group_hot;
+
   always_comb begin
-    logic [2:0] g;
-    next_found = 1'b0;
-    next_group = 3'd0;
-    for (int i = 1; i < 8; i++) begin
-      g = 3'(search_group + 3'(i));
-      if (!next_found && group_any_q[g]) begin
-        next_group = g;
-        next_found = 1'b1;
+    for (int g = 0; g < 8; g++) begin
+      logic [7:0] between;
+      logic [2:0] to_group;
+      to_group = 3'(g) - search_group;
+      for (int h = 0; h < 8; h++) begin
+        logic [2:0] to_other;
+        to_other = 3'(h) - search_group;
+        between[h] = (to_other != 3'd0) & (to_other < to_group);
       end
+      next_hot_early[g] = group_any[g] & (to_group != 3'd0) & ~|(group_any & between);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_hot <= 8'd0;
+    end else begin
+      next_hot <= next_hot_early;
+    end
+  end
+
+  always_comb begin
+    next_found = |next_hot;
+    next_group = 3'd0;
+    for (int g = 0; g < 8; g++) begin
+      next_group = next_group | ({3{next_hot[g]}} & 3'(g));
     end
   end
 
@@ -329,9 +391,20 @@ module reorder_window (
   logic [9:0]  capture_limit;
 
   always_comb begin
-    logic [2:0] group;
-    group = (search_step == 2'd2) ? next_group : search_group;
-    search_bits = arrived[64 * group +: 64] & ~(read_select[64 * group +: 64] & {64{read_clear}});
+    logic [63:0] group_arrived;
+    logic [63:0] group_read;
+    if (search_step == 2'd2) begin
+      group_hot = next_found ? next_hot : 8'd1;
+    end else begin
+      group_hot = 8'd1 << search_group;
+    end
+    group_arrived = '0;
+    group_read = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_arrived = group_arrived | ({64{group_hot[g]}} & arrived[64*g +: 64]);
+      group_read = group_read | ({64{group_hot[g]}} & read_select[64*g +: 64]);
+    end
+    search_bits = group_arrived & ~(group_read & {64{read_clear}});
     search_mask = (search_step == 2'd1) ? offset_mask : (search_step == 2'd3) ? ~offset_mask : '1;
     search_hits = search_bits & search_mask;
   end
@@ -358,14 +431,28 @@ module reorder_window (
     end
   end
 
+  // First set bit of hits, by bytes: the first byte with a hit, then the first bit within it
   always_comb begin
-    search_found = (|hits) & hits_usable;
-    search_index = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (hits[i]) begin
-        search_index = 6'(i);
+    logic [7:0]      byte_any;
+    logic [7:0]      byte_first;
+    logic [7:0][2:0] byte_index;
+    for (int b = 0; b < 8; b++) begin
+      byte_any[b] = |hits[8*b +: 8];
+      byte_index[b] = 3'd0;
+      for (int i = 0; i < 8; i++) begin
+        logic first;
+        first = hits[8*b + i] & ~|(hits[8*b +: 8] & 8'((1 << i) - 1));
+        byte_index[b] = byte_index[b] | ({3{first}} & 3'(i));
       end
     end
+    for (int b = 0; b < 8; b++) begin
+      byte_first[b] = byte_any[b] & ~|(byte_any & 8'((1 << b) - 1));
+    end
+    search_index = 6'd0;
+    for (int b = 0; b < 8; b++) begin
+      search_index = search_index | ({6{byte_first[b]}} & {3'(b), byte_index[b]});
+    end
+    search_found = (|hits) & hits_usable;
     result_slot = {hits_group, search_index};
   end
 
@@ -386,13 +473,18 @@ module reorder_window (
   logic        near_before_result;
   logic [15:0] result_seq;
 
-  logic [15:0] f_gap;
-  logic [15:0] near_gap;
+  // (later - earlier) mod 65536 in [1, 512], from a 9-bit compare and two 7-bit equalities, so that
+  // no 16-bit subtraction follows the stage B sequence number
+  function automatic logic within_512(input logic [15:0] later, input logic [15:0] earlier);
+    logic [6:0] earlier_next;
+    logic       low_later;
+    earlier_next = earlier[15:9] + 7'd1;
+    low_later = ~bnd_pkg::seq_ge({7'd0, earlier[8:0]}, {7'd0, later[8:0]});
+    return low_later ? (later[15:9] == earlier[15:9]) : (later[15:9] == earlier_next);
+  endfunction
 
-  assign f_gap = f_seq - update_seq;
-  assign near_gap = near_seq - update_seq;
-  assign arrival_before_f = (f_gap != 16'd0) & (f_gap <= 16'd512);
-  assign arrival_before_near = (near_gap != 16'd0) & (near_gap <= 16'd512);
+  assign arrival_before_f = within_512(f_seq, update_seq);
+  assign arrival_before_near = within_512(near_seq, update_seq);
   // The search result is registered before it is used
   logic        result_valid;
   logic        result_found;
@@ -448,14 +540,10 @@ module reorder_window (
   logic        update_before_result;
   logic        near_seq_before_result;
 
-  function automatic logic within_512(input logic [15:0] gap);
-    return (gap != 16'd0) & (gap <= 16'd512);
-  endfunction
-
-  assign near_seq_before_result = result_wrap ? within_512(result_seq_next - near_seq)
-                                              : within_512(result_seq_same - near_seq);
-  assign update_before_result = result_wrap ? within_512(result_seq_next - update_seq)
-                                            : within_512(result_seq_same - update_seq);
+  assign near_seq_before_result = result_wrap ? within_512(result_seq_next, near_seq)
+                                              : within_512(result_seq_same, near_seq);
+  assign update_before_result = result_wrap ? within_512(result_seq_next, update_seq)
+                                            : within_512(result_seq_same, update_seq);
   assign near_before_result = (update_set && (!near_valid || arrival_before_near)) ? update_before_result
                                                                                  : near_seq_before_result;
 
@@ -479,15 +567,27 @@ module reorder_window (
   logic [15:0] limit_less;
 
   function automatic logic aged_after(input logic [15:0] elapsed, input logic [15:0] bound);
-    return (elapsed >= bound) & (elapsed != 16'hFFFF);
+    return bnd_pkg::seq_ge(elapsed, bound) & (elapsed != 16'hFFFF);
   endfunction
 
-  assign limit_less = (timeout == 16'd0) ? 16'd0 : timeout - 16'd1;
-  assign aged_hold = aged_after(now - f_time, limit_less);
+  assign limit_less = timeout_less;
+
+  // Each window counts its own copy of the arrival stage's time, which starts with the same reset, so
+  // the age compares do not wait for the shared counter's wires
+  logic [15:0] time_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      time_now <= 16'd0;
+    end else begin
+      time_now <= time_now + 16'd1;
+    end
+  end
+  assign aged_hold = aged_after(bnd_pkg::seq_diff(time_now, f_time), limit_less);
   // An update carries the time of its stage A, exactly one cycle before now
   assign aged_update = aged_after(16'd1, limit_less);
-  assign aged_near = aged_after(now - near_time, limit_less);
-  assign aged_timer = aged_after(now - timer_time, limit_less);
+  assign aged_near = aged_after(bnd_pkg::seq_diff(time_now, near_time), limit_less);
+  assign aged_timer = aged_after(bnd_pkg::seq_diff(time_now, timer_time), limit_less);
   assign aged_near_any = (update_set && (!near_valid || arrival_before_near)) ? aged_update : aged_near;
   assign near_expire = (skip_state == SKIP_IDLE) & f_valid & ~f_far & ~ahead[0]
                        & (((mode == SYNC) & f_time_ok & aged) | (mode == SWEEP));
@@ -501,10 +601,71 @@ module reorder_window (
 
   assign rd_seq_next = (read_issue | lost_pass) ? rd_plus : rd_seq;
 
+  // A taken pointer sits on the only arrived entry of the window
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_q <= 8'd0;
+      passed_q <= 3'd0;
+    end else if (update_take) begin
+      window_q <= 8'd1;
+      passed_q <= 3'd0;
+    end else begin
+      window_q <= window_next;
+      passed_q <= 3'(pass[0]) + 3'(pass[1]) + 3'(pass[2]) + 3'(pass[3]);
+    end
+  end
+
+  // The pointer's block moves on by one when the passes cross an 8-entry boundary
+  logic block_cross;
+
+  always_comb begin
+    case (pass)
+      4'b0001: block_cross = (ptr_seq[2:0] >= 3'd7);
+      4'b0011: block_cross = (ptr_seq[2:0] >= 3'd6);
+      4'b0111: block_cross = (ptr_seq[2:0] >= 3'd5);
+      4'b1111: block_cross = (ptr_seq[2:0] >= 3'd4);
+      default: block_cross = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ptr_block <= '0;
+    end else if (update_take) begin
+      ptr_block <= 64'd1 << update_seq[8:3];
+    end else if (block_cross) begin
+      ptr_block <= {ptr_block[62:0], ptr_block[63]};
+    end
+  end
+
+  // The entry within the block, one-hot, rotated by the number passed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ptr_bits <= '0;
+    end else if (update_take) begin
+      ptr_bits <= 8'd1 << update_seq[2:0];
+    end else begin
+      case (pass)
+        4'b0001: ptr_bits <= {ptr_bits[6:0], ptr_bits[7]};
+        4'b0011: ptr_bits <= {ptr_bits[5:0], ptr_bits[7:6]};
+        4'b0111: ptr_bits <= {ptr_bits[4:0], ptr_bits[7:5]};
+        4'b1111: ptr_bits <= {ptr_bits[3:0], ptr_bits[7:4]};
+        default: ptr_bits <= ptr_bits;
+      endcase
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 512; i++) begin
+      ptr[i] = ptr_block[i / 8] & ptr_bits[i % 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || update_take) begin
       room_q <= 4'b1111;
       queue_empty_q <= 1'b1;
+      queued <= 10'd0;
     end else begin
       logic [2:0] k;
       logic       r;
@@ -512,21 +673,45 @@ module reorder_window (
       r = read_issue | lost_pass;
       room_q <= room_after[k][r];
       queue_empty_q <= empty_after[k][r];
+      queued <= queued_after[k][r];
     end
   end
 
   // SKIP DISTANCE
   // An entry that arrived in the expiry cycle is passed while the skip is pending, so the count
-  // is taken from the pointer after that cycle's passes. Every outcome is formed from registers.
-  logic [9:0] pending_count [5];
-  logic [4:0] pending_end;
+  // is taken from the pointer after that cycle's passes. The target is f_seq of the expiry cycle, so
+  // its distance from the pointer is registered in every cycle, and the pending cycle takes off the
+  // entries passed in the expiry cycle (passed_q) and its own: d - m is 0 or above 512 when d is m,
+  // below m or above 512 + m.
+  logic [15:0] target_distance;
+  logic [9:0]  pending_count [5];
+  logic [4:0]  pending_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target_distance <= 16'd0;
+    end else begin
+      target_distance <= bnd_pkg::seq_diff(f_seq, ptr_seq);
+    end
+  end
 
   always_comb begin
+    logic [9:0] count_after [9];
+    logic [8:0] end_after;
+    for (int m = 0; m < 9; m++) begin
+      count_after[m] = target_distance[9:0] - 10'(m);
+      end_after[m] = (target_distance == 16'(m)) | (target_distance < 16'(m))
+                     | (target_distance > 16'(512 + m));
+    end
     for (int k = 0; k < 5; k++) begin
-      logic [15:0] distance;
-      distance = skip_target - ptr_seq - 16'(k);
-      pending_count[k] = 10'(distance);
-      pending_end[k] = (distance == 16'd0) | (distance > 16'd512);
+      pending_count[k] = count_after[k];
+      pending_end[k] = end_after[k];
+      for (int j = 1; j < 5; j++) begin
+        if (passed_q == 3'(j)) begin
+          pending_count[k] = count_after[j + k];
+          pending_end[k] = end_after[j + k];
+        end
+      end
     end
   end
 
@@ -729,6 +914,8 @@ module reorder_window (
         else $error("reorder_window: pointer is not one-hot");
       assert (10'(ptr_seq - rd_seq) <= 10'd512)
         else $error("reorder_window: more than 512 entries unread");
+      assert (queued == 10'(ptr_seq - rd_seq))
+        else $error("reorder_window: registered unread count is wrong");
       assert (queue_empty_q == (queued == 10'd0))
         else $error("reorder_window: registered queue empty flag is wrong");
       for (int j = 0; j < 4; j++) begin
@@ -737,6 +924,45 @@ module reorder_window (
       end
       assert (!(read_issue && queue_empty && !pass[0]))
         else $error("reorder_window: read issued with an empty queue");
+      assert (ptr == '0 || ptr == (512'd1 << ptr_seq[8:0]))
+        else $error("reorder_window: pointer and its sequence number disagree");
+      if (skip_state == SKIP_PENDING) begin
+        for (int k = 0; k < 5; k++) begin
+          assert (pending_count[k] == 10'(skip_target - ptr_seq - 16'(k))
+                  && pending_end[k] == ((16'(skip_target - ptr_seq - 16'(k)) == 16'd0)
+                                        || (16'(skip_target - ptr_seq - 16'(k)) > 16'd512)))
+            else $error("reorder_window: registered skip count %0d is wrong", k);
+        end
+      end
+      assert (time_now == now)
+        else $error("reorder_window: time copy differs from the arrival stage's time");
+      assert (empty == ~|arrived)
+        else $error("reorder_window: registered empty flag is wrong");
+      assert (!(update_take && !empty))
+        else $error("reorder_window: pointer taken with arrived entries in the window");
+      assert (!read_clear || (read_select[cleared_slot] && cleared_slot == 9'(rd_seq[8:0] - 9'd1)))
+        else $error("reorder_window: cleared slot is not the slot read");
+      for (int j = 0; j < 4; j++) begin
+        assert (ahead[j] == |(ptr & ((arrived >> j) | (arrived << (512 - j)))))
+          else $error("reorder_window: early window bit %0d is wrong", j);
+      end
+      for (int b = 0; b < 64; b++) begin
+        assert (ptr_block[b] == |ptr[8*b +: 8])
+          else $error("reorder_window: pointer block flag %0d is wrong", b);
+      end
+      if (hits != '0) begin
+        assert (hits[search_index] && (hits & ((64'd1 << search_index) - 64'd1)) == '0)
+          else $error("reorder_window: first hit index is wrong");
+      end
+      for (int i = 1; i < 8; i++) begin
+        if (search_step == 2'd2 && group_any_q[3'(search_group + 3'(i))]) begin
+          assert (next_found && next_group == 3'(search_group + 3'(i)))
+            else $error("reorder_window: next group is wrong");
+          break;
+        end
+      end
+      assert (search_step != 2'd2 || next_found || (group_any_q & ~(8'd1 << search_group)) == '0)
+        else $error("reorder_window: next group missed");
     end
   end
 

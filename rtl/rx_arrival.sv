@@ -9,9 +9,15 @@ module rx_arrival #(
   // FRAMES
   input  logic                       laser_frame_valid,
   input  logic [287:0]               laser_frame,
+  input  logic [31:0]                laser_header,
+  input  logic [63:0]                laser_block,
+  input  logic [7:0]                 laser_frame_crc,
   output logic                       laser_frame_take,
   input  logic                       eb_frame_valid,
   input  logic [287:0]               eb_frame,
+  input  logic [31:0]                eb_header,
+  input  logic [63:0]                eb_block,
+  input  logic [7:0]                 eb_frame_crc,
   output logic                       eb_frame_take,
   input  logic [1:0]                 rx_enable,
 
@@ -19,7 +25,7 @@ module rx_arrival #(
   output logic [15:0]                now,
 
   // WINDOW LOOKUP
-  output logic [1:0][5:0]            lookup_block,
+  output logic [1:0][63:0]           lookup_block,   // one-hot block of each link's seq[8:3]
   input  logic [CONTEXTS-1:0][1:0][7:0] win_arrived,
   input  logic [CONTEXTS-1:0][1:0][7:0] win_dup,
   input  logic [CONTEXTS-1:0][1:0]   win_mode,
@@ -55,6 +61,8 @@ module rx_arrival #(
   // PACKET STORE WRITE
   output logic                       wr_valid,
   output logic [11:0]                wr_cell,
+  output logic [3:0]                 wr_offer,         // offer taken by the write, one-hot, zero without a write
+  output logic [3:0]                 wr_bank,          // copy of wr_cell[3:0] for the release unit
   output logic [255:0]               wr_data,
 
   // DESCRIPTOR PORT
@@ -100,8 +108,11 @@ module rx_arrival #(
   // STAGE A: ARBITRATION
   logic         eb_first;
   logic         pick_eb;
+  logic         eb_first_data;   // copy of eb_first for the 256-bit payload selection
+  logic         pick_eb_data;
   logic         a_valid;
   logic [287:0] a_frame;
+  logic [31:0]  a_header;
   logic [15:0]  a_seq;
   logic [3:0]   a_ctx;
   logic [1:0]   a_epoch;
@@ -111,26 +122,49 @@ module rx_arrival #(
   assign laser_frame_take = laser_frame_valid & ~pick_eb;
   assign eb_frame_take = pick_eb;
   assign a_valid = laser_frame_valid | eb_frame_valid;
-  assign a_frame = pick_eb ? eb_frame : laser_frame;
-  assign a_seq = a_frame[HDR_SEQ_LSB +: 16];
-  assign a_ctx = a_frame[HDR_CTX_LSB +: 4];
-  assign a_epoch = a_frame[HDR_EPOCH_LSB +: 2];
-  assign a_process = a_valid & rx_enable[pick_eb];
-  assign lookup_block[0] = laser_frame[HDR_SEQ_LSB + 3 +: 6];
-  assign lookup_block[1] = eb_frame[HDR_SEQ_LSB + 3 +: 6];
+  // The header is decoded from the deframers' header copies, which sit apart from the payload. The
+  // payload is selected by its own copy of the arbitration, which keeps its 256 loads off pick_eb.
+  assign pick_eb_data = eb_frame_valid & (~laser_frame_valid | eb_first_data);
+  assign a_frame = pick_eb_data ? eb_frame : laser_frame;
+  assign a_header = pick_eb ? eb_header : laser_header;
+  assign a_seq = a_header[HDR_SEQ_LSB +: 16];
+  assign a_ctx = a_header[HDR_CTX_LSB +: 4];
+  assign a_epoch = a_header[HDR_EPOCH_LSB +: 2];
+  // A frame whose check byte fails is taken and ignored, like one from a disabled link. Each link's
+  // check is formed before the arbitration.
+  logic [1:0] link_ok;
+
+  frame_check u_laser_check (
+    .header (laser_header),
+    .crc    (laser_frame_crc),
+    .ok     (link_ok[0])
+  );
+
+  frame_check u_eb_check (
+    .header (eb_header),
+    .crc    (eb_frame_crc),
+    .ok     (link_ok[1])
+  );
+
+  assign a_process = a_valid & rx_enable[pick_eb] & link_ok[pick_eb];
+  assign lookup_block[0] = laser_block;
+  assign lookup_block[1] = eb_block;
 
   // The link that waited wins the next tie
   always_ff @(posedge clk) begin
     if (rst) begin
       eb_first <= 1'b0;
+      eb_first_data <= 1'b0;
     end else if (laser_frame_valid && eb_frame_valid) begin
       eb_first <= ~pick_eb;
+      eb_first_data <= ~pick_eb;
     end
   end
 
   // STAGE B HEADER
   logic        b_valid;
   logic [15:0] b_seq;
+  logic [15:0] b_window_seq;     // copy of b_seq for the windows' compares, apart from the slot decode
   logic [3:0]  b_ctx;
 
   // STAGE A: LOOKUP
@@ -166,8 +200,8 @@ module rx_arrival #(
       logic [15:0] seq;
       logic [3:0]  ctx;
       logic [15:0] d_prev;
-      seq = (l == 0) ? laser_frame[HDR_SEQ_LSB +: 16] : eb_frame[HDR_SEQ_LSB +: 16];
-      ctx = (l == 0) ? laser_frame[HDR_CTX_LSB +: 4] : eb_frame[HDR_CTX_LSB +: 4];
+      seq = (l == 0) ? laser_header[HDR_SEQ_LSB +: 16] : eb_header[HDR_SEQ_LSB +: 16];
+      ctx = (l == 0) ? laser_header[HDR_CTX_LSB +: 4] : eb_header[HDR_CTX_LSB +: 4];
       link_behind[l] = 1'b0;
       link_in_reach[l] = 1'b0;
       link_unread[l] = 1'b0;
@@ -177,10 +211,10 @@ module rx_arrival #(
         logic [15:0] d_ptr;
         logic [15:0] d_rd;
         logic [15:0] to_target_less;
-        d_ptr = seq - win_ptr_seq[c];
-        d_rd = seq - win_rd_seq[c];
+        d_ptr = seq_diff(seq, win_ptr_seq[c]);
+        d_rd = seq_diff(seq, win_rd_seq[c]);
         // target - seq in [1, 512] is target - seq - 1 = target + ~seq in [0, 511]
-        to_target_less = win_skip_target[c] + ~seq;
+        to_target_less = 16'(prefix_add(win_skip_target[c], ~seq, 1'b0));
         if (ctx == 4'(c)) begin
           link_behind[l] = d_ptr[15];
           link_in_reach[l] = (d_ptr >= 16'hFE00);
@@ -189,7 +223,7 @@ module rx_arrival #(
           link_below_target[l] = win_skip_busy[c] & (to_target_less < 16'd512);
         end
       end
-      d_prev = seq - b_seq;
+      d_prev = seq_diff(seq, b_seq);
       link_same_seq[l] = (b_seq == seq);
       link_prev_behind[l] = d_prev[15];
       link_prev_out_of_range[l] = ~d_prev[15] & (d_prev >= 16'd512);
@@ -239,8 +273,6 @@ module rx_arrival #(
   logic [15:0] b_time;
   logic [CONTEXTS-1:0][7:0] b_arrived_block;
   logic [CONTEXTS-1:0][7:0] b_dup_block;
-  logic        b_arrived;
-  logic        b_dup_bit;
   logic        b_behind;
   logic        b_in_reach;
   logic        b_unread;
@@ -260,12 +292,14 @@ module rx_arrival #(
       b_offer <= 2'd0;
       count_bad_ctx <= 1'b0;
       wr_valid <= 1'b0;
+      wr_offer <= 4'd0;
     end else begin
       b_valid <= a_process & a_ctx_ok;
       b_has_cell <= a_has_cell;
       b_offer <= a_offer;
       count_bad_ctx <= a_process & ~a_ctx_ok;
       wr_valid <= a_process & a_ctx_ok & a_has_cell;
+      wr_offer <= {4{a_process & a_ctx_ok & a_has_cell}} & (4'd1 << a_offer);
     end
   end
 
@@ -286,12 +320,14 @@ module rx_arrival #(
   always_ff @(posedge b_clk) begin
     if (rst) begin
       b_seq <= 16'd0;
+      b_window_seq <= 16'd0;
       b_ctx <= 4'd0;
     end else begin
       b_seq <= a_seq;
+      b_window_seq <= a_seq;
       b_ctx <= a_ctx;
     end
-    b_dup_flag <= a_frame[HDR_DUP];
+    b_dup_flag <= a_header[HDR_DUP];
     b_epoch <= a_epoch;
     b_path <= pick_eb;
     b_time <= now;
@@ -308,19 +344,8 @@ module rx_arrival #(
     b_prev_out_of_range <= link_prev_out_of_range[pick_eb];
     b_prev_epoch_rel <= a_epoch - b_epoch;
     wr_cell <= offer_cell[a_offer];
+    wr_bank <= offer_cell[a_offer][3:0];
     wr_data <= a_frame[HDR_BITS +: DATA_BITS];
-  end
-
-  // STAGE B: CONTEXT AND SLOT OF THE LOOKUP
-  always_comb begin
-    b_arrived = 1'b0;
-    b_dup_bit = 1'b0;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (b_ctx == 4'(c)) begin
-        b_arrived = b_arrived_block[c][b_seq[2:0]];
-        b_dup_bit = b_dup_block[c][b_seq[2:0]];
-      end
-    end
   end
 
   // STAGE B: MERGE WITH STAGE C
@@ -333,139 +358,149 @@ module rx_arrival #(
   logic       c_cleared;
   logic       c_dup_flag;
   logic       merge;
-  logic [1:0] mode_now;
-  logic [1:0] epoch_now;
-  logic       epoch_known_now;
-  logic       empty_now;
-
-  always_comb begin
-    mode_now = win_mode[0];
-    epoch_now = win_epoch[0];
-    epoch_known_now = win_epoch_known[0];
-    empty_now = win_empty[0];
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (b_ctx == 4'(c)) begin
-        mode_now = win_mode[c];
-        epoch_now = win_epoch[c];
-        epoch_known_now = win_epoch_known[c];
-        empty_now = win_empty[c];
-      end
-    end
-  end
 
   assign merge = b_same_ctx & c_valid;
 
-  logic [1:0] mode_b;
-  logic [1:0] epoch_rel;
-  logic       arrived_b;
-  logic       dup_b;
-  logic       behind_b;
-  logic       in_reach_b;
-  logic       unread_b;
-  logic       out_of_range_b;
-  logic       below_target_b;
-
-  always_comb begin
-    mode_b = mode_now;
-    epoch_rel = b_epoch - epoch_now;
-    arrived_b = b_arrived | (merge & c_kept & b_same_seq);
-    dup_b = b_dup_bit & ~(merge & c_cleared & b_same_seq);
-    if (merge && c_kept && b_same_seq) begin
-      dup_b = c_dup_flag;
-    end
-    behind_b = b_behind;
-    in_reach_b = b_in_reach;
-    unread_b = b_unread;
-    out_of_range_b = b_out_of_range;
-    below_target_b = b_below_target;
-    if (merge && c_took) begin
-      mode_b = SYNC;
-      epoch_rel = b_prev_epoch_rel;
-      behind_b = b_prev_behind;
-      in_reach_b = 1'b0;
-      unread_b = 1'b0;
-      out_of_range_b = b_prev_out_of_range;
-      below_target_b = 1'b0;
-    end
-    if (merge && c_swept) begin
-      mode_b = SWEEP;
-    end
-  end
-
   // STAGE B: CLASSIFICATION
-  logic want_cell;
-  logic take_ptr;
-  logic keep;
-  logic is_dup;
-  logic is_late;
-  logic is_range;
-  logic is_restart;
-  logic start_sweep;
-  logic epoch_old;
-  logic no_cell;
-
-  always_comb begin
-    want_cell = 1'b0;
-    take_ptr = 1'b0;
-    is_dup = 1'b0;
-    is_late = 1'b0;
-    is_range = 1'b0;
-    is_restart = 1'b0;
-    start_sweep = 1'b0;
-    epoch_old = 1'b0;
-    if (mode_b == SWEEP) begin
-      is_restart = 1'b1;
-    end else if (mode_b == UNSYNC) begin
-      if (epoch_known_now && epoch_rel == 2'd3) begin
-        is_late = 1'b1;
-        epoch_old = 1'b1;
-      end else begin
-        want_cell = 1'b1;
-        take_ptr = 1'b1;
-      end
-    end else if (epoch_rel == 2'd1 || epoch_rel == 2'd2) begin
-      is_restart = 1'b1;
-      start_sweep = 1'b1;
-    end else if (epoch_rel == 2'd3) begin
-      is_late = 1'b1;
-      epoch_old = 1'b1;
-    end else if (behind_b) begin
-      if (unread_b || (in_reach_b && dup_b && !arrived_b)) begin
-        is_dup = 1'b1;
-      end else begin
-        is_late = 1'b1;
-      end
-    end else if (out_of_range_b) begin
-      is_range = 1'b1;
-    end else if (below_target_b) begin
-      is_late = 1'b1;
-    end else if (arrived_b) begin
-      is_dup = 1'b1;
-    end else begin
-      want_cell = 1'b1;
-    end
-    no_cell = want_cell & ~b_has_cell;
-    keep = want_cell & b_has_cell;
-  end
-
-  // STAGE B: WINDOW UPDATE
+  // The decision is formed for every context from its own window state, and the context of the
+  // arrival only picks the result, so that no selection by b_ctx stands in front of the decision.
+  logic [CONTEXTS-1:0] ctx_is;
   logic [CONTEXTS-1:0] b_ctx_select;
+  logic [CONTEXTS-1:0] ctx_take_ptr;
+  logic [CONTEXTS-1:0] ctx_keep;
+  logic [CONTEXTS-1:0] ctx_is_dup;
+  logic [CONTEXTS-1:0] ctx_is_late;
+  logic [CONTEXTS-1:0] ctx_is_range;
+  logic [CONTEXTS-1:0] ctx_is_restart;
+  logic [CONTEXTS-1:0] ctx_start_sweep;
+  logic [CONTEXTS-1:0] ctx_no_cell;
+  logic [CONTEXTS-1:0] ctx_far;
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      b_ctx_select[c] = b_valid & (b_ctx == 4'(c));
+      logic [1:0] mode_b;
+      logic [1:0] epoch_rel;
+      logic       arrived_b;
+      logic       dup_b;
+      logic       behind_b;
+      logic       in_reach_b;
+      logic       unread_b;
+      logic       out_of_range_b;
+      logic       below_target_b;
+      logic       want_cell;
+      logic       take_ptr;
+      logic       is_dup;
+      logic       is_late;
+      logic       is_range;
+      logic       is_restart;
+      logic       start_sweep;
+      logic       epoch_old;
+
+      // merge
+      mode_b = win_mode[c];
+      epoch_rel = b_epoch - win_epoch[c];
+      arrived_b = b_arrived_block[c][b_seq[2:0]] | (merge & c_kept & b_same_seq);
+      dup_b = b_dup_block[c][b_seq[2:0]] & ~(merge & c_cleared & b_same_seq);
+      if (merge && c_kept && b_same_seq) begin
+        dup_b = c_dup_flag;
+      end
+      behind_b = b_behind;
+      in_reach_b = b_in_reach;
+      unread_b = b_unread;
+      out_of_range_b = b_out_of_range;
+      below_target_b = b_below_target;
+      if (merge && c_took) begin
+        mode_b = SYNC;
+        epoch_rel = b_prev_epoch_rel;
+        behind_b = b_prev_behind;
+        in_reach_b = 1'b0;
+        unread_b = 1'b0;
+        out_of_range_b = b_prev_out_of_range;
+        below_target_b = 1'b0;
+      end
+      if (merge && c_swept) begin
+        mode_b = SWEEP;
+      end
+
+      // decision
+      want_cell = 1'b0;
+      take_ptr = 1'b0;
+      is_dup = 1'b0;
+      is_late = 1'b0;
+      is_range = 1'b0;
+      is_restart = 1'b0;
+      start_sweep = 1'b0;
+      epoch_old = 1'b0;
+      if (mode_b == SWEEP) begin
+        is_restart = 1'b1;
+      end else if (mode_b == UNSYNC) begin
+        if (win_epoch_known[c] && epoch_rel == 2'd3) begin
+          is_late = 1'b1;
+          epoch_old = 1'b1;
+        end else begin
+          want_cell = 1'b1;
+          take_ptr = 1'b1;
+        end
+      end else if (epoch_rel == 2'd1 || epoch_rel == 2'd2) begin
+        is_restart = 1'b1;
+        start_sweep = 1'b1;
+      end else if (epoch_rel == 2'd3) begin
+        is_late = 1'b1;
+        epoch_old = 1'b1;
+      end else if (behind_b) begin
+        if (unread_b || (in_reach_b && dup_b && !arrived_b)) begin
+          is_dup = 1'b1;
+        end else begin
+          is_late = 1'b1;
+        end
+      end else if (out_of_range_b) begin
+        is_range = 1'b1;
+      end else if (below_target_b) begin
+        is_late = 1'b1;
+      end else if (arrived_b) begin
+        is_dup = 1'b1;
+      end else begin
+        want_cell = 1'b1;
+      end
+
+      ctx_is[c] = (b_ctx == 4'(c));
+      b_ctx_select[c] = b_valid & ctx_is[c];
+      ctx_take_ptr[c] = take_ptr;
+      ctx_keep[c] = want_cell & b_has_cell;
+      ctx_no_cell[c] = want_cell & ~b_has_cell;
+      ctx_is_dup[c] = is_dup;
+      ctx_is_late[c] = is_late;
+      ctx_is_range[c] = is_range;
+      ctx_is_restart[c] = is_restart;
+      ctx_start_sweep[c] = start_sweep;
+      ctx_far[c] = (is_range | epoch_old) & win_empty[c];
     end
+  end
+
+  // The result of the arrival's own context
+  logic keep;
+  logic take_ptr;
+  logic is_dup;
+  logic start_sweep;
+
+  assign keep = |(ctx_is & ctx_keep);
+  assign take_ptr = |(ctx_is & ctx_take_ptr);
+  assign is_dup = |(ctx_is & ctx_is_dup);
+  assign start_sweep = |(ctx_is & ctx_start_sweep);
+
+  // STAGE B: WINDOW UPDATE
+  always_comb begin
     update_select = 512'd1 << b_seq[8:0];
     update_group = 8'd1 << b_seq[8:6];
     update_busy = b_ctx_select;
-    update_set = b_ctx_select & {CONTEXTS{keep & ~take_ptr}};
-    update_take = b_ctx_select & {CONTEXTS{keep & take_ptr}};
-    update_clear_dup = b_ctx_select & {CONTEXTS{is_dup}};
-    update_sweep = b_ctx_select & {CONTEXTS{start_sweep}};
-    update_far = b_ctx_select & {CONTEXTS{(is_range | epoch_old) & empty_now}};
+    update_set = b_ctx_select & ctx_keep & ~ctx_take_ptr;
+    update_take = b_ctx_select & ctx_keep & ctx_take_ptr;
+    update_clear_dup = b_ctx_select & ctx_is_dup;
+    update_sweep = b_ctx_select & ctx_start_sweep;
+    update_far = b_ctx_select & ctx_far;
   end
 
-  assign update_seq = b_seq;
+  assign update_seq = b_window_seq;
   assign update_dup = b_dup_flag;
   assign update_epoch = b_epoch;
   assign update_time = b_time;
@@ -479,13 +514,27 @@ module rx_arrival #(
   logic [1:0]  c_offer;
   logic [4:0]  b_macro;
   logic [7:0]  b_addr;
+  logic [CONTEXTS-1:0][4:0] ctx_macro;
+  logic [CONTEXTS-1:0][7:0] ctx_addr;
 
-  rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map (
-    .ctx   (b_ctx),
-    .slot  (b_seq[8:0]),
-    .macro (b_macro),
-    .addr  (b_addr)
-  );
+  // The slot is mapped for every context at once, and the context only picks the result
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_map
+    rx_desc_map #(.CONTEXTS(CONTEXTS)) u_map (
+      .ctx   (4'(c)),
+      .slot  (b_seq[8:0]),
+      .macro (ctx_macro[c]),
+      .addr  (ctx_addr[c])
+    );
+  end
+
+  always_comb begin
+    b_macro = '0;
+    b_addr = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      b_macro = b_macro | ({5{ctx_is[c]}} & ctx_macro[c]);
+      b_addr = b_addr | ({8{ctx_is[c]}} & ctx_addr[c]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -509,11 +558,11 @@ module rx_arrival #(
       c_cleared <= b_valid & is_dup;
       desc_valid <= b_valid & (keep | is_dup);
       desc_write <= keep;
-      count_dup <= b_ctx_select & {CONTEXTS{is_dup}};
-      count_late <= b_ctx_select & {CONTEXTS{is_late}};
-      count_range <= b_ctx_select & {CONTEXTS{is_range}};
-      count_nocell <= b_ctx_select & {CONTEXTS{no_cell}};
-      count_restart <= b_ctx_select & {CONTEXTS{is_restart}};
+      count_dup <= b_ctx_select & ctx_is_dup;
+      count_late <= b_ctx_select & ctx_is_late;
+      count_range <= b_ctx_select & ctx_is_range;
+      count_nocell <= b_ctx_select & ctx_no_cell;
+      count_restart <= b_ctx_select & ctx_is_restart;
     end
   end
 
@@ -592,7 +641,7 @@ module rx_arrival #(
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         if (skew_ok && e_ctx == 4'(c)) begin
-          skew[c] <= e_time - desc_rsp_data[27:12];
+          skew[c] <= seq_diff(e_time, desc_rsp_data[27:12]);
         end
       end
     end

@@ -21,6 +21,7 @@ module rx_desc_banks #(
   output logic [1:0]       fetch_grant,
   output logic [1:0]       fetch_rsp_valid,
   output logic [1:0][33:0] fetch_rsp_data,
+  output logic [1:0][3:0]  fetch_rsp_bank_next,  // fetch_rsp_data[p][3:0] of the next cycle
 
   // TIMER PORT
   input  logic             timer_valid,
@@ -34,23 +35,30 @@ module rx_desc_banks #(
   localparam int MACROS = 2 * CONTEXTS;
 
   // PORT ARBITRATION
-  logic [31:0] busy_arrival;
-  logic [31:0] busy_fetch;
+  // Every request is decoded to its macro first, and each macro's enable and address are formed from
+  // those flags alone. A refused fetch or timer read always meets a granted access on its macro, so only
+  // port 1 behind a refused port 0 has to be kept off its macro.
+  logic [MACROS-1:0]      arrival_hot;
+  logic [1:0][MACROS-1:0] fetch_hot;
+  logic [MACROS-1:0]      timer_hot;
+  logic [1:0]             fetch_blocked;
+  logic                   fetch_second;
 
   always_comb begin
-    busy_arrival = '0;
-    busy_fetch = '0;
-    if (arrival_valid) begin
-      busy_arrival[arrival_macro] = 1'b1;
-    end
-    fetch_grant[0] = fetch_valid[0] & ~busy_arrival[fetch_macro[0]];
-    fetch_grant[1] = fetch_valid[1] & ~busy_arrival[fetch_macro[1]] & (fetch_grant[0] | ~fetch_valid[0]);
-    for (int p = 0; p < 2; p++) begin
-      if (fetch_grant[p]) begin
-        busy_fetch[fetch_macro[p]] = 1'b1;
+    for (int m = 0; m < MACROS; m++) begin
+      arrival_hot[m] = arrival_valid & (arrival_macro == 5'(m));
+      timer_hot[m] = timer_valid & (timer_macro == 5'(m));
+      for (int p = 0; p < 2; p++) begin
+        fetch_hot[p][m] = fetch_valid[p] & (fetch_macro[p] == 5'(m));
       end
     end
-    timer_grant = timer_valid & ~busy_arrival[timer_macro] & ~busy_fetch[timer_macro];
+    for (int p = 0; p < 2; p++) begin
+      fetch_blocked[p] = |(arrival_hot & fetch_hot[p]);
+    end
+    fetch_grant[0] = fetch_valid[0] & ~fetch_blocked[0];
+    fetch_second = ~fetch_valid[0] | ~fetch_blocked[0];
+    fetch_grant[1] = fetch_valid[1] & ~fetch_blocked[1] & fetch_second;
+    timer_grant = timer_valid & ~|(timer_hot & (arrival_hot | fetch_hot[0] | (fetch_hot[1] & {MACROS{fetch_second}})));
   end
 
   // MACROS
@@ -61,22 +69,16 @@ module rx_desc_banks #(
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
-      ram_ce[m] = 1'b0;
-      ram_we[m] = 1'b0;
-      ram_addr[m] = timer_addr;
-      if (timer_grant && timer_macro == 5'(m)) begin
-        ram_ce[m] = 1'b1;
-      end
-      for (int p = 1; p >= 0; p--) begin
-        if (fetch_grant[p] && fetch_macro[p] == 5'(m)) begin
-          ram_ce[m] = 1'b1;
-          ram_addr[m] = fetch_addr[p];
-        end
-      end
-      if (arrival_valid && arrival_macro == 5'(m)) begin
-        ram_ce[m] = 1'b1;
-        ram_we[m] = arrival_write;
+      ram_ce[m] = arrival_hot[m] | fetch_hot[0][m] | (fetch_hot[1][m] & fetch_second) | timer_hot[m];
+      ram_we[m] = arrival_hot[m] & arrival_write;
+      if (arrival_hot[m]) begin
         ram_addr[m] = arrival_addr;
+      end else if (fetch_hot[0][m]) begin
+        ram_addr[m] = fetch_addr[0];
+      end else if (fetch_hot[1][m] && fetch_second) begin
+        ram_addr[m] = fetch_addr[1];
+      end else begin
+        ram_addr[m] = timer_addr;
       end
     end
   end
@@ -92,6 +94,14 @@ module rx_desc_banks #(
     );
   end
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fetch_valid[0] && fetch_valid[1] && fetch_macro[0] == fetch_macro[1]))
+        else $error("rx_desc_banks: both fetch ports request one macro");
+    end
+  end
+
   // READ RETURN
   // The macro output goes through one mux level into the port register, so no logic follows it
   logic             arrival_read_q;
@@ -100,6 +110,24 @@ module rx_desc_banks #(
   logic [1:0][4:0]  fetch_macro_q;
   logic             timer_read_q;
   logic [4:0]       timer_macro_q;
+
+  // The cell bank of the next fetch response, for the release unit's compare one cycle ahead
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [3:0] returning;
+      returning = '0;
+      for (int m = 0; m < MACROS; m++) begin
+        returning = returning | ({4{fetch_macro_q[p] == 5'(m)}} & ram_rdata[m][3:0]);
+      end
+      if (rst) begin
+        fetch_rsp_bank_next[p] = 4'd0;
+      end else if (fetch_read_q[p]) begin
+        fetch_rsp_bank_next[p] = returning;
+      end else begin
+        fetch_rsp_bank_next[p] = fetch_rsp_data[p][3:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

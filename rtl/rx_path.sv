@@ -9,14 +9,20 @@ module rx_path #(
   // FRAMES FROM THE DEFRAMERS
   input  logic                       laser_frame_valid,
   input  logic [287:0]               laser_frame,
+  input  logic [31:0]                laser_header,
+  input  logic [63:0]                laser_block,
+  input  logic [7:0]                 laser_frame_crc,
   output logic                       laser_frame_take,
   input  logic                       eb_frame_valid,
   input  logic [287:0]               eb_frame,
+  input  logic [31:0]                eb_header,
+  input  logic [63:0]                eb_block,
+  input  logic [7:0]                 eb_frame_crc,
   output logic                       eb_frame_take,
 
   // CONFIGURATION
   input  logic [1:0]                 rx_enable,
-  input  logic [15:0]                timeout,
+  input  logic [15:0]                timeout_less,   // max(TIMEOUT, 1) - 1
 
   // PACKET STORE
   output logic                       wr_valid,
@@ -49,7 +55,7 @@ module rx_path #(
 
   // WINDOW SIGNALS
   logic [15:0]                now;
-  logic [1:0][5:0]            lookup_block;
+  logic [1:0][63:0]           lookup_block;
   logic [CONTEXTS-1:0][1:0][7:0] win_arrived;
   logic [CONTEXTS-1:0][1:0][7:0] win_dup;
   logic [CONTEXTS-1:0][1:0]   win_mode;
@@ -85,6 +91,7 @@ module rx_path #(
   // ALLOCATION AND DESCRIPTOR SIGNALS
   logic [3:0]       offer_valid;
   logic [3:0][11:0] offer_cell;
+  logic [3:0][3:0]  offer_bank;
   logic [15:0]      avoid_banks;
   logic             consume_valid;
   logic [1:0]       consume_index;
@@ -103,6 +110,9 @@ module rx_path #(
   logic [1:0]       fetch_grant;
   logic [1:0]       fetch_rsp_valid;
   logic [1:0][33:0] fetch_rsp_data;
+  logic [1:0][3:0]  fetch_rsp_bank_next;
+  logic [3:0]       wr_offer;
+  logic [3:0]       wr_bank;
   logic             fast_valid;
   logic [3:0]       fast_ctx;
   logic [15:0]      fast_seq;
@@ -115,9 +125,15 @@ module rx_path #(
     .test_en           (test_en),
     .laser_frame_valid (laser_frame_valid),
     .laser_frame       (laser_frame),
+    .laser_header      (laser_header),
+    .laser_block       (laser_block),
+    .laser_frame_crc   (laser_frame_crc),
     .laser_frame_take  (laser_frame_take),
     .eb_frame_valid    (eb_frame_valid),
     .eb_frame          (eb_frame),
+    .eb_header         (eb_header),
+    .eb_block          (eb_block),
+    .eb_frame_crc      (eb_frame_crc),
     .eb_frame_take     (eb_frame_take),
     .rx_enable         (rx_enable),
     .now               (now),
@@ -151,6 +167,8 @@ module rx_path #(
     .consume_index     (consume_index),
     .wr_valid          (wr_valid),
     .wr_cell           (wr_cell),
+    .wr_offer          (wr_offer),
+    .wr_bank           (wr_bank),
     .wr_data           (wr_data),
     .desc_valid        (desc_valid),
     .desc_write        (desc_write),
@@ -179,7 +197,7 @@ module rx_path #(
       .rst              (rst),
       .test_en          (test_en),
       .now              (now),
-      .timeout          (timeout),
+      .timeout_less     (timeout_less),
       .lookup_block     (lookup_block),
       .lookup_arrived   (win_arrived[c]),
       .lookup_dup       (win_dup[c]),
@@ -250,7 +268,8 @@ module rx_path #(
   logic [3:0] timer_rotation;
   logic [3:0] timer_pick;
   logic       timer_found;
-  logic [8:0] timer_pick_slot;
+  logic [CONTEXTS-1:0][4:0] timer_macros;
+  logic [CONTEXTS-1:0][7:0] timer_addrs;
   logic [4:0] timer_map_macro;
   logic [7:0] timer_map_addr;
 
@@ -269,10 +288,12 @@ module rx_path #(
         timer_found = 1'b1;
       end
     end
-    timer_pick_slot = timer_slot[0];
+    timer_map_macro = timer_macros[0];
+    timer_map_addr = timer_addrs[0];
     for (int c = 0; c < CONTEXTS; c++) begin
       if (timer_pick == 4'(c)) begin
-        timer_pick_slot = timer_slot[c];
+        timer_map_macro = timer_macros[c];
+        timer_map_addr = timer_addrs[c];
       end
     end
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -280,12 +301,15 @@ module rx_path #(
     end
   end
 
-  rx_desc_map #(.CONTEXTS(CONTEXTS)) u_timer_map (
-    .ctx   (timer_pick),
-    .slot  (timer_pick_slot),
-    .macro (timer_map_macro),
-    .addr  (timer_map_addr)
-  );
+  // Each window's request is mapped to its macro before the round robin, with the context fixed
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_timer_map
+    rx_desc_map #(.CONTEXTS(CONTEXTS)) u_timer_map (
+      .ctx   (4'(c)),
+      .slot  (timer_slot[c]),
+      .macro (timer_macros[c]),
+      .addr  (timer_addrs[c])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -322,27 +346,28 @@ module rx_path #(
 
   // DESCRIPTORS
   rx_desc_banks #(.CONTEXTS(CONTEXTS)) u_desc (
-    .clk               (clk),
-    .rst               (rst),
-    .arrival_valid     (desc_valid),
-    .arrival_write     (desc_write),
-    .arrival_macro     (desc_macro),
-    .arrival_addr      (desc_addr),
-    .arrival_wdata     (desc_wdata),
-    .arrival_rsp_valid (desc_rsp_valid),
-    .arrival_rsp_data  (desc_rsp_data),
-    .fetch_valid       (fetch_valid),
-    .fetch_macro       (fetch_macro),
-    .fetch_addr        (fetch_addr),
-    .fetch_grant       (fetch_grant),
-    .fetch_rsp_valid   (fetch_rsp_valid),
-    .fetch_rsp_data    (fetch_rsp_data),
-    .timer_valid       (timer_valid),
-    .timer_macro       (timer_macro),
-    .timer_addr        (timer_addr),
-    .timer_grant       (timer_bank_grant),
-    .timer_rsp_valid   (timer_rsp_valid),
-    .timer_rsp_data    (timer_rsp_data)
+    .clk                 (clk),
+    .rst                 (rst),
+    .arrival_valid       (desc_valid),
+    .arrival_write       (desc_write),
+    .arrival_macro       (desc_macro),
+    .arrival_addr        (desc_addr),
+    .arrival_wdata       (desc_wdata),
+    .arrival_rsp_valid   (desc_rsp_valid),
+    .arrival_rsp_data    (desc_rsp_data),
+    .fetch_valid         (fetch_valid),
+    .fetch_macro         (fetch_macro),
+    .fetch_addr          (fetch_addr),
+    .fetch_grant         (fetch_grant),
+    .fetch_rsp_valid     (fetch_rsp_valid),
+    .fetch_rsp_data      (fetch_rsp_data),
+    .fetch_rsp_bank_next (fetch_rsp_bank_next),
+    .timer_valid         (timer_valid),
+    .timer_macro         (timer_macro),
+    .timer_addr          (timer_addr),
+    .timer_grant         (timer_bank_grant),
+    .timer_rsp_valid     (timer_rsp_valid),
+    .timer_rsp_data      (timer_rsp_data)
   );
 
   // CELLS
@@ -352,6 +377,7 @@ module rx_path #(
     .test_en       (test_en),
     .offer_valid   (offer_valid),
     .offer_cell    (offer_cell),
+    .offer_bank    (offer_bank),
     .consume_valid (consume_valid),
     .consume_index (consume_index),
     .free_valid    (free_valid),
@@ -360,40 +386,42 @@ module rx_path #(
 
   // RELEASE
   release_unit #(.CONTEXTS(CONTEXTS)) u_release (
-    .clk             (clk),
-    .rst             (rst),
-    .test_en         (test_en),
-    .ptr_seq         (win_ptr_seq),
-    .rd_seq          (win_rd_seq),
-    .read_issue      (read_issue),
-    .lost            (count_lost),
-    .lookahead       (lookahead),
-    .fast_valid      (fast_valid),
-    .fast_ctx        (fast_ctx),
-    .fast_seq        (fast_seq),
-    .fast_cell       (fast_cell),
-    .wr_valid        (wr_valid),
-    .wr_bank         (wr_cell[3:0]),
-    .fetch_valid     (fetch_valid),
-    .fetch_macro     (fetch_macro),
-    .fetch_addr      (fetch_addr),
-    .fetch_grant     (fetch_grant),
-    .fetch_rsp_valid (fetch_rsp_valid),
-    .fetch_rsp_data  (fetch_rsp_data),
-    .rd_valid        (rd_valid),
-    .rd_cell         (rd_cell),
-    .rd_tag          (rd_tag),
-    .rd_data_valid   (rd_data_valid),
-    .rd_data         (rd_data),
-    .rd_data_tag     (rd_data_tag),
-    .free_valid      (free_valid),
-    .free_cell       (free_cell),
-    .avoid_banks     (avoid_banks),
-    .sw_out_valid    (sw_out_valid),
-    .sw_out_ready    (sw_out_ready),
-    .sw_out_ctx      (sw_out_ctx),
-    .sw_out_data     (sw_out_data),
-    .delivered       (count_delivered)
+    .clk                 (clk),
+    .rst                 (rst),
+    .test_en             (test_en),
+    .ptr_seq             (win_ptr_seq),
+    .rd_seq              (win_rd_seq),
+    .read_issue          (read_issue),
+    .lost                (count_lost),
+    .lookahead           (lookahead),
+    .fast_valid          (fast_valid),
+    .fast_ctx            (fast_ctx),
+    .fast_seq            (fast_seq),
+    .fast_cell           (fast_cell),
+    .offer_bank          (offer_bank),
+    .wr_offer            (wr_offer),
+    .wr_bank             (wr_bank),
+    .fetch_valid         (fetch_valid),
+    .fetch_macro         (fetch_macro),
+    .fetch_addr          (fetch_addr),
+    .fetch_grant         (fetch_grant),
+    .fetch_rsp_valid     (fetch_rsp_valid),
+    .fetch_rsp_data      (fetch_rsp_data),
+    .fetch_rsp_bank_next (fetch_rsp_bank_next),
+    .rd_valid            (rd_valid),
+    .rd_cell             (rd_cell),
+    .rd_tag              (rd_tag),
+    .rd_data_valid       (rd_data_valid),
+    .rd_data             (rd_data),
+    .rd_data_tag         (rd_data_tag),
+    .free_valid          (free_valid),
+    .free_cell           (free_cell),
+    .avoid_banks         (avoid_banks),
+    .sw_out_valid        (sw_out_valid),
+    .sw_out_ready        (sw_out_ready),
+    .sw_out_ctx          (sw_out_ctx),
+    .sw_out_data         (sw_out_data),
+    .delivered           (count_delivered)
   );
 
 endmodule

@@ -13,8 +13,9 @@ module stats
   input  logic [CONTEXTS-1:0][15:0] skew,          // held by the reorder windows
 
   // SNAPSHOT
-  input  logic                       snap_take,
+  input  logic                       snap_take,     // selection held
   input  logic [7:0]                 snap_sel,      // [7] skew, [6:0] counter or context
+  input  logic                       snap_capture,  // the cycle after snap_take
   output logic [31:0]                snap_value
 );
 
@@ -139,7 +140,11 @@ module stats
   end
 
   // SNAPSHOT REGISTER
-  // The selection is held still in hclk for the whole handshake, so it is stable at snap_take.
+  // The selection is decoded into one flag a counter at snap_take and the value is taken a cycle later,
+  // at snap_capture, so that the crossing from hclk ends at the flags and the multiplexer starts at them.
+  logic [COUNTERS-1:0]  pick_counter;
+  logic [CONTEXTS-1:0]  pick_skew;
+  logic                 pick_clk;
   logic [HIGH_BITS-1:0] pick_high;
   logic [LOW_BITS-1:0]  pick_low;
   logic                 pick_carry;
@@ -147,31 +152,42 @@ module stats
   logic [31:0]          snap_q;
   logic                 snap_clk;
 
+  bnd_icg u_pick_icg (
+    .clk     (clk),
+    .en      (snap_take),
+    .rst     (1'b0),
+    .test_en (test_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      pick_counter[i] <= counter_built(i) && !snap_sel[7] && snap_sel[6:0] == 7'(i);
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      pick_skew[c] <= snap_sel[7] && snap_sel[6:0] == 7'(c);
+    end
+  end
+
   always_comb begin
     pick_high = '0;
     pick_low = '0;
     pick_carry = 1'b0;
-    if (snap_sel[7]) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
-        if (snap_sel[6:0] == 7'(c)) begin
-          {pick_high, pick_low} = {16'b0, skew[c]};
-        end
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (snap_sel[6:0] == 7'(i)) begin
-          pick_high = high_q[i];
-          pick_low = low_q[i];
-          pick_carry = carry_q[i];
-        end
-      end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      pick_low = pick_low | ({LOW_BITS{pick_skew[c]}} & skew[c][LOW_BITS-1:0]);
+      pick_high = pick_high | ({HIGH_BITS{pick_skew[c]}} & HIGH_BITS'(skew[c][15:LOW_BITS]));
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      pick_high = pick_high | ({HIGH_BITS{pick_counter[i]}} & high_q[i]);
+      pick_low = pick_low | ({LOW_BITS{pick_counter[i]}} & low_q[i]);
+      pick_carry = pick_carry | (pick_counter[i] & carry_q[i]);
     end
     snap_d = {pick_high + HIGH_BITS'(pick_carry), pick_low};
   end
 
   bnd_icg u_snap_icg (
     .clk     (clk),
-    .en      (snap_take),
+    .en      (snap_capture),
     .rst     (1'b0),
     .test_en (test_en),
     .gclk    (snap_clk)
