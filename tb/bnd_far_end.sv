@@ -34,6 +34,7 @@ module bnd_far_end #(
   real delay_ns = 0.0;
   int gap_percent = 0;
   bit paused = 0;
+  int pause_after = -1;                    // pause once words_sent reaches this count
   int impair_kind = NO_FAULT;
   int impair_position = -1;                // word of a group to hit, -1 for any
   int impair_phase = 0;
@@ -50,6 +51,8 @@ module bnd_far_end #(
   int frames_seen = 0;
   int words_seen = 0;
   int words_sent = 0;
+  real first_word_ns = -1.0;               // set by the first valid word after the test clears it
+  real last_word_ns = 0.0;
   int frames_sent = 0;
   int frames_dup_seen = 0;
   real last_tx_edge = 0.0;
@@ -456,6 +459,12 @@ module bnd_far_end #(
     // lanes
     if (valid) begin
       words_sent++;
+      if (first_word_ns < 0.0) first_word_ns = now;
+      last_word_ns = now;
+      if (words_sent == pause_after) begin
+        paused = 1;
+        pause_after = -1;
+      end
       rx_data = high;
       rx_ctl = {far_toggle, high_parity, group_start, 1'b1};
       drive_low_data = low;

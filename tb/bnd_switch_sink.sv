@@ -20,6 +20,11 @@ module bnd_switch_sink (
   longint record_cycles[$];
   bit [31:0] random_state = 32'h2545_F491;
 
+  // From a random start sw_out means nothing until the core reset has reached the release registers:
+  // the reset pin is held for two edges of the synchroniser and one of the registers behind it.
+  int reset_edges = 0;
+  bit armed = 0;
+
   bit stalled = 0;
   logic [3:0] stalled_ctx = '0;
   logic [255:0] stalled_data = '0;
@@ -51,6 +56,10 @@ module bnd_switch_sink (
   always @(posedge core_clk) begin
     cycle++;
     scoreboard.now_ns = $realtime;
+    reset_edges = rst_core_n ? 0 : reset_edges + 1;
+    if (reset_edges >= 3) begin
+      armed = 1;
+    end
 
     // an offered packet stays until it is taken
     if (stalled && rst_core_n) begin
@@ -58,14 +67,14 @@ module bnd_switch_sink (
         scoreboard.error("sw_out withdrew or changed a packet that was not taken");
       end
     end
-    if (sw_out_valid && sw_out_ready) begin
+    if (armed && sw_out_valid && sw_out_ready) begin
       scoreboard.sw_out(sw_out_ctx, sw_out_data, $realtime);
       delivered++;
       if (record && sw_out_ctx == record_context) begin
         record_cycles.push_back(cycle);
       end
     end
-    stalled = sw_out_valid && !sw_out_ready && rst_core_n;
+    stalled = armed && sw_out_valid && !sw_out_ready && rst_core_n;
     stalled_ctx = sw_out_ctx;
     stalled_data = sw_out_data;
 

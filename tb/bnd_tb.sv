@@ -7,6 +7,7 @@ module bnd_tb;
   localparam real MODEM_NS = 1.28;
 
   real core_ns = 0.68;
+  bit core_hold = 0;                       // core_clk stays low while set
   logic core_clk = 0;
   logic hclk = 0;
   logic laser_rxc = 0;
@@ -40,7 +41,13 @@ module bnd_tb;
       phase[i] = random_phase(MODEM_NS);
     end
     fork
-      begin #(phase[0]); forever #(core_ns / 2.0) core_clk = ~core_clk; end
+      begin
+        #(phase[0]);
+        forever begin
+          #(core_ns / 2.0);
+          if (core_clk || !core_hold) core_clk = ~core_clk;
+        end
+      end
       begin #(phase[1]); forever #(HCLK_NS / 2.0) hclk = ~hclk; end
       begin #(phase[2]); forever #(MODEM_NS / 2.0) laser_rxc = ~laser_rxc; end
       begin #(phase[3]); forever #(MODEM_NS / 2.0) laser_txc = ~laser_txc; end

@@ -821,6 +821,16 @@ module bnd_tests;
     wait_delivered(tags[21], timeout * core_ns() + 200.0, "second gap within one timeout");
     tags.delete();
 
+    // copies of six delivered packets, behind the pointer and never sent as duplicates: dropped as late
+    say("late copies behind the pointer");
+    for (int i = 0; i < 6; i++) begin
+      void'(far_send_seq(1, far_seq[1] - 2 - i, random_path(), 0.0, 0.0));
+      core_cycles(10);
+    end
+    late[1] += 6;
+    wait_far_idle();
+    wait_ns(200.0);
+
     // a run of losses and gaps in several contexts at once
     say("scattered losses");
     for (int i = 0; i < 120; i++) begin
@@ -1057,6 +1067,228 @@ module bnd_tests;
     reg_write(ADDR_THRESH, THRESH_DEFAULT);
   endtask
 
+  // COUNTER CARRY
+  // A read must return the whole count even when its capture meets a carry inside the counter. Two
+  // counters are driven at one event per cycle: the transmit context counter by packets with a context
+  // out of range, and the delivered counter of context 0 by a held backlog that sw_out_ready lets go.
+  // Reads during such a stream show how many core edges after a fixed hclk edge of the read its last
+  // counted event lies. Later reads are aimed so that the event that takes the count to a multiple of
+  // 256 falls on that edge, one before it or one after it.
+  localparam int CARRY_PHASES = 6;
+  localparam int CARRY_READS = 6;
+  localparam int CARRY_FILL = 480;
+  bit carry_on_delivered = 0;              // else the transmit context counter
+  longint carry_reach = 0;
+  int carry_phase = 0;
+
+  function automatic logic [11:0] carry_address();
+    return carry_on_delivered ? ADDR_COUNT + 12'(4 * C_DELIVERED) : ADDR_COUNT + 12'(4 * G_TX_CONTEXT);
+  endfunction
+
+  function automatic longint carry_events();
+    return carry_on_delivered ? bnd_tb.sink.delivered : bnd_tb.source.accepted;
+  endfunction
+
+  // core edges up to time t, counted from the last edge at or before now
+  function automatic longint core_edges_at(real t);
+    return bnd_tb.sink.cycle + longint'($floor((t - bnd_tb.sink.last_edge + 0.0005) / core_ns()));
+  endfunction
+
+  // Starts a counter read; returns the time of the hclk edge that starts its address phase.
+  task automatic post_count_read(output int id, output real start);
+    @(posedge bnd_tb.hclk);
+    #0.1;
+    id = bnd_tb.ahb.post(0, carry_address(), '0);
+    @(posedge bnd_tb.hclk);
+    #0.05;
+    start = bnd_tb.ahb.results[id].start;
+  endtask
+
+  task automatic collect_count(int id, output int unsigned value);
+    bit error;
+    bit aborted;
+    logic [31:0] data;
+    bnd_tb.ahb.collect(id, data, error, aborted);
+    value = data;
+    if (error || aborted) begin
+      scoreboard.error("counter read across a carry failed");
+    end
+  endtask
+
+  // Events at one per cycle: packets already queued, or sw_out ready in every cycle.
+  task automatic carry_stream(bit on);
+    if (carry_on_delivered) begin
+      bnd_tb.sink.ready_percent = 100;
+      bnd_tb.sink.hold = !on;
+    end else if (!on) begin
+      stop_traffic();
+    end
+  endtask
+
+  // Lets the stream run until the count reaches `count`, then holds it.
+  task automatic carry_stop_at(longint events);
+    if (carry_on_delivered) begin
+      if (bnd_tb.sink.delivered < events) bnd_tb.sink.hold = 0;
+      while (bnd_tb.sink.delivered < events) begin
+        @(posedge bnd_tb.core_clk);
+        #0.05;
+      end
+      bnd_tb.sink.hold = 1;
+    end else begin
+      bnd_tb.source.queue_packets(contexts, int'(events - bnd_tb.source.accepted));
+      stop_traffic();
+    end
+  endtask
+
+  // The reach of a read from each of its first hclk edges, over reads at several phases; the edge at
+  // which it is the same for all of them is the one that starts the snapshot.
+  task automatic carry_calibrate(int unsigned base, longint base_events);
+    longint reach[CARRY_READS][CARRY_PHASES];
+    int unsigned value;
+    int id;
+    real start;
+    if (carry_on_delivered) begin
+      bnd_tb.sink.record_cycles.delete();
+      bnd_tb.sink.record_context = 0;
+      bnd_tb.sink.record = 1;
+    end else begin
+      bnd_tb.source.accept_cycles.delete();
+      bnd_tb.source.record = 1;
+      bnd_tb.source.queue_packets(contexts, 40 * CARRY_READS);
+    end
+    carry_stream(1);
+    core_cycles(20);
+    for (int r = 0; r < CARRY_READS; r++) begin
+      longint at_phase[CARRY_PHASES];
+      int included;
+      longint last_cycle;
+      post_count_read(id, start);
+      for (int k = 0; k < CARRY_PHASES; k++) at_phase[k] = core_edges_at(start + real'(k) * 2.5);
+      collect_count(id, value);
+      included = int'(value - base) - int'(carry_events() - base_events) +
+                 (carry_on_delivered ? bnd_tb.sink.record_cycles.size() : bnd_tb.source.accept_cycles.size());
+      if (included < 1 || included > (carry_on_delivered ? bnd_tb.sink.record_cycles.size()
+                                                          : bnd_tb.source.accept_cycles.size())) begin
+        scoreboard.error($sformatf("counter read during a stream returned %0d of its events", included));
+        carry_phase = -1;
+        return;
+      end
+      last_cycle = carry_on_delivered ? bnd_tb.sink.record_cycles[included - 1]
+                                      : bnd_tb.source.accept_cycles[included - 1];
+      for (int k = 0; k < CARRY_PHASES; k++) reach[r][k] = last_cycle - at_phase[k];
+      core_cycles(random_range(3, 9));
+    end
+    carry_stream(0);
+    bnd_tb.sink.record = 0;
+    bnd_tb.source.record = 0;
+    carry_phase = -1;
+    for (int k = CARRY_PHASES - 1; k >= 0; k--) begin
+      bit same;
+      same = 1;
+      for (int r = 1; r < CARRY_READS; r++) same &= reach[r][k] == reach[0][k];
+      if (same) begin
+        carry_phase = k;
+        carry_reach = reach[0][k];
+      end
+    end
+    if (carry_phase < 0) begin
+      scoreboard.error("counter reads at several phases give no common reach");
+    end
+  endtask
+
+  // One read with the count one below a multiple of 256 and one event aimed `offset` edges after its reach.
+  task automatic carry_attempt(int unsigned base, longint base_events, int offset);
+    int unsigned count;
+    int unsigned expected;
+    int unsigned value;
+    longint aim;
+    int id;
+    real start;
+    count = base + int'(carry_events() - base_events);
+    carry_stop_at(carry_events() + 255 - longint'(count % 256));
+    core_cycles(10);
+    count = base + int'(carry_events() - base_events);
+    post_count_read(id, start);
+    aim = core_edges_at(start + real'(carry_phase) * 2.5) + carry_reach + offset;
+    if (aim <= bnd_tb.sink.cycle + 1) begin
+      scoreboard.error("a counter read reaches too few edges to aim an event at");
+    end
+    // offered or made ready after the edge before, taken at the aimed edge
+    while (bnd_tb.sink.cycle < aim - 1) begin
+      @(posedge bnd_tb.core_clk);
+      #0.05;
+    end
+    if (carry_on_delivered) begin
+      if (!bnd_tb.sw_out_valid) scoreboard.error("no packet waits on sw_out for an aimed delivery");
+      bnd_tb.sink.force_ready = 1;
+      @(posedge bnd_tb.core_clk);
+      #0.05;
+      bnd_tb.sink.force_ready = 0;
+    end else begin
+      bnd_tb.source.queue_packets(contexts, 1);
+    end
+    collect_count(id, value);
+    expected = offset <= 0 ? count + 1 : count;
+    $display("carry read: COUNT at 0x%03x at %0d, event %0d edges from the reach of hclk edge %0d, read %0d",
+             carry_address(), count, offset, carry_phase, value);
+    if (value != expected) begin
+      scoreboard.error($sformatf("counter at 0x%03x read %0d as it passed %0d, expected %0d", carry_address(), value,
+                                 count + 1, expected));
+    end
+    core_cycles(10);
+  endtask
+
+  task automatic counter_carry();
+    int unsigned base;
+    longint base_events;
+    logic [31:0] data;
+
+    say("counter reads across a carry: transmit context counter");
+    carry_on_delivered = 0;
+    stop_traffic();
+    core_cycles(20);
+    reg_read(carry_address(), data);
+    base = data;
+    base_events = carry_events();
+    carry_calibrate(base, base_events);
+    for (int offset = -1; offset <= 1 && carry_phase >= 0; offset++) carry_attempt(base, base_events, offset);
+
+    // a backlog of context 0 held at sw_out, two fills of 500
+    say("counter reads across a carry: delivered counter");
+    carry_on_delivered = 1;
+    loop_traffic(0, 100, 0.0);
+    begin
+      int offsets[3] = '{0, -1, 1};
+      int done;
+      done = 0;
+      for (int fill = 0; fill < 3 && carry_phase >= 0 && done < 3; fill++) begin
+        longint fill_events;
+        bnd_tb.sink.hold = 1;
+        bnd_tb.source.queue_packets(0, CARRY_FILL);
+        stop_traffic();
+        wait_ns(300.0);
+        wait_far_idle();
+        wait_ns(200.0);
+        reg_read(carry_address(), data);
+        base = data;
+        base_events = carry_events();
+        fill_events = base_events;
+        if (fill == 0) carry_calibrate(base, base_events);
+        // each attempt takes the count to the next multiple of 256, while the backlog lasts
+        while (carry_phase >= 0 && done < 3 &&
+               carry_events() - fill_events + 256 - longint'((base + int'(carry_events() - base_events)) % 256) < CARRY_FILL - 8) begin
+          carry_attempt(base, base_events, offsets[done]);
+          done++;
+        end
+        bnd_tb.sink.hold = 0;
+        wait_ns(600.0);
+      end
+      if (done < 3 && carry_phase >= 0) begin
+        scoreboard.error($sformatf("only %0d aimed reads of the delivered counter", done));
+      end
+    end
+  endtask
+
   task automatic test_config();
     int laser_before;
     int eb_before;
@@ -1067,6 +1299,7 @@ module bnd_tests;
 
     power_up();
     register_map();
+    counter_carry();
     set_timeout(500);
     loop_traffic(0, 100, 0.0);
 
@@ -1199,6 +1432,7 @@ module bnd_tests;
       skew = value[15:0];
       if (skew > 32768) skew = 65536 - skew;
       expected = int'((120.0 + 80.0 * c) / core_ns());
+      $display("SKEW[%0d] reads %0d, laser delay %0d cycles", c, skew, expected);
       if (value[31:16] != 0 || skew < expected - 40 || skew > expected + 40) begin
         scoreboard.error($sformatf("SKEW[%0d] reads 0x%08x with %0.0f ns of laser delay (about %0d cycles)", c, value,
                                    120.0 + 80.0 * c, expected));
@@ -1571,82 +1805,112 @@ module bnd_tests;
   endtask
 
   // RECEIVE FIFO OVERFLOW
-  // The core clock is slowed to 4 ns for a while, outside the specified period, so that full-rate
-  // far-end traffic on both links overflows both receive FIFOs. The FIFOs start empty and hold 128
-  // words, so at most the words sent beyond 128 are lost, and at least those beyond 128 plus one read
-  // per core cycle. Lanes then stay idle for a while at the slow clock, where nothing may be counted.
+  // At its specified period the core reads a receive FIFO faster than a link can fill it, so these
+  // phases run core_clk outside that period. At 2 ns the reader takes at most one word per core cycle
+  // while a link sends one every 1.28 ns. A burst into an empty FIFO therefore writes 128 words and at
+  // most one more for every core cycle of the burst, and loses the rest. It writes at least one more for
+  // every core cycle at the specified link rate of 0.531 words per core cycle, less the few words of
+  // the pointer round trip.
   localparam int RX_FIFO_WORDS = 128;
+  localparam real SLOW_CORE_NS = 2.0;
+  localparam real READ_RATE = 0.531;
+  localparam int ROUND_TRIP_WORDS = 16;
   bit overflow_feed = 0;
+  int overflow_link = 0;
 
-  task automatic overflow_phase();
-    int unsigned earlier[COUNTERS];
-    int unsigned after[COUNTERS];
-    int unsigned later[COUNTERS];
-    int start_words[2];
-    int sent[2];
-    int lost[2];
-    int low;
-    int high;
-    longint start_cycle;
-    longint cycles;
-    real nominal;
-    real start;
-    int unsigned tags[$];
+  task automatic read_overflow(output int unsigned count[2]);
+    logic [31:0] value;
+    reg_read(ADDR_COUNT + 12'(4 * G_LASER_OVERFLOW), value);
+    count[LASER] = value;
+    reg_read(ADDR_COUNT + 12'(4 * G_EB_OVERFLOW), value);
+    count[EBAND] = value;
+  endtask
 
-    say("receive FIFO overflow with a slow core clock");
-    read_counters(earlier);
-    if (earlier[G_LASER_OVERFLOW] != 0 || earlier[G_EB_OVERFLOW] != 0) begin
-      scoreboard.error($sformatf("overflow counters %0d/%0d before the overflow phase", earlier[G_LASER_OVERFLOW],
-                                 earlier[G_EB_OVERFLOW]));
-    end
-    nominal = bnd_tb.core_ns;
-    start = $realtime;
-    scoreboard.link_risk(LASER, start - 50.0, start + 3000.0);
-    scoreboard.link_risk(EBAND, start - 50.0, start + 3000.0);
-    start_words[LASER] = bnd_tb.laser_far.words_sent;
-    start_words[EBAND] = bnd_tb.eb_far.words_sent;
-    start_cycle = bnd_tb.core_cycle;
-    bnd_tb.core_ns = 4.0;
-
-    // full-rate frames on both links
+  // Full-rate frames on one link: the words sent and the core cycles from the first to the last.
+  task automatic overflow_burst(int link, real length_ns, output int sent, output int cycles);
+    int start_words;
+    real first;
+    real last;
+    start_words = link == LASER ? bnd_tb.laser_far.words_sent : bnd_tb.eb_far.words_sent;
+    bnd_tb.laser_far.first_word_ns = -1.0;
+    bnd_tb.eb_far.first_word_ns = -1.0;
+    overflow_link = link;
     overflow_feed = 1;
     fork
       while (overflow_feed) begin
-        while (bnd_tb.laser_far.out_queue.size() < 12) void'(far_send(random_range(0, contexts - 1), 1));
-        while (bnd_tb.eb_far.out_queue.size() < 4) void'(far_send(random_range(0, contexts - 1), 2));
+        if (overflow_link == LASER) begin
+          while (bnd_tb.laser_far.out_queue.size() < 12) void'(far_send(random_range(0, contexts - 1), 1));
+        end else begin
+          while (bnd_tb.eb_far.out_queue.size() < 4) void'(far_send(random_range(0, contexts - 1), 2));
+        end
         wait_ns(1.0);
       end
     join_none
-    wait_ns(600.0);
+    wait_ns(length_ns);
     overflow_feed = 0;
-    while (!bnd_tb.laser_far.idle() || !bnd_tb.eb_far.idle()) wait_ns(1.0);
-    wait_ns(600.0);
-    sent[LASER] = bnd_tb.laser_far.words_sent - start_words[LASER];
-    sent[EBAND] = bnd_tb.eb_far.words_sent - start_words[EBAND];
-    cycles = bnd_tb.core_cycle - start_cycle;
-    bnd_tb.core_ns = nominal;
-
-    // the counts against the words sent
-    wait_ns(300.0);
-    read_counters(after);
-    lost[LASER] = after[G_LASER_OVERFLOW];
-    lost[EBAND] = after[G_EB_OVERFLOW];
-    for (int link = 0; link < 2; link++) begin
-      high = sent[link] - RX_FIFO_WORDS;
-      low = sent[link] - RX_FIFO_WORDS - int'(cycles) - 8;
-      $display("overflow link %0d: %0d words sent in %0d core cycles, %0d counted as lost (bounds %0d..%0d)", link,
-               sent[link], cycles, lost[link], low, high);
-      if (lost[link] == 0 || lost[link] > high || lost[link] < low) begin
-        scoreboard.error($sformatf("link %0d overflow counter reads %0d after %0d words in %0d slow cycles, expected %0d..%0d",
-                                   link, lost[link], sent[link], cycles, low, high));
-      end
+    wait_far_idle();
+    if (link == LASER) begin
+      sent = bnd_tb.laser_far.words_sent - start_words;
+      first = bnd_tb.laser_far.first_word_ns;
+      last = bnd_tb.laser_far.last_word_ns;
+    end else begin
+      sent = bnd_tb.eb_far.words_sent - start_words;
+      first = bnd_tb.eb_far.first_word_ns;
+      last = bnd_tb.eb_far.last_word_ns;
     end
-    scoreboard.overflow_expected[LASER] = lost[LASER];
-    scoreboard.overflow_expected[EBAND] = lost[EBAND];
+    cycles = int'((last - first) / SLOW_CORE_NS);
+  endtask
+
+  task automatic overflow_phase();
+    int unsigned earlier[2];
+    int unsigned now[2];
+    int unsigned after[COUNTERS];
+    int unsigned later[COUNTERS];
+    int sent;
+    int cycles;
+    int lost;
+    int low;
+    int high;
+    real nominal;
+    int unsigned tags[$];
+
+    say("receive FIFO overflow with core_clk at 2 ns");
+    read_overflow(earlier);
+    if (earlier[LASER] != 0 || earlier[EBAND] != 0) begin
+      scoreboard.error($sformatf("overflow counters %0d/%0d before the overflow phase", earlier[LASER], earlier[EBAND]));
+    end
+    nominal = bnd_tb.core_ns;
+    scoreboard.link_risk(LASER, $realtime - 50.0, 1.0e12);
+    scoreboard.link_risk(EBAND, $realtime - 50.0, 1.0e12);
+    for (int link = 0; link < 2; link++) begin
+      bnd_tb.core_ns = SLOW_CORE_NS;
+      wait_ns(10.0);
+      overflow_burst(link, 1000.0, sent, cycles);
+      bnd_tb.core_ns = nominal;
+      wait_ns(300.0);
+      read_overflow(now);
+      lost = int'(now[link] - earlier[link]);
+      high = sent - RX_FIFO_WORDS - int'(READ_RATE * real'(cycles)) + ROUND_TRIP_WORDS;
+      low = sent - RX_FIFO_WORDS - cycles - 2;
+      $display("overflow link %0d: %0d words sent over %0d core cycles, %0d counted as lost (bounds %0d..%0d)", link,
+               sent, cycles, lost, low, high);
+      if (lost < low || lost > high) begin
+        scoreboard.error($sformatf("link %0d overflow counter moved by %0d after %0d words in %0d slow cycles, expected %0d..%0d",
+                                   link, lost, sent, cycles, low, high));
+      end
+      if (now[1 - link] != earlier[1 - link]) begin
+        scoreboard.error($sformatf("link %0d overflow counter moved during a burst on the other link", 1 - link));
+      end
+      scoreboard.overflow_expected = now;
+      earlier = now;
+    end
+    read_counters(after);
 
     // framing and delivery recover at the specified period
     say("recovery after overflow");
     wait_ns(400 * core_ns() + 300.0);
+    scoreboard.link_spans[LASER][$].b = $realtime;
+    scoreboard.link_spans[EBAND][$].b = $realtime;
     synchronise_contexts();
     for (int i = 0; i < 40; i++) begin
       tags.push_back(far_send(i % contexts, i % 3 == 2 ? 2 : 1));
@@ -1663,6 +1927,139 @@ module bnd_tests;
                                  later[G_EB_BAD] - after[G_EB_BAD]));
     end
     scoreboard.check_counters(later, "after overflow");
+
+    // Two counts of 5 in a row take the Gray count across both halves of its range.
+    overflow_held(LASER, 5);
+    overflow_held(LASER, 5);
+    overflow_held(EBAND, 3);
+    drain();
+    check_counters("after the held overflows");
+  endtask
+
+  // The next frame of a far-end context, registered but not sent.
+  function automatic logic [FRAME_BITS-1:0] far_frame(int ctx, output int unsigned tag);
+    bit restart;
+    restart = far_restart_left[ctx] > 0;
+    tag = scoreboard.register_far_packet(ctx, far_seq[ctx], far_epoch, restart, 0);
+    far_frame = build_frame(far_seq[ctx], ctx, 0, restart, far_epoch, payload_of(tag));
+    far_seq[ctx] = (far_seq[ctx] + 1) & 'hFFFF;
+    if (far_restart_left[ctx] > 0) far_restart_left[ctx]--;
+  endfunction
+
+  // With core_clk held the reader is still, so the FIFO takes exactly 128 words and every later word
+  // is lost and counted. The lost words cut a group: two of its words are in the FIFO, the next ones
+  // are lost, and the rest follow after an idle gap in which the core drains the FIFO. The words after
+  // the gap must not complete the frame that the loss cut. The bench sets one byte of a lost frame so
+  // that this joined frame would pass its check, and it would then reach sw_out corrupt.
+  task automatic overflow_held(int link, int lost_words);
+    int word_bits;
+    int group_frames;
+    int cut_group;
+    int kept_words;
+    int cut_frame;
+    int position;
+    int group_bit;
+    int donor;
+    int donor_bit;
+    int index;
+    int stream_words;
+    int c;
+    bit found;
+    int unsigned tags[$];
+    logic [FRAME_BITS-1:0] frames[$];
+    logic [2303:0] group;
+    logic [2303:0] stream;
+    logic [FRAME_BITS-1:0] joined;
+    logic [255:0] payload;
+    int unsigned earlier[2];
+    int unsigned after[2];
+    int lost;
+
+    say($sformatf("overflow of a held core, link %0d", link));
+    word_bits = link == LASER ? 256 : 64;
+    group_frames = GROUP_WORDS * word_bits / FRAME_BITS;
+    cut_group = RX_FIFO_WORDS / GROUP_WORDS;
+    kept_words = RX_FIFO_WORDS % GROUP_WORDS;
+    cut_frame = kept_words * word_bits / FRAME_BITS;
+    c = 1 % contexts;
+    for (int i = 0; i < (cut_group + 3) * group_frames; i++) begin
+      int unsigned tag;
+      frames.push_back(far_frame(c, tag));
+      tags.push_back(tag);
+    end
+
+    // the lost frame that supplies a byte of the joined frame
+    position = FRAME_BITS * cut_frame + 240;
+    group_bit = (position / word_bits < kept_words ? position / word_bits : position / word_bits + lost_words) * word_bits +
+                position % word_bits;
+    donor = group_bit / FRAME_BITS;
+    donor_bit = group_bit % FRAME_BITS;
+    index = cut_group * group_frames + donor;
+    stream_words = GROUP_WORDS - lost_words;
+    if (donor == cut_frame || donor_bit < 32 || FRAME_BITS * (cut_frame + 1) > stream_words * word_bits) begin
+      scoreboard.error("overflow of a held core: the joined frame cannot be built");
+    end
+    found = 0;
+    for (int value = 0; value < 256 && !found; value++) begin
+      payload = payload_of(tags[index]);
+      payload[donor_bit - 32 +: 8] = 8'(value);
+      frames[index] = build_frame(scoreboard.packets[tags[index]].seq, c, 0, scoreboard.packets[tags[index]].restart,
+                                  scoreboard.packets[tags[index]].epoch, payload);
+      group = '0;
+      for (int f = 0; f < group_frames; f++) begin
+        group[FRAME_BITS * f +: FRAME_BITS] = frames[cut_group * group_frames + f];
+      end
+      stream = '0;
+      for (int w = 0, k = 0; w < GROUP_WORDS; w++) begin
+        if (w >= kept_words && w < kept_words + lost_words) continue;
+        for (int b = 0; b < word_bits; b++) stream[k * word_bits + b] = group[w * word_bits + b];
+        k++;
+      end
+      joined = stream[FRAME_BITS * cut_frame +: FRAME_BITS];
+      found = crc8(joined) == joined[31:24];
+    end
+    if (!found) begin
+      scoreboard.error("overflow of a held core: no byte gives the joined frame a good check");
+    end
+
+    wait_far_idle();
+    wait_ns(300.0);
+    read_overflow(earlier);
+    scoreboard.link_risk(link, $realtime, 1.0e12);
+    if (link == LASER) begin
+      bnd_tb.laser_far.pause_after = bnd_tb.laser_far.words_sent + RX_FIFO_WORDS + lost_words;
+    end else begin
+      bnd_tb.eb_far.pause_after = bnd_tb.eb_far.words_sent + RX_FIFO_WORDS + lost_words;
+    end
+    bnd_tb.core_hold = 1;
+    wait_ns(2.0);
+    foreach (frames[i]) begin
+      if (link == LASER) bnd_tb.laser_far.send_frame(frames[i], tags[i], $realtime);
+      else bnd_tb.eb_far.send_frame(frames[i], tags[i], $realtime);
+    end
+    while (!(link == LASER ? bnd_tb.laser_far.paused : bnd_tb.eb_far.paused)) wait_ns(1.0);
+    wait_ns(5.0);
+    bnd_tb.core_hold = 0;
+    wait_ns(500.0);
+    bnd_tb.laser_far.paused = 0;
+    bnd_tb.eb_far.paused = 0;
+    wait_far_idle();
+    wait_ns((scoreboard.timeout_cycles + 100) * core_ns());
+    scoreboard.link_spans[link][$].b = $realtime;
+
+    // frames wholly in the FIFO, and the groups after the cut one, are delivered
+    foreach (tags[i]) begin
+      if (i < cut_group * group_frames + cut_frame || i >= (cut_group + 1) * group_frames) begin
+        wait_delivered(tags[i], 2000.0, "frame around a held overflow");
+      end
+    end
+    read_overflow(after);
+    lost = int'(after[link] - earlier[link]);
+    if (lost != lost_words || after[1 - link] != earlier[1 - link]) begin
+      scoreboard.error($sformatf("link %0d overflow counter moved by %0d with %0d words lost to a full FIFO (other link %0d)",
+                                 link, lost, lost_words, after[1 - link] - earlier[1 - link]));
+    end
+    scoreboard.overflow_expected = after;
   endtask
 
   // Both overflow counters at the end of a run, while the core is out of reset.
