@@ -82,8 +82,9 @@ module stats
       logic [HIGH_BITS-1:0] high_reg_q;
       logic                low_clk;
       logic                high_clk;
+      localparam int GROUP = group_of(i);
 
-      always_ff @(posedge group_clk[group_of(i)]) begin
+      always_ff @(posedge group_clk[GROUP]) begin
         if (rst) begin
           inc_reg_q <= '0;
         end else begin
