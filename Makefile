@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 include model/murphi/model.mk
 include checks/sim_checks.mk
+include checks/layout_checks.mk
 
 DESIGN_TOP = bnd
 BUILD ?= build/bnd
@@ -19,12 +20,14 @@ EQUIV_WALL ?= 1800
 # Jobs run on a fixed set of cores so that runs repeat.
 PIN = taskset -c $(CPUS)
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS RC_SCRIPT TRACKS_SCRIPT SITE TAP_CELL
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS RC_SCRIPT TRACKS_SCRIPT SITE TAP_CELL
 export DESIGN_TOP RTL_FILES SYNTH_PARAMS DONT_USE_CELLS FUNC_SDC SIGNOFF_SDC_DIR HOOK_DIR THREADS RESET_PORTS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN STRIP_MIN RELEASE_STRIP STORE_CHANNEL DESCRIPTOR_CHANNEL
 export LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y
 export RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH MESH_WIDTH MESH_PITCH UPPER_CUT_PITCH
-export PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+export PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD_PATTERN PLACE_PAD_SITES
+export TREE_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTE_ITERATIONS ROUTE_TIME_LIMIT FILL_CELLS \
+  LASER_RX_AIM EB_RX_AIM TX_SELECT_BUFFER TX_SELECT_STAGES
 export CONSTRAINTS_DIR = constraints
 
 # STAGE KEYS
@@ -37,7 +40,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place reports images equiv early check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route final views signoff reports images equiv early check-floorplan clean FORCE
 all: place reports images
 
 # SYNTHESIS
@@ -67,17 +70,37 @@ endef
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN STRIP_MIN RELEASE_STRIP STORE_CHANNEL \
   DESCRIPTOR_CHANNEL LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y TAP_CELL
 PDN_SETTINGS = RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH MESH_WIDTH MESH_PITCH UPPER_CUT_PITCH
-PLACE_SETTINGS = PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+PLACE_SETTINGS = PLACE_DENSITY PLACE_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD_PATTERN PLACE_PAD_SITES
+CTS_SETTINGS = $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+  CTS_MAX_SKEW HOLD_MARGIN TREE_CORNERS LASER_RX_AIM EB_RX_AIM TX_SELECT_BUFFER TX_SELECT_STAGES
+ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_ITERATIONS ROUTE_TIME_LIMIT
+FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS PLATFORM_DIR
 
 $(eval $(call layout_stage,floorplan,floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_floorplan.odb,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,scan,scan_swap.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_scan.odb,))
 $(eval $(call layout_stage,pdn,pdn.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_pdn.odb,$(PDN_SETTINGS)))
 $(eval $(call layout_stage,place,place.tcl,$(BUILD)/4_pdn.odb,$(BUILD)/5_place.odb,$(PLACE_SETTINGS),flow/scan_stitch.tcl))
+$(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$(CTS_SETTINGS),flow/lane_windows.tcl))
+$(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl))
+$(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_route.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 pdn: $(BUILD)/4_pdn.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+
+# HAND-OFF VIEWS
+# Abstract, Liberty at SS and FF, netlist, parasitics and the functional constraints as the layout reads them.
+VIEW_DIR = $(BUILD)/views
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/8_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	STAGE=views STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PIN) $(LAYOUT) flow/views.tcl \
+	  > $(BUILD)/logs/views_$*.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/logs/views_$*.log | tail -5; exit 1; }
+views: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib
+	cp $(BUILD)/8_final.v $(BUILD)/8_final.gds $(BUILD)/8_final.slow.spef $(BUILD)/8_final.fast.spef $(VIEW_DIR)/
 
 # REPORTS
 REPORT_DIR = $(BUILD)/reports
@@ -92,8 +115,8 @@ $(REPORT_DIR)/place_named.rpt: $(BUILD)/5_place.odb flow/report_named.tcl
 reports: $(REPORT_DIR)/place.rpt $(REPORT_DIR)/place_named.rpt
 
 IMAGE_DIR = $(BUILD)/images
-$(IMAGE_DIR)/layout.png: $(BUILD)/5_place.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/5_place.def IMAGE_DIR=$(IMAGE_DIR) $(PIN) $(PICTURE) flow/image.tcl \
+$(IMAGE_DIR)/layout.png: $(BUILD)/8_final.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/8_final.def IMAGE_DIR=$(IMAGE_DIR) $(PIN) $(PICTURE) flow/image.tcl \
 	  > $(BUILD)/logs/image.log 2>&1 || { tail -5 $(BUILD)/logs/image.log; exit 1; }
 images: $(IMAGE_DIR)/layout.png
 
@@ -105,9 +128,22 @@ check-floorplan: $(BUILD)/5_place.odb
 early: $(BUILD)/5_place.odb
 	$(PIN) signoff run signoff/bnd.toml --early $(BUILD)/5_place.def
 
-equiv: $(BUILD)/5_place.odb
-	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(BUILD)/5_place.v STAGES_DIR=$(SYNTH_DIR)/stages CLOCK_PORTS="$(CLOCK_PORTS)" \
+equiv: $(BUILD)/8_final.odb
+	EQUIV_DIR=$(BUILD)/equiv NETLIST=$(BUILD)/8_final.v STAGES_DIR=$(SYNTH_DIR)/stages CLOCK_PORTS="$(CLOCK_PORTS)" \
 	  SCAN_OUT_PORT=scan_out EQUIV_WALL=$(EQUIV_WALL) $(PIN) $(EQUIV)
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the own checks of what it does not measure. Every step runs,
+# and the target fails if any of them failed.
+OWN_CHECKS = scan-shift reset-x idle-power lane-skew clock-tree slvt outline pin-order
+signoff: $(BUILD)/8_final.odb views
+	@failed=""; \
+	signoff run signoff/bnd.toml || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/8_final.v DB=$(BUILD)/8_final.odb \
+	    POWER_SPEF=$(BUILD)/8_final.slow.spef || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 versions:
 	@$(TOOL_VERSIONS)

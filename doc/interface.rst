@@ -220,9 +220,11 @@ A transfer starts at an edge with hsel, hready and htrans[1] high. Every access
 acts on the whole 32-bit word at haddr[11:2], and haddr[1:0] and hsize are not
 decoded. A read or write of ID, PARAMS, CTRL, TIMEOUT, EPOCH or THRESH ends
 with no wait state, except that a write waits while a configuration transfer is
-in flight. A read of COUNT or SKEW waits for its snapshot. Every wait ends
-within 8 hclk cycles. An ERROR response takes two cycles, the first with
-hreadyout low and hresp high, the second with both high.
+in flight. A read of COUNT or SKEW waits for its snapshot. The request crosses
+into core_clk, the counter is selected in one core_clk cycle and captured in
+the next, and the acknowledge crosses back. Every wait ends within 8 hclk
+cycles. An ERROR response takes two cycles, the first with hreadyout low and
+hresp high, the second with both high.
 
 Laser and E-band modems (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,10 +605,13 @@ Where requests meet
        A decision never sees a mix of two predictions. Of several updates, the
        last one taken counts.
    * - A counter read while the counter increments
-     - The read takes a snapshot in one core_clk cycle, the capture cycle.
-       Increments are registered at the counter's input, so the value holds
-       every event up to two cycles before the capture cycle, and an event in
-       either of the last two cycles counts in the next read.
+     - The read selects its counter in one core_clk cycle and takes the
+       snapshot in the next, the capture cycle. Increments are registered at
+       the counter's input, so the value holds every event up to two cycles
+       before the capture cycle, and an event in either of the last two cycles
+       counts in the next read. A link's frame and word events (global
+       counters 0 to 3) reach the counters' inputs two cycles after the
+       deframer completes the frame or discards the word.
    * - A packet on sw_in while neither path can take it
      - It waits in the holding register. sw_in_ready falls when both entries
        are full.

@@ -49,7 +49,7 @@ release unit reads their cells and sends them to the switch.
      - lane capture, two-clock FIFO, deframer
    * - rx_arrival
      - core_clk
-     - arbitration, window lookup, duplicate rule, store write
+     - arbitration, frame check, window lookup, duplicate rule, store write
    * - reorder_window
      - core_clk
      - per context: arrived bits, release pointer, loss timer, restart state
@@ -169,8 +169,11 @@ on the following rules:
   lost or repeated word), puts the deframer into hunt. In hunt it discards every
   word until one with group start, which ends the hunt and begins a group. A
   tenth word without group start also starts a hunt.
-- A frame whose check fails is discarded. Each discarded frame or word is
-  counted in its link's bad counter.
+- Every completed frame is queued with the check byte that the deframer
+  computed over it. Stage A of the arrival stage compares that byte with the
+  header's, and takes a frame that fails and ignores it, as it does a frame of
+  a disabled link. Each failed frame or discarded word is counted in its
+  link's bad counter.
 - The deframer starts in hunt after any reset of its FIFO.
 
 A single lost or repeated word always leaves the toggle unflipped, so it costs
@@ -259,10 +262,11 @@ cycle, granted first to the arrival stage (at most one per cycle, never
 refused), then to the release unit's fetch reads, then to the timer reads. A
 refused request retries in the next cycle.
 
-Each context keeps a release pointer (one-hot over the window, with its 16-bit
-sequence number ptr_seq) and rd_seq, the oldest entry whose cell read has not
-been issued. The release queue of a context is the range from rd_seq to
-ptr_seq, and every entry in it has a cell.
+Each context keeps a release pointer and rd_seq, the oldest entry whose cell
+read has not been issued. The pointer is held as two one-hot flags, one over
+the 64 blocks of eight entries and one over the eight entries of its block,
+with its 16-bit sequence number ptr_seq. The release queue of a context is the
+range from rd_seq to ptr_seq, and every entry in it has a cell.
 
 Arrival rules
 ~~~~~~~~~~~~~
@@ -327,11 +331,17 @@ Release
 ~~~~~~~
 
 In every cycle each context's pointer passes up to four consecutive entries
-that have arrived, or that are being skipped. With a one-hot pointer, reading
-the four entries is an AND-OR tree, and the update is a rotation by zero to
-four, so the loop has no adder. Lost entries are passed only at the head of a
-cycle and only while the release queue is empty. An arrived entry passed by the
-pointer joins the release queue.
+that have arrived, or that are being skipped. The arrived bits at the pointer
+are read a cycle ahead. A register holds the eight entries from the previous
+cycle's pointer up, as they stand at the start of the cycle. They are taken
+from the pointer's block and the next one, shifted by ptr_seq[2:0] and
+corrected for the bits set and cleared in that cycle. The loop picks the four
+entries at the pointer from this register by the number passed in the previous
+cycle, so no 512-entry selection lies in the loop. The entry flag rotates by
+zero to four, and the block flag moves on by one when the passes cross a block
+boundary, so the loop has no adder either. Lost entries are passed only at the
+head of a cycle and only while the release queue is empty. An arrived entry
+passed by the pointer joins the release queue.
 
 The release unit fetches cell numbers from the descriptors for one context per
 cycle, round robin, up to two entries a cycle and eight ahead of the reads. It
@@ -446,13 +456,16 @@ stack of free-cell words in a cell-link macro, four cells to a word (macro
 bank[3:2], address {bank[1:0], word[5:0]}), a gather word of four cells in
 flops, and a counter of words never used since reset. A read frees its cell
 into its bank's gather word, and a full gather word is pushed onto the stack in
-the next cycle. Two fill slots take a word at a time from the counter or the
-stack, and four offer registers are refilled from them, one per cycle, in
-different banks where possible. Stage A prefers an offer in a bank that the
-release unit will not read next. An offer is consumed only by a kept arrival.
-After reset the offers are empty, and the first is valid four cycles after the
-reset ends, before any frame can reach the arrival stage. No pass over the
-memories is needed.
+the next cycle. Four fill slots take a word at a time from the counter or the
+stack, preferring a bank that no slot holds. Four offer registers are refilled
+one per cycle, from a fill slot or straight from a gather word, preferring a
+source whose bank no offer holds. Both preferences are judged from bank flags
+registered in the cycle before, so two offers can hold the same bank, but
+whether a source has a cell at all is always current. Stage A prefers an offer
+in a bank that the release unit will not read next. An offer is consumed only
+by a kept arrival. After reset the offers are empty, and the first is valid
+four cycles after the reset ends, before any frame can reach the arrival stage.
+No pass over the memories is needed.
 
 Receive pipeline and the 12-cycle bound
 ---------------------------------------
@@ -473,9 +486,10 @@ word would add the frame's own transfer time.
    * - 1
      - word registered
    * - 2
-     - frame assembled and checked
+     - frame assembled and queued with its computed check byte
    * - 3
-     - stage A: arbitration, header decode, window lookup, free cell chosen
+     - stage A: arbitration, check byte compared, header decode, window
+       lookup, free cell chosen
    * - 4
      - stage B: packet-store write issued, merge, keep or drop, window bits set
    * - 5
@@ -500,6 +514,9 @@ The bound is met in the worst case as follows:
 - The arrival stage takes a frame in every cycle in which one is offered. When
   both links offer, the one that lost last time wins, so a frame waits at most
   one cycle and leaves in cycle 12.
+- A frame that fails its check is taken and ignored in stage A. It costs one
+  arrival cycle, as a good frame would, so a frame behind it waits no longer
+  than behind a good one.
 - The fast-path read has priority over backlog reads, so other contexts'
   backlogs do not delay it (R5). It applies only when the context's release
   queue is empty, so it cannot overtake a packet of its own context.
@@ -809,30 +826,33 @@ cycle of a transfer between clocks.
 Floorplan
 ---------
 
-With an estimated 11,000 µm² of standard cells after scan and 54,902 µm² of
-macros, 63% utilization needs 104,600 µm². A 1.6 to 1 rectangle of that area is
-255.7 by 409.1 µm, so the outline is 256 by 409 µm (62.9%), with the long edges
-east and west. It is fixed at RTL freeze from the measured cell area. The
-macros take 52% of the outline, so cells fill only about 22% of the space
-between them, and the strips beside the macros are sized by wiring and taps,
-not by cell area.
+The synthesized netlist has 14,500 µm² of standard cells (scan flops counted)
+and 51,152 µm² of macros. The outline is sized at 52% of that area, a 1.6 to 1
+rectangle of 281 by 450 µm with the long edges east and west. Placement
+repair, the clock trees and hold buffers add about five points, so the placed
+block sits near 55% and the routed block near 58%. We first sized the outline
+at 63%, as the requirements ask, but global routing then overflowed by 180,000
+to 320,000 tracks in the arrival region, where the three reorder windows take
+two 512-bit one-hot select buses each. Lower utilization was the only change
+that brought the overflow near zero (run records of the floorplan runs V1 to
+V12), so the 63% target stays open until the windows need less wire.
 
 ::
 
-   north +--------+-------------------------+----------+---------+-------+
-         |        | A  ch1  B | C  ch2  D   | desc ch  | arrival | RX    | eb_rx
-         | release|                         | desc     | and     | FIFOs | laser_rx
-         | sw_out | packet store, 4 x 4     | window   | windows |-------|
-         |        | banks                   | flops    |         | TX    | laser_tx
-         |--------+-------------------------+----------+---------| FIFOs | eb_tx
-         | sw_in   scheduler  fade  registers  link macros  allocator    |
-         |         transmit gearboxes                                  |
-   south +-------------------------------------------------------------+
-          west              south pins: fade, AHB, test             east
+   north +--------+-------------------------+------+-----------+-------+
+         |        | A  ch1  B | C  ch2  D   | desc | arrival   | RX    | eb_rx
+         | release|                         | col. | windows   | FIFOs | laser_rx
+         | sw_out | packet store, 4 x 4     |      | allocator |-------|
+         |        | banks                   |      |           | TX    | laser_tx
+         |--------+-------------------------+------+-----------| FIFOs | eb_tx
+         | sw_in   scheduler  fade  registers  link macros           |
+         |         transmit gearboxes                                |
+   south +-----------------------------------------------------------+
+          west              south pins: fade, AHB, test           east
 
-The north band is 336 µm tall, four banks, eight descriptor macros or ten FIFO
-macros high, which leaves a south band of 73 µm for the transmit path, the
-registers, the link macros and the allocator. Its width budget, west to east:
+The north band is 336 µm tall, four banks or ten FIFO macros high, and leaves
+a south band of 71 µm under the store for the transmit path, the registers and
+the link macros. Its width budget, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -840,58 +860,60 @@ registers, the link macros and the allocator. Its width budget, west to east:
    * - Strip
      - Width (µm)
    * - release and sw_out
-     - 14
-   * - store: four bank columns of 33.25 and two channels of 14
-     - 161
-   * - descriptors: two columns of 8.93 facing one 14 µm channel, which also
-       takes window flops
-     - 31.86
-   * - arrival and windows
-     - 27
-   * - FIFO column of 8.36 and lane strip of 13.64
-     - 22
+     - 14.1
+   * - store: four bank columns of 33.25 and two channels of 14.1
+     - 161.2
+   * - descriptors: one column of 8.93, pins east
+     - 8.9
+   * - arrival, windows and allocator
+     - 74.2
+   * - FIFO column of 8.36 and lane strip of 14.1
+     - 22.5
    * - Total
-     - 255.86
-
-That leaves no slack, so the floorplan-only run decides it (R10). If it does
-not fit, the descriptors move to a row above the transmit band.
+     - 281.0
 
 - Every macro has its pins on one long edge. Columns A and C are mirrored, so
   that A and B face channel 1 and C and D face channel 2. Banks in a column
   abut, because rows under 14 µm beside a macro get no taps.
-- The link macros and the allocator sit in the south band below the store, and
-  feed the arrival stage through the free-cell offers.
+- The six descriptor macros stand in one column against the store's east
+  edge, centred on its height, with their pins facing the arrival region. A
+  second column with its own channel (the first floorplan) left the arrival
+  logic two narrow strips and overflowed there.
+- The link macros sit in the south band below the store, in two facing pairs.
 - The FIFO macros stand in one column one strip in from the east edge, receive
   in the north half (E-band northmost) and transmit in the south half (E-band
-  southmost), in the order of the pin groups. Both ports of a FIFO macro are on
-  one edge, so which way the column faces is the floorplan run's first
-  decision.
-- The west edge carries 526 pins over 409 µm and the east edge about 410, so
+  southmost), in the order of the pin groups, pins west.
+- A strip of 4 µm along each macro's pin edge is kept free of cells in global
+  placement, and the receive path's registers get six free sites on each side,
+  which spreads the windows' logic over the arrival region.
+- The west edge carries 526 pins over 450 µm and the east edge about 410, so
   pins are 0.8 µm or more apart, many times the 48 nm M4 track pitch.
 - The scripts find the macros by query and place them at computed coordinates.
 
 Clock trees, power and Vt
 -------------------------
 
-- core_clk runs on an M7 trunk with double width and spacing from the west pin
-  to the centre, then a balanced tree to the clock gates. Insertion is at most
-  380 ps from the pin through the gates, and skew at most 60 ps, at SS and FF,
-  over every core_clk sink, SRAM clock pins included. The SRAM clock pins are
-  taken off before the tree is built and put back on the register tree after
-  it.
-- The 264 laser capture flops (132 on each edge) sit along the east edge on a
-  shallow, matched spine of laser_rxc, and each lane's pin-to-flop delay
-  matches the clock's within 50 ps at SS and FF (80 ps on E-band). The FIFO
-  write side hangs on its own branch.
+- Each clock gets a balanced tree from its pin, with SLVT buffers on M5 and
+  above. The SRAM clock pins are sinks of the core_clk register tree and are
+  balanced with the flops. Insertion is at most 380 ps from the pin through
+  the gates, and skew at most 60 ps, at SS and FF, over every core_clk sink.
+- Each receive lane's pin-to-flop delay must match its clock's within 50 ps
+  (laser) or 80 ps (E-band) at SS and FF. The layout aims at this with input
+  windows narrower than the pins' (35 ps and 90 ps of hold in place of 180 and
+  350), so that hold repair pads a lane that leads its clock. Sign-off reads
+  the specification's windows.
 - A transmit lane and its forwarded clock pass through the same output cell
-  type, so they match by structure. Every modem tree has at most 380 ps of
-  insertion.
+  type. A laser lane's launch flop changes on the edge at which its cell
+  selects it, and an E-band lane's on the edge that its cell ignores, so the
+  select pins of every output cell of a port, the forwarded clock's included,
+  sit behind four buffers. The lanes then change with the select. Every modem
+  tree has at most 380 ps of insertion.
 - Rails are on M1 and M2, straps on M5 and M6, the mesh on M8 and M9, and a grid
   on M4 reaches the SRAM pins. Signals stay on M1 to M7. Static IR drop is at
   most 3% on each rail with the macro powers that the requirements assume
   (166 mW for the macros, an estimate).
-- Cells are RVT, LVT and SLVT, with SLVT at most 25% of cells. Flops and clock
-  buffers are LVT.
+- Cells are RVT, LVT and SLVT, with SLVT at most 25% of cells. Flops are LVT,
+  clock buffers SLVT, and data cells LVT and RVT.
 - Clock gates on every pipeline register by its valid, and on each 64-entry
   window group by its write enables, keep idle power within 15% of full load.
   Idle links send no valid words and hold their lanes, so nothing behind them

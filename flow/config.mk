@@ -28,7 +28,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # FLOORPLAN
-CORE_UTILIZATION = 63
+# The outline is sized from the synthesized cell area. At 63% the receive path's windows overflowed global
+# routing (runs V3 to V12), and at 52% the placed block routes; repair, the trees and hold buffers then add
+# about 5 points.
+CORE_UTILIZATION = 52
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08
 STRIP_MIN = 14.0
@@ -37,7 +40,7 @@ RELEASE_STRIP = 14.11
 STORE_CHANNEL = 14.11
 DESCRIPTOR_CHANNEL = 14.14
 LANE_STRIP = 14.11
-PIN_KEEPOUT = 1.5
+PIN_KEEPOUT = 4.0
 MACRO_HALO_X = 0
 MACRO_HALO_Y = 0.54
 
@@ -52,7 +55,34 @@ MESH_PITCH = 27.0
 UPPER_CUT_PITCH = 0.114
 
 # PLACEMENT
-PLACE_DENSITY = 0.55
+PLACE_DENSITY = 0.45
+PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
+PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
+
+# CLOCK TREE
+# Stages from the clock tree on time setup at SS and hold at SS and FF. Clock buffers are SLVT, which
+# keeps the insertion of the core tree under its 380 ps.
+TREE_CORNERS = slow fast
+CLOCK_WIRE_LAYER = M5
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_CLUSTER_SIZE = 24
+CTS_CLUSTER_DIAMETER = 40
+CTS_MAX_SKEW = 30
+HOLD_MARGIN = 5
+# Receive lane windows of the layout: the pins' hold window less the matching target
+LASER_RX_AIM = 35
+EB_RX_AIM = 90
+# Delay behind the transmit output cells' select pins: more than a launch flop's clock-to-output at SS (65 ps)
+TX_SELECT_BUFFER = BUFx4_ASAP7_75t_L
+TX_SELECT_STAGES = 4
+
+# ROUTING
+ROUTE_ITERATIONS = 64
+ROUTE_TIME_LIMIT = 1500
+
+# FINISH
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -87,7 +87,7 @@ foreach {name list count} [list banks $banks 16 links $links 4 fifos $fifo_colum
   if {[llength $list] != $count} { error "expected $count $name, found [llength $list]" }
 }
 if {[llength $descriptors] < 2 || [llength $descriptors] % 2} {
-  error "expected an even number of descriptor macros, found [llength $descriptors]"
+  error "expected two descriptor macros a context, found [llength $descriptors]"
 }
 
 # MACRO PLACEMENT
@@ -139,19 +139,15 @@ foreach column {A B C D} orientation {MY R0 MY R0} {
   }
 }
 
-# Descriptors: two columns beside the store, facing one shared channel and centred on the store's height,
-# next to the arrival logic and level with the receive FIFOs.
-set descriptor_x(E) [expr {$column_x(D) + $bank_width}]
-set descriptor_x(F) [expr {$descriptor_x(E) + $descriptor_width + $env(DESCRIPTOR_CHANNEL)}]
-set per_column [expr {[llength $descriptors] / 2}]
-set descriptor_bottom [expr {$row_grid * round(($store_bottom + 2 * $bank_height - $per_column * $descriptor_height / 2) / $row_grid)}]
+# Descriptors: one column against the store's east edge, pins east to the arrival logic, centred on the
+# store's height next to the receive FIFOs. The arrival region east of it is then one strip, free of macros up
+# to the FIFO column.
+set descriptor_x [expr {$column_x(D) + $bank_width}]
+set descriptor_bottom [expr {$row_grid * round(($store_bottom + 2 * $bank_height - [llength $descriptors] * $descriptor_height / 2) / $row_grid)}]
 set index 0
-foreach column {E F} orientation {MY R0} {
-  for {set row 0} {$row < $per_column} {incr row} {
-    set y [expr {$descriptor_bottom + ($per_column - 1 - $row) * $descriptor_height}]
-    place [lindex $descriptors $index] $descriptor_x($column) $y $orientation
-    incr index
-  }
+foreach inst $descriptors {
+  place $inst $descriptor_x [expr {$descriptor_bottom + ([llength $descriptors] - 1 - $index) * $descriptor_height}] MY
+  incr index
 }
 
 # Modem FIFOs: one column with one cell strip east of it, centred on the die's height, receive FIFOs north
@@ -165,12 +161,13 @@ foreach inst $fifo_column {
   incr index
 }
 
-# Cell links: two pairs in the south band, abutting the store. Each pair faces the continuation of a
-# channel above it, the C-D store channel and the descriptor channel, nearest the arrival logic. The second
-# pair lines up with the descriptor columns' outer edges, so that no sliver of rows is left beside them.
+# Cell links: two pairs in the south band, abutting the store. The first pair faces the continuation of the
+# C-D store channel. The second pair stands under the descriptor column and faces a channel of its own, open
+# to the arrival logic.
 set link_y [expr {$store_bottom - $link_height}]
 set store_channel_west [expr {$column_x(C) + $bank_width}]
-set link_x [list [expr {$store_channel_west - $link_width}] $column_x(D) $descriptor_x(E) $descriptor_x(F)]
+set link_x [list [expr {$store_channel_west - $link_width}] $column_x(D) $descriptor_x \
+  [expr {$descriptor_x + $link_width + $env(DESCRIPTOR_CHANNEL)}]]
 foreach inst $links x $link_x orientation {MY R0 MY R0} {
   place $inst $x $link_y $orientation
 }
@@ -179,7 +176,7 @@ foreach inst $links x $link_x orientation {MY R0 MY R0} {
 # Every strip of rows beside a macro must be wide enough to hold taps.
 set strips [list \
   release [expr {$column_x(A) - $core_left}] \
-  arrival [expr {$fifo_x - $descriptor_x(F) - $descriptor_width}] \
+  arrival [expr {$fifo_x - $descriptor_x - $descriptor_width}] \
   lanes [expr {$core_right - $fifo_x - $fifo_width}] \
   south [expr {$link_y - $core_bottom}] \
   links [expr {[lindex $link_x 2] - [lindex $link_x 1] - $link_width}] \

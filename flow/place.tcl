@@ -4,9 +4,19 @@ set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 # SLVT is kept for timing repair after the clock tree, within its 25% share of the cells.
 set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
 
+# PADDING
+# The receive path's windows, queues and deframers need more wire than their cells leave room for. Their
+# registers get free sites on each side, which spreads the logic between them too.
+set padded {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $env(PLACE_PAD_PATTERN) [$inst getName]]} { lappend padded [$inst getName] }
+}
+puts "padded registers: [llength $padded]"
+set_placement_padding -instances $padded -left $env(PLACE_PAD_SITES) -right $env(PLACE_PAD_SITES)
+
 # GLOBAL PLACEMENT
-# Clocks are ideal until the tree is built.
-global_placement -timing_driven -density $env(PLACE_DENSITY)
+# Clocks are ideal until the tree is built. Cells swell where the global routes crowd.
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

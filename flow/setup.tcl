@@ -3,8 +3,20 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
-  read_liberty $lib
+# Stages after the clock tree time hold at the fast corner too. The macros have one view, read at both.
+set corners [expr {[info exists env(STAGE_CORNERS)] ? $env(STAGE_CORNERS) : "slow"}]
+if {$corners eq "slow"} {
+  foreach lib [concat $env(SLOW_LIBS) $env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? $env(SLOW_LIBS) : $env(FAST_LIBS)}]
+    foreach lib [concat $libs $env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # DESIGN

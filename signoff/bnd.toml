@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/bnd/1_synth/bnd.v"
-def = "build/bnd/5_place.def"
+def = "build/bnd/8_final.def"
+gds = "build/bnd/8_final.gds"
 
 [[mode]]
 name = "func"

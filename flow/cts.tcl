@@ -1,0 +1,62 @@
+set env(STAGE_CORNERS) $env(TREE_CORNERS)
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
+
+# The platform takes clock wires at the resistance of the lower layers. The trees run on M5 and above.
+set_wire_rc -clock -layer $env(CLOCK_WIRE_LAYER)
+
+# CLOCK TREES
+# The SRAM clock pins are sinks of the register tree, balanced with the flops. The tree's buffers are SLVT,
+# which data cells are not.
+unset_dont_use [concat $env(CTS_ROOT_BUFFER) $env(CTS_BUFFERS)]
+clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER) -max_skew $env(CTS_MAX_SKEW) -apply_ndr root_only
+
+set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
+
+# PORT BUDGETS BEHIND THE TREE
+# The constraints count port delays from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+source [file join [file dirname [info script]] lane_windows.tcl]
+set_propagated_clock [all_clocks]
+source $env(RC_SCRIPT)
+set_wire_rc -clock -layer $env(CLOCK_WIRE_LAYER)
+estimate_parasitics -placement
+
+# REPAIR
+repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
+
+# TRANSMIT OUTPUT CELLS
+# A laser lane's launch flop changes on the edge at which its output cell selects it, and an E-band lane's on
+# the edge that its cell ignores, so a lane would trail its forwarded clock by the flop's clock-to-output.
+# The select pins of every output cell of a port, the forwarded clock's included, are fed through a chain of
+# buffers behind their leaf buffers. Lane and forwarded clock then change with the select, in one cell type.
+foreach unit {u_laser_tx u_eb_tx} {
+  set loads {}
+  foreach pin [get_pins -quiet "$unit.*u_out.u_mux/A1 $unit.*u_out.u_inv/A $unit.u_clock_out.u_mux/A1 $unit.u_clock_out.u_inv/A"] {
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+  }
+  if {![dict size $loads]} { error "no output cell selects found in $unit" }
+  set stage 0
+  dict for {net pins} $loads {
+    for {set delay 0} {$delay < $env(TX_SELECT_STAGES)} {incr delay} {
+      insert_buffer -buffer_cell $env(TX_SELECT_BUFFER) -load_pins $pins -buffer_name ${unit}_select_$stage \
+        -net_name ${unit}_select_$stage
+      incr stage
+    }
+  }
+  puts "$unit: [llength [concat {*}[dict values $loads]]] select pins behind [dict size $loads] leaf nets, $env(TX_SELECT_STAGES) buffers each"
+}
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_connect
+
+write_db $env(STAGE_OUTPUT)
+write_def [file rootname $env(STAGE_OUTPUT)].def
+write_verilog [file rootname $env(STAGE_OUTPUT)].v

@@ -1,0 +1,51 @@
+set env(STAGE_CORNERS) $env(TREE_CORNERS)
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $env(RC_SCRIPT)
+set stem [file rootname $env(STAGE_OUTPUT)]
+set reports [file join [file dirname $env(STAGE_OUTPUT)] reports]
+file mkdir $reports
+
+# NETLIST
+# Written before the fillers, which carry no logic.
+write_verilog $stem.v
+
+# FILL
+# Plain fillers of every threshold flavour, since rows take the flavour of their neighbours. Decap cells placed
+# after routing can break spacing to the wires over them.
+filler_placement $env(FILL_CELLS)
+check_placement
+global_connect
+
+# DATABASE AND VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $env(STAGE_OUTPUT)
+write_def $stem.def
+write_verilog -include_pwr_gnd $stem.pwr.v
+
+# GDS
+set cell_gds [glob $env(PLATFORM_DIR)/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
+write_gds -tech $env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cell_gds -allow_empty {fake.*} $stem.gds
+
+# PARASITICS AND TIMING
+set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+write_spef $stem.slow.spef
+file copy -force $stem.slow.spef $stem.fast.spef
+foreach corner $corners {
+  read_spef -corner $corner $stem.$corner.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end > $reports/final_hold.rpt
+set summary [open $reports/final.rpt w]
+foreach corner $corners {
+  puts $summary [format "%s setup wns %.1f ps tns %.1f ps" $corner [sta::worst_slack -max -corner $corner] \
+    [sta::total_negative_slack -max -corner $corner]]
+  puts $summary [format "%s hold wns %.1f ps tns %.1f ps" $corner [sta::worst_slack -min -corner $corner] \
+    [sta::total_negative_slack -min -corner $corner]]
+}
+close $summary
