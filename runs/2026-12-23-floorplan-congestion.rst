@@ -1,4 +1,4 @@
-Floorplan and congestion, placement runs V1 to V12 and routing trials R8 and R11
+Floorplan and congestion, placement runs V1 to V12 and routing trials T8 and T11
 =================================================================================
 
 Runs on commit c380dcc (the RTL and bench of run P3) with the flow as it changed during these runs, at
@@ -72,20 +72,34 @@ Runs
 Routing trials
 --------------
 
-- R8 (V8 after the clock tree, global route 14,336 overflow): the detailed router stopped after its
+- T8 (V8 after the clock tree, global route 14,336 overflow): the detailed router stopped after its
   first pass with 852,602 violations (``DRT-9910``, ``DRT-9984``: 155,469 nets meet in more places than
   rounds can part).
-- R11 (V11 after the clock tree, global route 2,649 overflow): the same, with 728,624 violations after
+- T11 (V11 after the clock tree, global route 2,649 overflow): the same, with 728,624 violations after
   the first pass. They lie where the congestion was (85,000 in the 40 by 50 um cell at x 200, y 100;
   the south band has almost none), so the cause is the density of wire, not the grid or the tracks.
   A cell of 7 by 6 um in the arrival region holds 146 cells with 732 signal pins.
+- T15 (V11's settings with an intermediate state of the RTL timing changes, global route 2,042 over):
+  589,458 violations after three rounds, still in the arrival region (116,157 in the 40 by 50 um cell at
+  x 200, y 100). Following the nets of that cell's violations to their registers gave window 1 (732 nets),
+  window 2 (694) and nets that reach all three windows (486).
+- Windows decoded locally (a trial RTL copy in which each window took a 6-bit entry one-hot and built its
+  selects from its group lines): 682,476 violations, no better; synthesis gave 87,490 cells against 87,488,
+  so the shared selects were never the bulk of the wire.
+- Windows in regions of their own (three bands of 61 by 80 um stacked in the arrival region): the global
+  route grew to 300,172 over and 10.0 m of wire against 7.1 m, because the windows share many nets with
+  each other and with the arrival stage. Taken back.
+- Densities of 0.30 and 0.25 at 52%: the global route after the tree grew to 35,910 and 59,741 over, since
+  spreading lengthens every wire. Stopped.
 - With a quarter of each layer reserved for pin access (the platform's usual global-route adjustment),
   a density of 0.30 at 52% utilization still overflowed by about 310,000 tracks.
 
 Decision
 --------
 
-One descriptor column, pin keep-outs of 4 um, six sites of padding on the receive path's registers, a
-density of 0.45 and a 52% outline (``flow/config.mk``). The 63% utilization target is open. Lower
-utilization alone cannot make the arrival region routable: the windows need less wire, which is an RTL
-change (the slots sent to each window and decoded there).
+We keep one descriptor column, pin keep-outs of 4 um, six sites of padding on the receive path's
+registers, a density of 0.45 and a 52% outline (``flow/config.mk``). None of the trials closes the route,
+so for the first full pass the time-bounded detailed route leaves its violations for sign-off to count.
+The 63% utilization target is open. The windows' own wiring, laid over one another in one region, is what
+the arrival region cannot hold; the next work is in their structure (fewer wide reads of the 512 entries)
+or a floorplan that gives the receive path the south band as well.
