@@ -10,7 +10,7 @@ read_spef $stem.$env(VIEW_CORNER).spef
 set out $env(VIEW_DIR)
 file mkdir $out
 
-write_timing_model -corner $env(VIEW_CORNER) -library_name $env(DESIGN_TOP)_$env(VIEW_CORNER) \
+write_timing_model -library_name $env(DESIGN_TOP)_$env(VIEW_CORNER) \
   $out/$env(DESIGN_TOP)_$env(VIEW_CORNER).lib
 if {$env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$env(DESIGN_TOP).lef

@@ -73,3 +73,47 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - not routed
      - 68,970 with macros
      - 2026-12-22-placement
+   * - V11
+     - c380dcc
+     - placement, 52% outline, one descriptor column
+     - -1,208
+     - -194 (same flow, run B12)
+     - -514
+     - 4.5
+     - 133
+     - not routed
+     - 
+     - 2026-12-23-floorplan-congestion
+   * - T11
+     - c380dcc
+     - detailed route trial of V11
+     - 
+     - 
+     - 
+     - 
+     - 2,649 after the tree
+     - 728,624
+     - 
+     - 2026-12-23-floorplan-congestion
+   * - T15
+     - RTL timing changes in progress
+     - detailed route trial
+     - 
+     - 
+     - 
+     - 
+     - 2,042 after the tree
+     - 589,458
+     - 
+     - 2026-12-23-floorplan-congestion
+   * - R12
+     - ea30820
+     - placement
+     - 
+     - -167
+     - -230
+     - 
+     - 
+     - not routed
+     - 
+     - 2026-12-23-rtl-timing
