@@ -89,6 +89,18 @@ module bnd #(
   bnd_reset_sync u_eb_rx_rst (.clk(eb_rxc), .rst_n(rst_eb_rx_n), .scan_mode(scan_mode), .rst(eb_rx_rst));
   bnd_reset_sync u_eb_tx_rst (.clk(eb_txc), .rst_n(rst_eb_tx_n), .scan_mode(scan_mode), .rst(eb_tx_rst));
 
+  // GATED CORE CLOCKS
+  // The coarse gates take their reset from synchronisers of their own, because the core reset tree
+  // reaches every register and arrives too late for a gate this high in the clock tree. The receive gate
+  // has one to itself, so that placement can put it beside the gate.
+  logic gate_rst;
+  logic rx_gate_rst;
+  logic rx_clk;                     // receive path, packet store, deframers
+  logic tx_clk;                     // scheduler behind its holding register, gearboxes
+
+  bnd_reset_sync u_gate_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(gate_rst));
+  bnd_reset_sync u_rx_gate_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(rx_gate_rst));
+
   // CONFIGURATION AND COUNTERS
   logic                       core_rst_h;
   logic                       core_need_h;
@@ -108,6 +120,7 @@ module bnd #(
   logic [CONTEXTS-1:0][7:0]   cfg_thresh;
   logic [EPOCH_BITS-1:0]      cfg_epoch;
   logic                       cfg_loaded;
+  logic                       cfg_update;
   logic                       snap_take;
   logic [7:0]                 snap_sel;
   logic                       snap_capture;
@@ -166,6 +179,7 @@ module bnd #(
     .cfg_thresh       (cfg_thresh),
     .cfg_epoch        (cfg_epoch),
     .cfg_loaded       (cfg_loaded),
+    .cfg_update       (cfg_update),
     .snap_take        (snap_take),
     .snap_sel         (snap_sel),
     .snap_capture     (snap_capture)
@@ -174,6 +188,7 @@ module bnd #(
   stats #(.CONTEXTS(CONTEXTS)) u_stats (
     .clk          (core_clk),
     .rst          (core_rst),
+    .gate_rst     (gate_rst),
     .test_en      (test_en),
     .count_inc    (count_inc),
     .skew         (skew),
@@ -201,6 +216,10 @@ module bnd #(
   logic         dup_event;
   logic         laser_sent_event;
   logic         eb_sent_event;
+  logic         fade_update;
+  logic         sched_busy;
+  logic         laser_tx_busy;
+  logic         eb_tx_busy;
 
   assign tx_rst = core_rst | ~cfg_loaded;
 
@@ -213,11 +232,13 @@ module bnd #(
     .laser_weight (laser_weight),
     .eb_weight    (eb_weight),
     .laser_fade   (laser_fade),
-    .eb_fade      (eb_fade)
+    .eb_fade      (eb_fade),
+    .update       (fade_update)
   );
 
   tx_sched #(.CONTEXTS(CONTEXTS)) u_tx_sched (
     .clk               (core_clk),
+    .gated_clk         (tx_clk),
     .rst               (tx_rst),
     .test_en           (test_en),
     .sw_in_valid       (sw_in_valid),
@@ -242,37 +263,42 @@ module bnd #(
     .bad_ctx_event     (tx_bad_ctx_event),
     .dup_event         (dup_event),
     .laser_sent_event  (laser_sent_event),
-    .eb_sent_event     (eb_sent_event)
+    .eb_sent_event     (eb_sent_event),
+    .busy              (sched_busy)
   );
 
   laser_tx u_laser_tx (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .laser_txc     (laser_txc),
-    .txc_rst       (laser_tx_rst),
-    .test_en       (test_en),
-    .frame_valid   (laser_tx_frame_valid),
-    .frame         (tx_frame),
-    .frame_ready   (laser_tx_frame_ready),
-    .path_reset    (laser_path_reset),
-    .laser_tx_clk  (laser_tx_clk),
-    .laser_tx_data (laser_tx_data),
-    .laser_tx_ctl  (laser_tx_ctl)
+    .core_clk       (core_clk),
+    .core_clk_gated (tx_clk),
+    .core_rst       (core_rst),
+    .laser_txc      (laser_txc),
+    .txc_rst        (laser_tx_rst),
+    .test_en        (test_en),
+    .frame_valid    (laser_tx_frame_valid),
+    .frame          (tx_frame),
+    .frame_ready    (laser_tx_frame_ready),
+    .path_reset     (laser_path_reset),
+    .busy           (laser_tx_busy),
+    .laser_tx_clk   (laser_tx_clk),
+    .laser_tx_data  (laser_tx_data),
+    .laser_tx_ctl   (laser_tx_ctl)
   );
 
   eb_tx u_eb_tx (
-    .core_clk    (core_clk),
-    .core_rst    (core_rst),
-    .eb_txc      (eb_txc),
-    .txc_rst     (eb_tx_rst),
-    .test_en     (test_en),
-    .frame_valid (eb_tx_frame_valid),
-    .frame       (tx_frame),
-    .frame_ready (eb_tx_frame_ready),
-    .path_reset  (eb_path_reset),
-    .eb_tx_clk   (eb_tx_clk),
-    .eb_tx_data  (eb_tx_data),
-    .eb_tx_ctl   (eb_tx_ctl)
+    .core_clk       (core_clk),
+    .core_clk_gated (tx_clk),
+    .core_rst       (core_rst),
+    .eb_txc         (eb_txc),
+    .txc_rst        (eb_tx_rst),
+    .test_en        (test_en),
+    .frame_valid    (eb_tx_frame_valid),
+    .frame          (tx_frame),
+    .frame_ready    (eb_tx_frame_ready),
+    .path_reset     (eb_path_reset),
+    .busy           (eb_tx_busy),
+    .eb_tx_clk      (eb_tx_clk),
+    .eb_tx_data     (eb_tx_data),
+    .eb_tx_ctl      (eb_tx_ctl)
   );
 
   // RECEIVE LINKS
@@ -294,9 +320,14 @@ module bnd #(
   logic         eb_good_event;
   logic         eb_bad_event;
   logic         eb_overflow_event;
+  logic         laser_rx_busy;
+  logic         laser_rx_busy_next;
+  logic         eb_rx_busy;
+  logic         eb_rx_busy_next;
 
   laser_rx u_laser_rx (
     .core_clk       (core_clk),
+    .core_clk_gated (rx_clk),
     .core_rst       (core_rst),
     .laser_rxc      (laser_rxc),
     .rxc_rst        (laser_rx_rst),
@@ -311,11 +342,14 @@ module bnd #(
     .frame_take     (laser_rx_frame_take),
     .good_event     (laser_good_event),
     .bad_event      (laser_bad_event),
-    .overflow_event (laser_overflow_event)
+    .overflow_event (laser_overflow_event),
+    .busy           (laser_rx_busy),
+    .busy_next      (laser_rx_busy_next)
   );
 
   eb_rx u_eb_rx (
     .core_clk       (core_clk),
+    .core_clk_gated (rx_clk),
     .core_rst       (core_rst),
     .eb_rxc         (eb_rxc),
     .rxc_rst        (eb_rx_rst),
@@ -330,7 +364,9 @@ module bnd #(
     .frame_take     (eb_rx_frame_take),
     .good_event     (eb_good_event),
     .bad_event      (eb_bad_event),
-    .overflow_event (eb_overflow_event)
+    .overflow_event (eb_overflow_event),
+    .busy           (eb_rx_busy),
+    .busy_next      (eb_rx_busy_next)
   );
 
   // REORDER AND RELEASE
@@ -351,9 +387,12 @@ module bnd #(
   logic [CONTEXTS-1:0]   count_nocell;
   logic [CONTEXTS-1:0]   count_restart;
   logic                  rx_bad_ctx_event;
+  logic                  rx_path_busy;
+  logic                  store_busy;
 
   rx_path #(.CONTEXTS(CONTEXTS)) u_rx_path (
-    .clk               (core_clk),
+    .clk               (rx_clk),
+    .time_clk          (core_clk),
     .rst               (core_rst),
     .test_en           (test_en),
     .laser_frame_valid (laser_rx_frame_valid),
@@ -391,11 +430,12 @@ module bnd #(
     .count_nocell      (count_nocell),
     .count_restart     (count_restart),
     .count_bad_ctx     (rx_bad_ctx_event),
-    .skew              (skew)
+    .skew              (skew),
+    .busy              (rx_path_busy)
   );
 
   pkt_store u_pkt_store (
-    .clk           (core_clk),
+    .clk           (rx_clk),
     .rst           (core_rst),
     .test_en       (test_en),
     .wr_valid      (wr_valid),
@@ -406,7 +446,8 @@ module bnd #(
     .rd_tag        (rd_tag),
     .rd_data_valid (rd_data_valid),
     .rd_data       (rd_data),
-    .rd_data_tag   (rd_data_tag)
+    .rd_data_tag   (rd_data_tag),
+    .busy          (store_busy)
   );
 
   // COUNTER EVENTS
@@ -433,6 +474,67 @@ module bnd #(
     count_inc[CNT_GLOBAL_BASE + CNT_LASER_RX_OVERFLOW] = {2'b00, laser_overflow_event};
     count_inc[CNT_GLOBAL_BASE + CNT_EB_RX_OVERFLOW] = {2'b00, eb_overflow_event};
   end
+
+  // RECEIVE GATE
+  // A busy flag holds the gate open from the next cycle for four cycles. Every flag is set by a term of
+  // the cycle before, so the edge that ends the flag's own cycle is open too. The FIFO read sides give
+  // their flags a cycle ahead, so the enable is an OR of four flops.
+  logic       rx_busy;
+  logic [3:0] rx_drain;
+  logic       rx_enable;
+
+  assign rx_busy = rx_path_busy | store_busy | laser_rx_busy | eb_rx_busy
+                   | laser_rx_busy_next | eb_rx_busy_next | cfg_update;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      rx_drain <= '1;
+    end else begin
+      rx_drain <= {rx_drain[2:0], rx_busy};
+    end
+  end
+
+  assign rx_enable = |rx_drain;
+
+  bnd_icg u_rx_icg (
+    .clk     (core_clk),
+    .en      (rx_enable),
+    .rst     (rx_gate_rst),
+    .test_en (test_en),
+    .gclk    (rx_clk)
+  );
+
+  // TRANSMIT GATE
+  // Every term is a register, so the late switch inputs stay out of the enable. A prediction or a
+  // configuration reaches the scheduler's copies one edge after its own register loads. The gearboxes
+  // and FIFO write sides move only after a packet has left the head entry, or in a path reset.
+  logic       tx_wake;
+  logic       tx_busy;
+  logic [3:0] tx_drain;
+  logic       tx_enable;
+  logic       tx_gate_rst;
+
+  assign tx_gate_rst = gate_rst | ~cfg_loaded;
+  assign tx_wake = sched_busy | fade_update | cfg_update | laser_path_reset | eb_path_reset;
+  assign tx_busy = tx_wake | laser_tx_busy | eb_tx_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (tx_rst) begin
+      tx_drain <= '1;
+    end else begin
+      tx_drain <= {tx_drain[2:0], tx_busy};
+    end
+  end
+
+  assign tx_enable = tx_wake | (|tx_drain);
+
+  bnd_icg u_tx_icg (
+    .clk     (core_clk),
+    .en      (tx_enable),
+    .rst     (tx_gate_rst),
+    .test_en (test_en),
+    .gclk    (tx_clk)
+  );
 
   // SCAN
   // Chains are stitched after placement; the outputs stay low until then

@@ -4,12 +4,14 @@ module cdc_fifo #(
   parameter int SIDE_BITS = 1,
   parameter int WRITE_SYNC = 2,
   parameter int READ_SYNC = 2,
-  parameter bit SIDE_LATE = 1'b0       // w_side follows w_en by one cycle
+  parameter bit SIDE_LATE = 1'b0,      // w_side follows w_en by one cycle
+  parameter bit READ_GATED = 1'b0      // r_busy_next is formed, for a gate high in the reader's clock tree
 ) (
   input  logic                   test_en,
 
   // WRITE SIDE
   input  logic                   wclk,
+  input  logic                   wclk_gated, // wclk behind the writer's coarse gate
   input  logic                   wrst_own,
   output logic                   w_rst,
   output logic                   w_full,
@@ -17,15 +19,19 @@ module cdc_fifo #(
   input  logic                   w_en,
   input  logic [64*MACROS-1:0]   w_data,
   input  logic [SIDE_BITS-1:0]   w_side,     // with w_en, or a cycle later under SIDE_LATE
+  output logic                   w_busy,     // the write side can change at the next wclk edge
 
   // READ SIDE
   input  logic                   rclk,
+  input  logic                   rclk_gated, // rclk behind the reader's coarse gate
   input  logic                   rrst_own,
   output logic                   r_rst,
   output logic                   r_empty,
   input  logic                   r_en,
   output logic [64*MACROS-1:0]   r_data,     // the cycle after r_en
-  output logic [SIDE_BITS-1:0]   r_side      // the cycle after r_en
+  output logic [SIDE_BITS-1:0]   r_side,     // the cycle after r_en
+  output logic                   r_busy,     // the read side can change at the next rclk edge
+  output logic                   r_busy_next // r_busy of the next cycle, under READ_GATED
 );
 
   localparam int DEPTH = 128;
@@ -79,11 +85,29 @@ module cdc_fifo #(
     .q   (rgray_at_write)
   );
 
-  bnd_sync #(.WIDTH(8), .STAGES(READ_SYNC)) u_wptr_sync (
-    .clk (rclk),
-    .d   (wgray),
-    .q   (wgray_at_read)
-  );
+  // Behind a gate the last stage of the write pointer's synchroniser is kept here, so that the read
+  // side sees a cycle ahead whether it will hold a word
+  logic [7:0] wgray_early;
+
+  if (READ_GATED) begin : g_split_sync
+    bnd_sync #(.WIDTH(8), .STAGES(READ_SYNC - 1)) u_wptr_sync (
+      .clk (rclk),
+      .d   (wgray),
+      .q   (wgray_early)
+    );
+
+    always_ff @(posedge rclk) begin
+      wgray_at_read <= wgray_early;
+    end
+  end else begin : g_sync
+    bnd_sync #(.WIDTH(8), .STAGES(READ_SYNC)) u_wptr_sync (
+      .clk (rclk),
+      .d   (wgray),
+      .q   (wgray_at_read)
+    );
+
+    assign wgray_early = wgray_at_read;
+  end
 
   // WRITE SIDE
   // Full is a register: the next pointer and its Gray code are kept ready, so the compare with the
@@ -106,7 +130,7 @@ module cdc_fifo #(
   assign write_step = w_en & ~full;
   assign write = write_step & ~w_rst;
 
-  always_ff @(posedge wclk) begin
+  always_ff @(posedge wclk_gated) begin
     if (w_rst) begin
       wbin <= '0;
       wbin_next <= 8'd1;
@@ -120,7 +144,7 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
+  always_ff @(posedge wclk_gated) begin
     if (w_rst) begin
       full <= 1'b0;
     end else if (write_step) begin
@@ -133,7 +157,7 @@ module cdc_fifo #(
   // Registered room for a writer with two words in flight: one more write in each of the next three
   // cycles still fits. The read pointer goes to binary in a register stage of its own, which only makes
   // it older.
-  always_ff @(posedge wclk) begin
+  always_ff @(posedge wclk_gated) begin
     for (int i = 0; i < 8; i++) begin
       rbin_at_write[i] <= ^(rgray_at_write >> i);
     end
@@ -141,7 +165,7 @@ module cdc_fifo #(
 
   assign used = room_bin - rbin_at_write;
 
-  always_ff @(posedge wclk) begin
+  always_ff @(posedge wclk_gated) begin
     if (w_rst) begin
       w_room <= 1'b0;
     end else begin
@@ -155,7 +179,7 @@ module cdc_fifo #(
   logic [6:0] side_addr;
 
   if (SIDE_LATE) begin : g_late
-    always_ff @(posedge wclk) begin
+    always_ff @(posedge wclk_gated) begin
       if (w_rst) begin
         wgray_now <= '0;
       end else if (write_step) begin
@@ -163,7 +187,7 @@ module cdc_fifo #(
       end
     end
 
-    always_ff @(posedge wclk) begin
+    always_ff @(posedge wclk_gated) begin
       if (w_rst) begin
         side_write <= 1'b0;
         wgray <= '0;
@@ -173,7 +197,7 @@ module cdc_fifo #(
       end
     end
 
-    always_ff @(posedge wclk) begin
+    always_ff @(posedge wclk_gated) begin
       side_addr <= wbin;
     end
   end else begin : g_early
@@ -181,7 +205,7 @@ module cdc_fifo #(
     assign side_addr = wbin;
     assign wgray_now = wgray;
 
-    always_ff @(posedge wclk) begin
+    always_ff @(posedge wclk_gated) begin
       if (w_rst) begin
         wgray <= '0;
       end else if (write_step) begin
@@ -204,7 +228,7 @@ module cdc_fifo #(
   assign read_step = r_en & ~empty;
   assign read = read_step & ~r_rst;
 
-  always_ff @(posedge rclk) begin
+  always_ff @(posedge rclk_gated) begin
     if (r_rst) begin
       rbin <= '0;
       rbin_next <= 8'd1;
@@ -222,14 +246,33 @@ module cdc_fifo #(
     end
   end
 
+  // GATE TERMS
+  // The write side moves until the synchronised read pointer has caught up with the last write, and
+  // its room and full flags trail that pointer by two cycles. The read side moves only on a word.
+  assign w_busy = w_rst | (wgray_now != rgray_at_write);
+
+  assign r_busy = r_rst | ~empty;
+
+  // Behind a gate the reader registers r_busy_next itself, so the gate's enable starts at a flop of its
+  // own. It is formed from the pointers that the next edge will give, and the read pointer moves only on
+  // an edge that r_busy opened.
+  if (READ_GATED) begin : g_read_next
+    logic [7:0] rgray_after;
+
+    assign rgray_after = r_rst ? 8'd0 : (read_step ? rgray_next : rgray);
+    assign r_busy_next = rrst_own | wrst_at_read | (rgray_after != wgray_early);
+  end else begin : g_read_now
+    assign r_busy_next = r_busy;
+  end
+
   // DATA MACROS
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     bnd_regfile u_regfile (
-      .wclk  (wclk),
+      .wclk  (wclk_gated),
       .we    (write),
       .waddr (wbin),
       .wdata (w_data[64*m +: 64]),
-      .rclk  (rclk),
+      .rclk  (rclk_gated),
       .re    (read),
       .raddr (rbin),
       .rdata (r_data[64*m +: 64])
@@ -245,7 +288,7 @@ module cdc_fifo #(
     logic [SIDE_BITS-1:0] entry [16];
 
     bnd_icg u_icg (
-      .clk     (wclk),
+      .clk     (wclk_gated),
       .en      (side_write & (side_addr[6:4] == g[2:0])),
       .rst     (1'b0),
       .test_en (test_en),
@@ -280,7 +323,7 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge rclk) begin
+  always_ff @(posedge rclk_gated) begin
     if (read) begin
       r_side <= side_read;
     end

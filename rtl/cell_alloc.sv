@@ -13,7 +13,10 @@ module cell_alloc (
 
   // FREES
   input  logic             free_valid,
-  input  logic [11:0]      free_cell
+  input  logic [11:0]      free_cell,
+
+  // CLOCK GATE
+  output logic             busy
 );
 
   localparam int BANKS = 16;
@@ -528,5 +531,9 @@ module cell_alloc (
         else $error("cell_alloc: two fills into one slot");
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = free_q_valid | ~&offer_reg_valid | request_valid | read_valid | data_valid | land_valid
+                | (|memory_ce) | (|slot_pending) | (fill_open & fill_found) | (|spill);
 
 endmodule

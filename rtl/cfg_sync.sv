@@ -30,6 +30,7 @@ module cfg_sync
   output logic [CONTEXTS-1:0][7:0]   cfg_thresh,
   output logic [EPOCH_BITS-1:0]      cfg_epoch,
   output logic                       cfg_loaded,     // answer received since core reset
+  output logic                       cfg_update,     // the configuration was loaded at the last edge
   output logic                       snap_take,
   output logic [7:0]                 snap_sel,
   output logic                       snap_capture    // the cycle after snap_take
@@ -188,6 +189,15 @@ module cfg_sync
   );
 
   assign cfg_loaded = answered_c;
+
+  // Load flag for the coarse clock gates of the configuration's users
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_update <= 1'b0;
+    end else begin
+      cfg_update <= cfg_capture;
+    end
+  end
 
   // SNAPSHOT: HCLK SIDE
   logic [7:0] snap_sel_q;

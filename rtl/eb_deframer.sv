@@ -20,7 +20,10 @@ module eb_deframer (
 
   // COUNTER EVENTS
   output logic         good_event,
-  output logic         bad_event
+  output logic         bad_event,
+
+  // CLOCK GATE
+  output logic         busy
 );
 
   // A group is two frames in nine words: frame 0 ends in the low half of word 4, frame 1 fills the
@@ -214,5 +217,8 @@ module eb_deframer (
       checked_byte <= assembled[bnd_pkg::HDR_CHECK_LSB +: 8];
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = pending | word_valid | frame_valid | checked | dropped | good_event | bad_event;
 
 endmodule

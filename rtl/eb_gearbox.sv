@@ -13,7 +13,10 @@ module eb_gearbox (
   input  logic         fifo_room,
   output logic         word_valid,
   output logic [63:0]  word,
-  output logic         word_group
+  output logic         word_group,
+
+  // CLOCK GATE
+  output logic         busy
 );
 
   // A frame at offset 0 gives four whole words and leaves 32 bits; a frame at offset 1 takes them first and gives five
@@ -121,5 +124,8 @@ module eb_gearbox (
     word <= word_next;
     word_group <= held_valid & ~offset & (index == 3'd0);
   end
+
+  // CLOCK GATE TERMS
+  assign busy = held_valid | word_valid | offset;
 
 endmodule

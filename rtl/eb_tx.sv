@@ -1,6 +1,7 @@
 // E-band transmit port: gearbox, two-clock FIFO and SDR lane launch on eb_txc.
 module eb_tx (
   input  logic         core_clk,
+  input  logic         core_clk_gated,
   input  logic         core_rst,
   input  logic         eb_txc,
   input  logic         txc_rst,
@@ -11,6 +12,7 @@ module eb_tx (
   input  logic [287:0] frame,
   output logic         frame_ready,
   output logic         path_reset,
+  output logic         busy,
 
   // LANES
   output logic         eb_tx_clk,
@@ -21,12 +23,13 @@ module eb_tx (
   // GEARBOX
   logic        fifo_room;
   logic        unused_full;
+  logic        gearbox_busy;
   logic        word_valid;
   logic [63:0] word;
   logic        word_group;
 
   eb_gearbox u_gearbox (
-    .clk         (core_clk),
+    .clk         (core_clk_gated),
     .rst         (path_reset),
     .test_en     (test_en),
     .frame_valid (frame_valid),
@@ -35,7 +38,8 @@ module eb_tx (
     .fifo_room   (fifo_room),
     .word_valid  (word_valid),
     .word        (word),
-    .word_group  (word_group)
+    .word_group  (word_group),
+    .busy        (gearbox_busy)
   );
 
   // FIFO
@@ -43,6 +47,9 @@ module eb_tx (
   logic        fifo_empty;
   logic [63:0] read_data;
   logic        read_group;
+  logic        fifo_busy;
+  logic        unused_read_busy;
+  logic        unused_read_busy_next;
 
   cdc_fifo #(
     .MACROS     (1),
@@ -50,23 +57,30 @@ module eb_tx (
     .WRITE_SYNC (3),
     .READ_SYNC  (2)
   ) u_fifo (
-    .test_en  (test_en),
-    .wclk     (core_clk),
-    .wrst_own (core_rst),
-    .w_rst    (path_reset),
-    .w_full   (unused_full),
-    .w_room   (fifo_room),
-    .w_en     (word_valid),
-    .w_data   (word),
-    .w_side   (word_group),
-    .rclk     (eb_txc),
-    .rrst_own (txc_rst),
-    .r_rst    (modem_rst),
-    .r_empty  (fifo_empty),
-    .r_en     (1'b1),
-    .r_data   (read_data),
-    .r_side   (read_group)
+    .test_en     (test_en),
+    .wclk        (core_clk),
+    .wclk_gated  (core_clk_gated),
+    .wrst_own    (core_rst),
+    .w_rst       (path_reset),
+    .w_full      (unused_full),
+    .w_room      (fifo_room),
+    .w_en        (word_valid),
+    .w_data      (word),
+    .w_side      (word_group),
+    .rclk        (eb_txc),
+    .rclk_gated  (eb_txc),
+    .rrst_own    (txc_rst),
+    .r_rst       (modem_rst),
+    .r_empty     (fifo_empty),
+    .r_en        (1'b1),
+    .r_data      (read_data),
+    .r_side      (read_group),
+    .w_busy      (fifo_busy),
+    .r_busy      (unused_read_busy),
+    .r_busy_next (unused_read_busy_next)
   );
+
+  assign busy = gearbox_busy | fifo_busy;
 
   // READ PIPELINE
   logic read_pending;

@@ -12,7 +12,8 @@ module fade_in (
   output logic [7:0]  laser_weight,
   output logic [7:0]  eb_weight,
   output logic [7:0]  laser_fade,
-  output logic [7:0]  eb_fade
+  output logic [7:0]  eb_fade,
+  output logic        update           // a prediction was taken at the last edge
 );
 
   logic fade_clk;
@@ -36,6 +37,15 @@ module fade_in (
       eb_weight <= fade_data[15:8];
       laser_fade <= fade_data[23:16];
       eb_fade <= fade_data[31:24];
+    end
+  end
+
+  // Load flag for the transmit clock gate
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update <= 1'b0;
+    end else begin
+      update <= fade_valid;
     end
   end
 

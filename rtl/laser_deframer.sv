@@ -20,7 +20,10 @@ module laser_deframer (
 
   // COUNTER EVENTS
   output logic         good_event,
-  output logic         bad_event
+  output logic         bad_event,
+
+  // CLOCK GATE
+  output logic         busy
 );
 
   // Frame k of a group starts at chunk k of word k and ends in chunk k of word k+1, so word n of a group
@@ -244,5 +247,8 @@ module laser_deframer (
         else $error("laser_deframer: check byte from shares is wrong");
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = pending | word_valid | frame_valid | checked | dropped | good_event | bad_event;
 
 endmodule

@@ -13,7 +13,10 @@ module laser_gearbox (
   input  logic         fifo_room,
   output logic         word_valid,
   output logic [255:0] word,
-  output logic         word_group
+  output logic         word_group,
+
+  // CLOCK GATE
+  output logic         busy
 );
 
   // Frames start on 32-bit chunk boundaries; offset counts the chunks of the residue word already filled
@@ -138,5 +141,8 @@ module laser_gearbox (
     end
     word_group <= ~second & held_valid & (offset == 3'd0);
   end
+
+  // CLOCK GATE TERMS
+  assign busy = held_valid | word_valid | second | (offset != 3'd0);
 
 endmodule

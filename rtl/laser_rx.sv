@@ -1,6 +1,7 @@
 // Laser receive port: DDR lane capture on laser_rxc, two-clock FIFO and deframer.
 module laser_rx (
   input  logic         core_clk,
+  input  logic         core_clk_gated,
   input  logic         core_rst,
   input  logic         laser_rxc,
   input  logic         rxc_rst,
@@ -21,7 +22,11 @@ module laser_rx (
   // COUNTER EVENTS (core_clk)
   output logic         good_event,
   output logic         bad_event,
-  output logic         overflow_event
+  output logic         overflow_event,
+
+  // CLOCK GATE (core_clk)
+  output logic         busy,
+  output logic         busy_next       // the FIFO read side is busy in the next cycle
 );
 
   // CAPTURE
@@ -88,30 +93,39 @@ module laser_rx (
   logic [1:0]   fifo_side;
   logic         core_side_rst;
   logic         unused_room;
+  logic         unused_write_busy;
+  logic         read_busy;
+  logic         deframer_busy;
 
   cdc_fifo #(
     .MACROS     (4),
     .SIDE_BITS  (2),
     .WRITE_SYNC (2),
     .READ_SYNC  (3),
-    .SIDE_LATE  (1'b1)
+    .SIDE_LATE  (1'b1),
+    .READ_GATED (1'b1)
   ) u_fifo (
-    .test_en  (test_en),
-    .wclk     (laser_rxc),
-    .wrst_own (rxc_rst),
-    .w_rst    (modem_rst),
-    .w_full   (fifo_full),
-    .w_room   (unused_room),
-    .w_en     (valid),
-    .w_data   ({fall[127:0], rise[127:0]}),
-    .w_side   ({word_ok, checked_group}),
-    .rclk     (core_clk),
-    .rrst_own (core_rst),
-    .r_rst    (core_side_rst),
-    .r_empty  (fifo_empty),
-    .r_en     (fifo_read),
-    .r_data   (fifo_data),
-    .r_side   (fifo_side)
+    .test_en     (test_en),
+    .wclk        (laser_rxc),
+    .wclk_gated  (laser_rxc),
+    .wrst_own    (rxc_rst),
+    .w_rst       (modem_rst),
+    .w_full      (fifo_full),
+    .w_room      (unused_room),
+    .w_en        (valid),
+    .w_data      ({fall[127:0], rise[127:0]}),
+    .w_side      ({word_ok, checked_group}),
+    .rclk        (core_clk),
+    .rclk_gated  (core_clk_gated),
+    .rrst_own    (core_rst),
+    .r_rst       (core_side_rst),
+    .r_empty     (fifo_empty),
+    .r_en        (fifo_read),
+    .r_data      (fifo_data),
+    .r_side      (fifo_side),
+    .w_busy      (unused_write_busy),
+    .r_busy      (read_busy),
+    .r_busy_next (busy_next)
   );
 
   event_cross #(.STAGES(3)) u_overflow_cross (
@@ -125,7 +139,7 @@ module laser_rx (
 
   // DEFRAMER
   laser_deframer u_deframer (
-    .clk          (core_clk),
+    .clk          (core_clk_gated),
     .rst          (core_side_rst),
     .test_en      (test_en),
     .fifo_empty   (fifo_empty),
@@ -139,7 +153,10 @@ module laser_rx (
     .frame_crc    (frame_crc),
     .frame_take   (frame_take),
     .good_event   (good_event),
-    .bad_event    (bad_event)
+    .bad_event    (bad_event),
+    .busy         (deframer_busy)
   );
+
+  assign busy = read_busy | deframer_busy;
 
 endmodule

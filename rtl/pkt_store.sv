@@ -17,7 +17,10 @@ module pkt_store
   input  logic [7:0]           rd_tag,
   output logic                 rd_data_valid,
   output logic [DATA_BITS-1:0] rd_data,
-  output logic [7:0]           rd_data_tag
+  output logic [7:0]           rd_data_tag,
+
+  // CLOCK GATE
+  output logic                 busy
 );
 
   // Cell number is {address, bank}, and bank[3] picks the channel
@@ -61,6 +64,8 @@ module pkt_store
   logic                 ch2_data_valid;
   logic [DATA_BITS-1:0] ch1_data;
   logic [DATA_BITS-1:0] ch2_data;
+  logic                 ch1_busy;
+  logic                 ch2_busy;
 
   assign ch1_wr_valid = wr_dist_valid_q & ~wr_dist_cell_q[CHANNEL_BIT];
   assign ch2_wr_valid = wr_dist_valid_q & wr_dist_cell_q[CHANNEL_BIT];
@@ -79,7 +84,8 @@ module pkt_store
     .rd_bank       (rd_cell[BANK_LSB +: 3]),
     .rd_addr       (rd_cell[ADDR_LSB +: 8]),
     .rd_data_valid (ch1_data_valid),
-    .rd_data       (ch1_data)
+    .rd_data       (ch1_data),
+    .busy          (ch1_busy)
   );
 
   pkt_store_channel u_ch2 (
@@ -94,7 +100,8 @@ module pkt_store
     .rd_bank       (rd_cell[BANK_LSB +: 3]),
     .rd_addr       (rd_cell[ADDR_LSB +: 8]),
     .rd_data_valid (ch2_data_valid),
-    .rd_data       (ch2_data)
+    .rd_data       (ch2_data),
+    .busy          (ch2_busy)
   );
 
   // READ TAG PIPELINE
@@ -169,5 +176,8 @@ module pkt_store
   assign rd_data_valid = spine_valid_q;
   assign rd_data = spine_q;
   assign rd_data_tag = spine_tag_q;
+
+  // CLOCK GATE TERMS
+  assign busy = wr_dist_valid_q | spine_valid_q | (|tag_valid_q) | ch1_busy | ch2_busy;
 
 endmodule

@@ -19,7 +19,10 @@ module pkt_store_channel
 
   // READ DATA TO SPINE
   output logic                 rd_data_valid,
-  output logic [DATA_BITS-1:0] rd_data
+  output logic [DATA_BITS-1:0] rd_data,
+
+  // CLOCK GATE
+  output logic                 busy
 );
 
   localparam int CHANNEL_BANKS = 8;
@@ -144,5 +147,8 @@ module pkt_store_channel
 
   assign rd_data_valid = rd_valid_q;
   assign rd_data = rd_q;
+
+  // CLOCK GATE TERMS
+  assign busy = rd_valid_q | rd_pending_q | (|wr_en_q);
 
 endmodule

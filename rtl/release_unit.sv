@@ -55,7 +55,10 @@ module release_unit #(
   output logic [255:0]               sw_out_data,
 
   // EVENTS
-  output logic [CONTEXTS-1:0]        delivered
+  output logic [CONTEXTS-1:0]        delivered,
+
+  // CLOCK GATE
+  output logic                       busy
 );
 
   localparam int QUEUE = 8;
@@ -808,5 +811,9 @@ module release_unit #(
       end
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = plan_valid | (|request_valid) | (|outstanding) | (|skid_count) | sw_out_valid | rd_valid
+                | (|queue_ready);
 
 endmodule

@@ -1,6 +1,7 @@
 // Reorder window of one context: arrived and duplicate bits, one-hot release pointer, loss timer.
 module reorder_window (
   input  logic         clk,
+  input  logic         time_clk,       // ungated, for the time copy
   input  logic         rst,
   input  logic         test_en,
 
@@ -49,7 +50,10 @@ module reorder_window (
 
   // EVENTS AND LOOKAHEAD
   output logic         lost,
-  output logic [1:0]   lookahead
+  output logic [1:0]   lookahead,
+
+  // CLOCK GATE
+  output logic         busy
 );
 
   localparam logic [1:0] UNSYNC = 2'd0;
@@ -576,7 +580,7 @@ module reorder_window (
   // the age compares do not wait for the shared counter's wires
   logic [15:0] time_now;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge time_clk) begin
     if (rst) begin
       time_now <= 16'd0;
     end else begin
@@ -965,5 +969,12 @@ module reorder_window (
         else $error("reorder_window: next group missed");
     end
   end
+
+  // CLOCK GATE TERMS
+  // aged follows the time only while f_valid is set. Every branch that sets f_valid loads it or
+  // clears f_time_ok, so a stale value behind a shut gate is never used.
+  assign busy = ~empty | f_valid | near_valid | result_valid | (search_step != 2'd0) | search_phase
+                | (skip_state != SKIP_IDLE) | (mode == SWEEP) | timer_request | timer_outstanding
+                | ~queue_empty_q | read_clear;
 
 endmodule

@@ -3,6 +3,7 @@ module rx_arrival #(
   parameter int CONTEXTS = 8
 ) (
   input  logic                       clk,
+  input  logic                       time_clk,      // ungated, for the time counter
   input  logic                       rst,
   input  logic                       test_en,
 
@@ -87,7 +88,10 @@ module rx_arrival #(
   output logic [CONTEXTS-1:0]        count_nocell,
   output logic [CONTEXTS-1:0]        count_restart,
   output logic                       count_bad_ctx,
-  output logic [CONTEXTS-1:0][15:0]  skew
+  output logic [CONTEXTS-1:0][15:0]  skew,
+
+  // CLOCK GATE
+  output logic                       busy
 );
 
   import bnd_pkg::*;
@@ -97,7 +101,7 @@ module rx_arrival #(
   localparam logic [1:0] SWEEP = 2'd2;
 
   // TIME
-  always_ff @(posedge clk) begin
+  always_ff @(posedge time_clk) begin
     if (rst) begin
       now <= 16'd0;
     end else begin
@@ -646,5 +650,8 @@ module rx_arrival #(
       end
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = b_valid | c_valid | d_read | e_read | desc_valid | wr_valid;
 
 endmodule

@@ -29,7 +29,10 @@ module rx_desc_banks #(
   input  logic [7:0]       timer_addr,
   output logic             timer_grant,
   output logic             timer_rsp_valid,
-  output logic [33:0]      timer_rsp_data
+  output logic [33:0]      timer_rsp_data,
+
+  // CLOCK GATE
+  output logic             busy
 );
 
   localparam int MACROS = 2 * CONTEXTS;
@@ -168,5 +171,8 @@ module rx_desc_banks #(
       end
     end
   end
+
+  // CLOCK GATE TERMS
+  assign busy = arrival_read_q | (|fetch_read_q) | timer_read_q;
 
 endmodule

@@ -3,6 +3,7 @@ module rx_path #(
   parameter int CONTEXTS = 8
 ) (
   input  logic                       clk,
+  input  logic                       time_clk,       // ungated, for the time counters
   input  logic                       rst,
   input  logic                       test_en,
 
@@ -50,7 +51,10 @@ module rx_path #(
   output logic [CONTEXTS-1:0]        count_nocell,
   output logic [CONTEXTS-1:0]        count_restart,
   output logic                       count_bad_ctx,
-  output logic [CONTEXTS-1:0][15:0]  skew
+  output logic [CONTEXTS-1:0][15:0]  skew,
+
+  // CLOCK GATE
+  output logic                       busy
 );
 
   // WINDOW SIGNALS
@@ -118,9 +122,17 @@ module rx_path #(
   logic [15:0]      fast_seq;
   logic [11:0]      fast_cell;
 
+  // CLOCK GATE TERMS
+  logic                arrival_busy;
+  logic [CONTEXTS-1:0] window_busy;
+  logic                desc_busy;
+  logic                alloc_busy;
+  logic                release_busy;
+
   // ARRIVAL
   rx_arrival #(.CONTEXTS(CONTEXTS)) u_arrival (
     .clk               (clk),
+    .time_clk          (time_clk),
     .rst               (rst),
     .test_en           (test_en),
     .laser_frame_valid (laser_frame_valid),
@@ -187,13 +199,15 @@ module rx_path #(
     .count_nocell      (count_nocell),
     .count_restart     (count_restart),
     .count_bad_ctx     (count_bad_ctx),
-    .skew              (skew)
+    .skew              (skew),
+    .busy              (arrival_busy)
   );
 
   // WINDOWS
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_window
     reorder_window u_window (
       .clk              (clk),
+      .time_clk         (time_clk),
       .rst              (rst),
       .test_en          (test_en),
       .now              (now),
@@ -230,7 +244,8 @@ module rx_path #(
       .timer_response   (timer_response[c]),
       .timer_time       (timer_time),
       .lost             (count_lost[c]),
-      .lookahead        (lookahead[c])
+      .lookahead        (lookahead[c]),
+      .busy             (window_busy[c])
     );
   end
 
@@ -367,7 +382,8 @@ module rx_path #(
     .timer_addr          (timer_addr),
     .timer_grant         (timer_bank_grant),
     .timer_rsp_valid     (timer_rsp_valid),
-    .timer_rsp_data      (timer_rsp_data)
+    .timer_rsp_data      (timer_rsp_data),
+    .busy                (desc_busy)
   );
 
   // CELLS
@@ -381,7 +397,8 @@ module rx_path #(
     .consume_valid (consume_valid),
     .consume_index (consume_index),
     .free_valid    (free_valid),
-    .free_cell     (free_cell)
+    .free_cell     (free_cell),
+    .busy          (alloc_busy)
   );
 
   // RELEASE
@@ -421,7 +438,11 @@ module rx_path #(
     .sw_out_ready        (sw_out_ready),
     .sw_out_ctx          (sw_out_ctx),
     .sw_out_data         (sw_out_data),
-    .delivered           (count_delivered)
+    .delivered           (count_delivered),
+    .busy                (release_busy)
   );
+
+  // CLOCK GATE
+  assign busy = arrival_busy | (|window_busy) | timer_valid | desc_busy | alloc_busy | release_busy;
 
 endmodule

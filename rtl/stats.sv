@@ -6,6 +6,7 @@ module stats
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       gate_rst,      // the reset from the gates' own synchroniser
   input  logic                       test_en,
 
   // EVENTS
@@ -39,6 +40,7 @@ module stats
   logic [2:0]        inc_q [COUNTERS];
   logic [GROUPS-1:0] group_active;
   logic [GROUPS-1:0] group_clk;
+  logic              counter_clk;  // behind the counter gate
 
   always_comb begin
     group_active = '0;
@@ -72,6 +74,7 @@ module stats
   logic [LOW_BITS-1:0]  low_q [COUNTERS];
   logic [HIGH_BITS-1:0] high_q [COUNTERS];
   logic                 carry_q [COUNTERS];
+  logic                 carry_sum [COUNTERS];   // carry out of this cycle's low sum
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
     if (counter_built(i)) begin : g_built
@@ -95,7 +98,7 @@ module stats
       assign low_sum = {1'b0, low_reg_q} + (LOW_BITS + 1)'(inc_reg_q);
 
       bnd_icg u_low_icg (
-        .clk     (clk),
+        .clk     (counter_clk),
         .en      (|inc_reg_q | carry_reg_q),
         .rst     (rst),
         .test_en (test_en),
@@ -113,7 +116,7 @@ module stats
       end
 
       bnd_icg u_high_icg (
-        .clk     (clk),
+        .clk     (counter_clk),
         .en      (carry_reg_q),
         .rst     (rst),
         .test_en (test_en),
@@ -132,13 +135,64 @@ module stats
       assign low_q[i] = low_reg_q;
       assign high_q[i] = high_reg_q;
       assign carry_q[i] = carry_reg_q;
+      assign carry_sum[i] = low_sum[LOW_BITS];
     end else begin : g_none
       assign inc_q[i] = '0;
       assign low_q[i] = '0;
       assign high_q[i] = '0;
       assign carry_q[i] = 1'b0;
+      assign carry_sum[i] = 1'b0;
     end
   end
+
+  // COUNTER GATE
+  // One gate over the counters, the snapshot register and their gates, open exactly when one of those
+  // gates is. The increment registers and the selection flags keep gates of their own on the plain clock,
+  // because their enables come from every corner of the core and from the crossing. An increment register
+  // holds the last cycle's events and a carry register the carry of the last open cycle's sum, so two
+  // flags loaded with the OR of the events and of the carries equal the OR of those registers.
+  logic counter_enable;
+  logic inc_any;
+  logic inc_next;
+  logic carry_any;
+  logic carry_next;
+
+  always_comb begin
+    inc_next = 1'b0;
+    carry_next = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_built(i)) begin
+        inc_next = inc_next | (|count_inc[i]);
+      end
+      carry_next = carry_next | carry_sum[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inc_any <= 1'b0;
+    end else begin
+      inc_any <= inc_next;
+    end
+  end
+
+  always_ff @(posedge counter_clk) begin
+    if (rst) begin
+      carry_any <= 1'b0;
+    end else begin
+      carry_any <= carry_next;
+    end
+  end
+
+  assign counter_enable = inc_any | carry_any | snap_capture;
+
+  bnd_icg u_counter_icg (
+    .clk     (clk),
+    .en      (counter_enable),
+    .rst     (gate_rst),
+    .test_en (test_en),
+    .gclk    (counter_clk)
+  );
 
   // SNAPSHOT REGISTER
   // The selection is decoded into one flag a counter at snap_take and the value is taken a cycle later,
@@ -187,7 +241,7 @@ module stats
   end
 
   bnd_icg u_snap_icg (
-    .clk     (clk),
+    .clk     (counter_clk),
     .en      (snap_capture),
     .rst     (1'b0),
     .test_en (test_en),

@@ -3,6 +3,7 @@ module tx_sched #(
   parameter int CONTEXTS = 8
 ) (
   input  logic                  clk,
+  input  logic                  gated_clk,      // clk behind the transmit gate
   input  logic                  rst,
   input  logic                  test_en,
 
@@ -35,7 +36,10 @@ module tx_sched #(
   output logic                  bad_ctx_event,
   output logic                  dup_event,
   output logic                  laser_sent_event,
-  output logic                  eb_sent_event
+  output logic                  eb_sent_event,
+
+  // CLOCK GATE
+  output logic                  busy
 );
 
   // PREDICTION COPY
@@ -45,7 +49,7 @@ module tx_sched #(
   logic signed [8:0]   weight_diff;  // weight_l - weight_e
   logic [CONTEXTS-1:0] dup_want;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       weight_l <= bnd_pkg::LASER_WEIGHT_RESET;
       weight_e <= bnd_pkg::EB_WEIGHT_RESET;
@@ -172,7 +176,7 @@ module tx_sched #(
   assign go = m_valid & ~m_bad & (to_l | to_e) & (~to_l | laser_ready) & (~to_e | eb_ready);
   assign pop = go | (m_valid & m_bad);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       x <= '0;
     end else if (go & ~dup & usable_l & usable_e) begin
@@ -217,7 +221,7 @@ module tx_sched #(
     logic        done;
 
     bnd_icg u_icg (
-      .clk     (clk),
+      .clk     (gated_clk),
       .en      (go & m_select[c]),
       .rst     (rst),
       .test_en (test_en),
@@ -256,7 +260,7 @@ module tx_sched #(
 
   // COUNTER EVENTS
   // Registered, so that the decision logic ends here; counts trail by one cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       bad_ctx_event <= 1'b0;
       dup_event <= 1'b0;
@@ -269,5 +273,11 @@ module tx_sched #(
       eb_sent_event <= eb_frame_valid;
     end
   end
+
+  // CLOCK GATE TERMS
+  // The holding register stays on the plain clock, because sw_in_ready offers a free entry in every
+  // cycle and the transfer must not wait for the gate. Everything behind it moves only with a packet in
+  // the head entry or an event still to clear.
+  assign busy = m_valid | bad_ctx_event | dup_event | laser_sent_event | eb_sent_event;
 
 endmodule
