@@ -79,6 +79,13 @@ reason = "each reset pin is asserted asynchronously and released through the two
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rx_gate_rst.chain", "u_gate_rst.chain"]
+modes = ["func"]
+reason = "the top clock gates take rst_core_n through two synchronisers of their own, since the core reset tree reaches them too late"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_core_rst.chain[1]", "u_h_rst.chain[1]", "u_laser_rx_rst.chain[1]", "u_laser_tx_rst.chain[1]", "u_eb_rx_rst.chain[1]",
   "u_eb_tx_rst.chain[1]"]
 modes = ["func"]
