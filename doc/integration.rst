@@ -98,8 +98,8 @@ north half). The fade, AHB-Lite and test ports are on the south edge, from west
 to east. The four modem groups are on the east edge, from north to south:
 E-band receive, laser receive, laser transmit, E-band transmit, each with its
 clock pin at its centre. The exact order of every pin on the east edge is
-written by the pin placement step of the flow and handed over with the views
-below, and the modem board routing must follow it.
+written by the pin placement step of the flow and handed over as
+``handoff/bnd_east_pins.txt``, and the modem board routing must follow it.
 
 Every port's budget is given in the interface specification (Immingham-BND
 interface, Ports). The budgets assume that each input is driven by a
@@ -157,17 +157,23 @@ ports have 40% of their clock's period for input and output delay, which is
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed block:
+``make views`` builds the hand-off views from the routed block into
+``build/bnd/views``:
 
-- GDS of the block, merged with the cells and macros
-- LEF abstract, with pins, blockages and the M8 and M9 power pins
+- GDS of the block, merged with the cells (the kit's SRAM macros have no
+  layout and stay empty cells)
+- LEF abstract, with pins and blockages
 - Liberty timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
-  corner (FF)
+  corner (FF), each written in a session of its own and without the input
+  drivers, which the chip times itself
 - gate-level netlist after routing, scan chains stitched
-- SPEF of the routed block
-- SDC for func and for shift
-- the east-edge pin order
-- the per-lane skew report for the four modem ports
+- SPEF of the routed block (one extraction serves both corners, since the kit
+  has one set of rules)
+- the functional SDC as the layout reads it; ``constraints/`` holds both modes
+
+The east-edge pin order is committed as ``handoff/bnd_east_pins.txt``, and
+``make lane-skew`` writes the per-lane skew report for the four modem ports
+(``build/chk_lay/lane_skew_SS.rpt`` and ``lane_skew_FF.rpt``).
 
 The kit's SRAM models are typical only, so the SRAM paths in the block's timing
 views carry a 10% derate and are estimates, as are the macro powers.
