@@ -1412,13 +1412,15 @@ module bnd_tests;
     wait_ns(500.0);
 
     // path skew from duplicates, measured in core cycles, with a laser delay of its own for each context
+    // Each delay is just below a multiple of 512 cycles, so that the difference of the two arrival times
+    // borrows across bit 9 for almost every arrival phase.
     say("path skew");
     for (int c = 0; c < contexts; c++) begin
       reg_write(ADDR_THRESH + 12'(4 * c), 0);
     end
     bnd_tb.fade.send(204, 51, 50, 50);
     for (int c = 0; c < contexts; c++) begin
-      bnd_tb.laser_far.delay_ns = 120.0 + 80.0 * c;
+      bnd_tb.laser_far.delay_ns = 330.0 + 350.0 * c;
       for (int i = 0; i < 4; i++) begin
         bnd_tb.source.queue_packets(c, 1);
         core_cycles(60);
@@ -1431,11 +1433,11 @@ module bnd_tests;
       reg_read(ADDR_SKEW + 12'(4 * c), value);
       skew = value[15:0];
       if (skew > 32768) skew = 65536 - skew;
-      expected = int'((120.0 + 80.0 * c) / core_ns());
+      expected = int'((330.0 + 350.0 * c) / core_ns());
       $display("SKEW[%0d] reads %0d, laser delay %0d cycles", c, skew, expected);
       if (value[31:16] != 0 || skew < expected - 40 || skew > expected + 40) begin
         scoreboard.error($sformatf("SKEW[%0d] reads 0x%08x with %0.0f ns of laser delay (about %0d cycles)", c, value,
-                                   120.0 + 80.0 * c, expected));
+                                   330.0 + 350.0 * c, expected));
       end
     end
     for (int c = 0; c < contexts; c++) begin
