@@ -90,3 +90,24 @@ from = ["u_core_rst.chain[1]", "u_h_rst.chain[1]", "u_laser_rx_rst.chain[1]", "u
   "u_eb_tx_rst.chain[1]"]
 modes = ["func"]
 reason = "a synchronised reset taken into the other side of a FIFO or handshake goes through that side's own synchroniser"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["fade_data[32]", "fade_data[33]", "fade_data[34]", "fade_data[35]", "fade_data[36]", "fade_data[37]", "fade_data[38]",
+  "fade_data[39]", "fade_data[40]", "fade_data[41]", "fade_data[42]", "fade_data[43]", "fade_data[44]", "fade_data[45]",
+  "fade_data[46]", "fade_data[47]", "fade_data[48]", "fade_data[49]", "fade_data[50]", "fade_data[51]", "fade_data[52]",
+  "fade_data[53]", "fade_data[54]", "fade_data[55]", "fade_data[56]", "fade_data[57]", "fade_data[58]", "fade_data[59]",
+  "fade_data[60]", "fade_data[61]", "fade_data[62]", "fade_data[63]"]
+reason = "the fade update's bits 63:32 are reserved and ignored (Immingham-BND interface, fade_data)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]", "htrans[0]"]
+reason = "every access acts on the whole word at haddr[11:2]; the byte address and size are not decoded, and htrans[1] alone starts a transfer (Immingham-BND interface, AHB-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+  "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field lies above bit 15 (CTRL 3:0, TIMEOUT 15:0, THRESH 7:0); writes to those bits are ignored"
