@@ -117,3 +117,36 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - not routed
      - 
      - 2026-12-23-rtl-timing
+   * - F1
+     - 7fdb569 (RTL 6c7e4d9)
+     - GDS, first full pass; sign-off run S1
+     - -337 (SS), -10 (FF)
+     - -167 placed
+     - -360
+     - -93 (SS), -23 (FF)
+     - 68,900
+     - 1,614,292
+     - 
+     - 2026-12-23-first-full-pass
+   * - C2
+     - 06fdd22
+     - GDS, CI from an empty build
+     - -290 (SS), -203 (FF)
+     - 
+     - -231
+     - -52 (SS), +7.6 (FF)
+     - 
+     - 472,492
+     - 
+     - 2026-12-23-first-full-pass
+   * - C3
+     - abdd507
+     - GDS, CI from an empty build (CI PASS, open items listed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-first-full-pass

@@ -1,0 +1,29 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 06fdd22. Later RTL changes need a reason from a report, a review finding
+or a failing test, and each commit names it.
+
+What the frozen RTL has been through:
+
+- Bench: all twelve runs pass (20 of 20 items, accept_pct 100, release_pct 99.23), on this commit
+  and on the commits before it.
+- Mutants: 26 of 30 caught and 14 of 20 in control logic, on commit 6c7e4d9 (full sign-off run S1);
+  CI repeats the check on this commit.
+- Coverage: 99.4% of lines and 97.8% of branches on commit 6c7e4d9, with three points in constant
+  functions not counted; no exclusion. CI repeats it on this commit.
+- Equivalence, gate simulation, RTL match and structure: run S1 on commit 6c7e4d9 (the layout of run
+  F1). Equivalence of the final netlist runs in CI on this commit.
+- Four-state reset check: passes on the RTL and the final netlist of run F1.
+
+The last changes before the freeze, each with the report line that called for it:
+
+- Commit ea30820, 39 timing changes (record ``2026-12-23-rtl-timing``), called for by the placement
+  reports, first ``u_rx_path.g_window[*].u_window.f_time[14]/D ... -201.48`` of run P3.
+- Commit 6c7e4d9, the counter's clock group as a parameter, called for by the coverage build, which
+  rejected a function call in a sensitivity list (``rtl/stats.sv:86``).
+- Commit 06fdd22, three clock gates at the top of the core tree, called for by the idle power check
+  on the final netlist of run F1: ``idle 16.577 mW, workload 40.523 mW, ratio 40.9% (limit 15%)``.
+
+Not yet run on the frozen RTL: crossings (the receive FIFO's third synchroniser flop moved into
+``cdc_fifo``), gate simulation and the RTL match, which come with the next full sign-off run.
