@@ -8,8 +8,8 @@ What the frozen RTL has been through:
 
 - Bench: all twelve runs pass (20 of 20 items, accept_pct 100, release_pct 99.23), on this commit
   and on the commits before it.
-- Mutants: 26 of 30 caught and 14 of 20 in control logic, on commit 6c7e4d9 (full sign-off run S1);
-  CI repeats the check on this commit.
+- Mutants: 26 of 30 caught and 14 of 20 in control logic on commit 6c7e4d9 (sign-off run S1); 25 of 30
+  and 14 of 20 on the frozen RTL (CI run C3), which is open in signoff/pending.
 - Coverage: 99.4% of lines and 97.8% of branches on commit 6c7e4d9, with three points in constant
   functions not counted; no exclusion. CI repeats it on this commit.
 - Equivalence, gate simulation, RTL match and structure: run S1 on commit 6c7e4d9 (the layout of run
