@@ -78,7 +78,7 @@ Lines of the report:
 
 .. code-block:: text
 
-   PASS  lock, size, bench (20 of 20), design, equiv (6 of 6), coverage, grid (7 of 7), gatesim (24 of 24),
+   PASS  lock, size, bench (20 of 20), design, equiv (6 of 6), coverage, grid (7 of 7), gatesim (24 of 24), macros (19 of 19),
          mutants (2 of 2), rtl (7 of 7), placement (4 of 4), crossings (10 of 10), power (8 of 8), corners
    N/A   antenna      the kit has no antenna rules
    FAIL  structure    fail unread_input: 54 unread inputs not listed under [[allow]] what = "unread_input"
@@ -98,7 +98,7 @@ The 54 unread inputs are the bits that the interface does not decode (fade_data[
 hsize, htrans[0], hwdata[31:16]); they are now listed under ``[[allow]]`` with that reason. Hold inside the
 block passes at every corner; the hold misses are the laser transmit lanes at their pins. The 269 output
 ports without a buffer are the modem lanes and forwarded clocks, driven straight by their output cells.
-The clocks, sdc, constrained, exceptions, routing, macros, goals, record and levels checks had not
+The clocks, sdc, constrained, exceptions, routing, goals, record and levels checks had not
 reported when this record was written; their lines follow in the next record. The drop at the laser
 transmit FIFOs is just over the limit: the east edge's M9 pins lie far from the FIFO column.
 
