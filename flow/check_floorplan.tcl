@@ -264,6 +264,31 @@ if {$on_chain != $scan_flops} { lappend bad "$on_chain flops on chains of $scan_
 if {$plain_flops} { lappend bad "$plain_flops flops without scan" }
 result chains [expr {![llength $bad]}] "[llength $scan_chains] chains, $on_chain flops [lrange $bad 0 4]"
 
+# RECEIVE WINDOWS
+# The reorder windows' registers lie in the south band, their median at most one bank height above the
+# store's lowest edge. Placed along the east strip instead, they leave more nets than it has vertical tracks.
+set store_bottom {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $env(STORE_MACRO)} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  lappend store_bottom $y0
+  set bank_height [expr {$y1 - $y0}]
+}
+set heights {}
+foreach inst [$block getInsts] {
+  if {[regexp $env(WINDOW_PATTERN) [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    lappend heights [um [[$inst getBBox] yMin]]
+  }
+}
+if {[llength $heights] && [llength $store_bottom]} {
+  set median [lindex [lsort -real $heights] [expr {[llength $heights] / 2}]]
+  set band_top [expr {[tcl::mathfunc::min {*}$store_bottom] + $bank_height}]
+  result windows [expr {$median <= $band_top}] \
+    [format "median height %.1f um of %d registers, band up to %.1f um" $median [llength $heights] $band_top]
+} else {
+  result windows 0 "no window registers or no store banks found"
+}
+
 if {$failures} {
   puts "FAIL: $failures checks"
   exit 1

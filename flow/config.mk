@@ -29,9 +29,10 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
 
 # FLOORPLAN
 # The outline is sized from the synthesized cell area. At 63% the receive path's windows overflowed global
-# routing (runs V3 to V12), and at 52% the placed block routes; repair, the trees and hold buffers then add
-# about 5 points.
-CORE_UTILIZATION = 52
+# routing (runs V3 to V12). At 52% global routing passed but the detailed route did not close, because the
+# logic stayed packed in the east strip; 45% with a placement density of 0.30 spreads it into the south band
+# (runs P1 to P4). Repair, the trees and hold buffers then add about 5 points.
+CORE_UTILIZATION = 45
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08
 STRIP_MIN = 14.0
@@ -53,12 +54,20 @@ STRAP6_PITCH = 5.4
 MESH_WIDTH = 1.6
 MESH_PITCH = 27.0
 UPPER_CUT_PITCH = 0.114
+FIFO_MACRO = fakeregfile_128x64
+FIFO_STRAP5_PITCH = 1.8
 
 # PLACEMENT
-PLACE_DENSITY = 0.45
+# The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
+PLACE_DENSITY = 0.30
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
+PORT_BUFFER = BUFx4_ASAP7_75t_R
+PORT_BUFFER_PATTERN = ^(fade_|h|laser_tx_|eb_tx_)
+# The floorplan check holds the reorder windows to the south band.
+STORE_MACRO = fakeram7_256x256
+WINDOW_PATTERN = ^u_rx_path\.g_window
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS = M4-M7
 
@@ -81,8 +90,9 @@ TX_SELECT_BUFFER = BUFx4_ASAP7_75t_L
 TX_SELECT_STAGES = 4
 
 # ROUTING
+# The bound ends a route that does not converge; a closing route of this block takes about 20 minutes.
 ROUTE_ITERATIONS = 64
-ROUTE_TIME_LIMIT = 900
+ROUTE_TIME_LIMIT = 3000
 
 # FINISH
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

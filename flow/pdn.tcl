@@ -29,10 +29,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $env(UPPER_CUT_PITCH)
 set macro_masters [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {0 0 0 0}
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not -exact $macro_masters $env(FIFO_MACRO)] \
+  -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width $env(STRAP5_WIDTH) -pitch $env(STRAP5_PITCH) -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The FIFO macros are 8.4 um wide, so straps at the core pitch met their pins in one or two places and
+# the drop at them was 3.3% (sign-off run S1). Their own straps stand closer.
+define_pdn_grid -name fifos -macro -cells $env(FIFO_MACRO) -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid fifos -layer M5 -width $env(STRAP5_WIDTH) -pitch $env(FIFO_STRAP5_PITCH) -offset 0.5
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
