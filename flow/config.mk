@@ -31,7 +31,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
 # The outline is sized from the synthesized cell area. At 63% the receive path's windows overflowed global
 # routing (runs V3 to V12). At 52% global routing passed but the detailed route did not close, because the
 # logic stayed packed in the east strip; 45% with a placement density of 0.30 spreads it into the south band
-# (runs P1 to P4). Repair, the trees and hold buffers then add about 5 points.
+# (placement runs V13 to V37). Repair, the trees and hold buffers then add about 5 points.
 CORE_UTILIZATION = 45
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08

@@ -15,3 +15,7 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 # Estimated routing congestion over the same view
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $out/congestion.png
+
+# Small picture for the README
+save_image -resolution 0.84 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $out/layout_small.png

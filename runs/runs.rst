@@ -150,3 +150,47 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-23-first-full-pass
+   * - V13
+     - d71b651 (RTL 06fdd22)
+     - placement, 52% outline, density 0.45
+     - 
+     - -75
+     - 
+     - 
+     - 
+     - 1,107,227 foreseen
+     - 
+     - 2026-12-23-detailed-route
+   * - V17
+     - d71b651 (RTL 06fdd22)
+     - placement, 45% outline, density 0.30
+     - 
+     - -129
+     - 
+     - 
+     - 
+     - 65,764 foreseen
+     - 
+     - 2026-12-23-detailed-route
+   * - T18
+     - d71b651 (RTL 06fdd22)
+     - detailed route of V17's settings, 900 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,192
+     - 
+     - 2026-12-23-detailed-route
+   * - F2
+     - 362e0fd (RTL 06fdd22)
+     - GDS, ECO route; sign-off run S3
+     - -278 (SS), -2 (FF)
+     - -125 placed
+     - -238
+     - -71 (SS), -0.5 (FF)
+     - 4
+     - 61
+     - 18,889 cells, 51,152 macros
+     - 2026-12-23-detailed-route
