@@ -826,33 +826,34 @@ cycle of a transfer between clocks.
 Floorplan
 ---------
 
-The synthesized netlist has 14,500 µm² of standard cells (scan flops counted)
-and 51,152 µm² of macros. The outline is sized at 52% of that area, a 1.6 to 1
-rectangle of 281 by 450 µm with the long edges east and west. Placement
-repair, the clock trees and hold buffers add about five points, so the placed
-block sits near 55% and the routed block near 58%. We first sized the outline
-at 63%, as the requirements ask, but global routing then overflowed by 180,000
-to 320,000 tracks in the arrival region, where the three reorder windows take
-two 512-bit one-hot select buses each. Lower utilization was the only change
-that brought the overflow near zero (run records of the floorplan runs V1 to
-V12), so the 63% target stays open until the windows need less wire.
+The synthesized netlist has 14,000 µm² of standard cells (scan flops counted)
+and 51,152 µm² of macros. The outline is sized at 45% of that area, a 1.6 to 1
+rectangle of 303 by 484 µm with the long edges east and west. Placement
+repair, the clock trees and hold buffers add about four points, so the routed
+block sits near 49%. We first sized the outline at 63%, as the requirements
+ask, but global routing then overflowed by 180,000 to 320,000 tracks in the
+arrival region (runs V1 to V12). At 52% global routing passed, but the detailed
+router could not close: the placer kept the three reorder windows along the
+east strip, whose vertical tracks their wiring filled. At 45% with a placement
+density of 0.30 the windows go to the south band and the route converges (runs
+V13 to V37 and F2). The 63% target stays open until the windows need less wire.
 
 ::
 
    north +--------+-------------------------+------+-----------+-------+
-         |        | A  ch1  B | C  ch2  D   | desc | arrival   | RX    | eb_rx
-         | release|                         | col. | windows   | FIFOs | laser_rx
+         |        | A  ch1  B | C  ch2  D   | desc | deframers | RX    | eb_rx
+         | release|                         | col. | arrival   | FIFOs | laser_rx
          | sw_out | packet store, 4 x 4     |      | allocator |-------|
          |        | banks                   |      |           | TX    | laser_tx
          |--------+-------------------------+------+-----------| FIFOs | eb_tx
          | sw_in   scheduler  fade  registers  link macros           |
-         |         transmit gearboxes                                |
+         |         transmit gearboxes        reorder windows         |
    south +-----------------------------------------------------------+
           west              south pins: fade, AHB, test           east
 
 The north band is 336 µm tall, four banks or ten FIFO macros high, and leaves
-a south band of 71 µm under the store for the transmit path, the registers and
-the link macros. Its width budget, west to east:
+a south band of 145 µm under the store for the transmit path, the registers,
+the link macros and the reorder windows. Its width budget, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -865,12 +866,12 @@ the link macros. Its width budget, west to east:
      - 161.2
    * - descriptors: one column of 8.93, pins east
      - 8.9
-   * - arrival, windows and allocator
-     - 74.2
+   * - deframers, arrival and allocator
+     - 94.1
    * - FIFO column of 8.36 and lane strip of 14.1
      - 22.5
    * - Total
-     - 281.0
+     - 300.9
 
 - Every macro has its pins on one long edge. Columns A and C are mirrored, so
   that A and B face channel 1 and C and D face channel 2. Banks in a column
@@ -884,8 +885,13 @@ the link macros. Its width budget, west to east:
   in the north half (E-band northmost) and transmit in the south half (E-band
   southmost), in the order of the pin groups, pins west.
 - A strip of 4 µm along each macro's pin edge is kept free of cells in global
-  placement, and the receive path's registers get six free sites on each side,
-  which spreads the windows' logic over the arrival region.
+  placement, and the receive path's registers get six free sites on each side.
+- Global placement aims at a density of 0.30, which puts the reorder windows in
+  the south band, east of the store's middle. The floorplan check holds the
+  median height of the window registers to at most one bank height above the
+  store, because small changes to the netlist can move the windows back into
+  the east strip, which then does not route. The port buffers are inserted
+  after global placement for that reason.
 - The west edge carries 526 pins over 450 µm and the east edge about 410, so
   pins are 0.8 µm or more apart, many times the 48 nm M4 track pitch.
 - The scripts find the macros by query and place them at computed coordinates.
