@@ -26,7 +26,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN STRIP_MIN RELEASE_STRIP STORE_CH
 export LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y
 export RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH MESH_WIDTH MESH_PITCH UPPER_CUT_PITCH FIFO_MACRO FIFO_STRAP5_PITCH
 export PLACE_DENSITY PLACE_DONT_USE PORT_BUFFER PORT_BUFFER_PATTERN CLOCK_PORTS SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD_PATTERN PLACE_PAD_SITES
-export TREE_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTE_ITERATIONS ROUTE_TIME_LIMIT FILL_CELLS \
+export TREE_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW HOLD_MARGIN ROUTE_ITERATIONS ROUTE_TIME_LIMIT ECO_ROUNDS FILL_CELLS \
   LASER_RX_AIM EB_RX_AIM TX_SELECT_BUFFER TX_SELECT_STAGES
 export CONSTRAINTS_DIR = constraints
 export STORE_MACRO WINDOW_PATTERN
@@ -83,7 +83,7 @@ $(eval $(call layout_stage,pdn,pdn.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_pdn.odb,$(
 $(eval $(call layout_stage,place,place.tcl,$(BUILD)/4_pdn.odb,$(BUILD)/5_place.odb,$(PLACE_SETTINGS),flow/scan_stitch.tcl))
 $(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$(CTS_SETTINGS),flow/lane_windows.tcl))
 $(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl))
-$(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl))
+$(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS) ECO_ROUNDS,flow/lane_windows.tcl))
 $(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
 
 floorplan: $(BUILD)/2_floorplan.odb

@@ -93,6 +93,8 @@ TX_SELECT_STAGES = 4
 # The bound ends a route that does not converge; a closing route of this block takes about 20 minutes.
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 3000
+# Rounds of the ECO route that reroutes the nets with markers
+ECO_ROUNDS = 3
 
 # FINISH
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
