@@ -21,8 +21,9 @@ global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 # PORT BUFFERS
 # The fabric and fade inputs, the fabric outputs and the transmit lanes meet one buffer at their pins. The
 # switch ports keep the registers and hold buffers that stand at their pins. The transmit lanes and their
-# forwarded clocks get the same cell and keep it, so that they stay matched by structure. The buffers go in
-# after global placement, since with them in the netlist the placer put the windows in the east strip.
+# forwarded clocks get the same cell, so that they stay matched by structure. Every port buffer is kept from
+# repair, which otherwise removed 119 of them (sign-off run S3). The buffers go in after global placement,
+# since with them in the netlist the placer put the windows in the east strip.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -30,11 +31,16 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$name in $env(CLOCK_PORTS) || ![regexp $env(PORT_BUFFER_PATTERN) $name] || [llength [$net getITerms]] == 0} continue
   insert_buffer -net [$net getName] -buffer_cell $env(PORT_BUFFER) -buffer_name port_buffer -net_name port_net
-  if {[regexp {^(laser|eb)_tx_} $name]} {
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $env(PORT_BUFFER)} { error "port $name has no buffer" }
-    [$driver getInst] setDoNotTouch 1
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set pins [list [[$bterm getNet] getFirstOutput]]
+  } else {
+    set pins [[$bterm getNet] getITerms]
   }
+  if {[llength $pins] != 1 || [lindex $pins 0] eq "NULL" \
+      || [[[[lindex $pins 0] getInst] getMaster] getName] ne $env(PORT_BUFFER)} {
+    error "port $name has no buffer of its own"
+  }
+  [[lindex $pins 0] getInst] setDoNotTouch 1
   incr buffered
 }
 puts "port buffers: $buffered"

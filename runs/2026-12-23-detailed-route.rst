@@ -175,6 +175,39 @@ windows; not kept) moved core_clk at placement only from -124.9 to -120.9 ps, th
 placement. The worst endpoints moved by 30 to 80 ps between its runs, so the placement of this floorplan,
 not only the logic depth, sets much of the slack.
 
+Sign-off run S3
+---------------
+
+``signoff run signoff/bnd.toml --record -j 10`` on the layout of F2. Lines of the report, in the order
+they came:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench (20 of 20), design, equiv, placement, coverage, gatesim (24 of 24), rtl
+   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   OPEN  drc          fail rule/M6.S.2: 2 ...; rule/M7.W.2: 293 of 'Max. horizontal width of M7 : 640nm';
+                      rule/V6.S.1-2-3: 3194 of 'Min. spacing between V6 : 45nm'
+   OPEN  lvs          fail shorts: 24 shorts
+   PASS  crossings
+   OPEN  electrical   fail slew/func/SS: 208 pins over; worst u_rx_path.u_release.g_skid[4].u_icg.u_icg/SE 0.4568 ns
+                      fail port_buffers: 119 ports meet logic with no buffer or pad between
+   FAIL  parasitics   fail pending/*: nothing fails under the pending row bnd:parasitics: remove the row
+   OPEN  slack        fail setup/func/SS: -0.27327 ns, sw_out_ready to u_rx_path.u_release.g_skid[4].u_icg.u_icg/ENA
+                      fail output_hold/func/SS: -0.058624 ns, u_laser_tx.fall_n[87]$_DFF_N_/QN to laser_tx_data[87]
+   PASS  corners, power, grid
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.056352 ns (at most 0.034)
+   PASS  constrained, exceptions, sdc
+   FAIL  ir           fail pending/*: nothing fails under the pending row bnd:ir: remove the row
+   PASS  macros
+
+The drop is 1.32% on VDD and 2.30% on VSS; the FIFO macros' own straps cured the 3.3% of run S1, and
+the rows for ir and parasitics are removed. The V6 and M7 faults are in every stacked via from the M6
+straps to the M9 mesh, which run S1's sampled windows had missed. The 119 unbuffered ports are those whose
+port buffers repair removed; the flow now keeps every port buffer. The routing, levels, goals and record
+checks had not reported when this record was written. The multicycle paths of the transmit lanes
+(constraints/interfaces.sdc) rest on the lane-skew check's measurement at the pins, as the exceptions check
+notes.
+
 Decision
 --------
 
