@@ -8,20 +8,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps are the block's pins.
-# M6 reaches the mesh through stacked vias under M9, since M6 and M8 run the same way.
+# M6 and M8 run the same way, so M6 reaches the mesh through narrow M7 straps under the M9 straps. Stacked
+# vias from M6 straight to M9 left an M7 pad as wide as the M9 strap, over the deck's 0.64 um limit on M7
+# width (M7.W.2), and bar cuts 34 nm apart on V6 (V6.S.1-2-3, limit 45 nm): sign-off run S3.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M5 -width $env(STRAP5_WIDTH) -pitch $env(STRAP5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $env(STRAP6_WIDTH) -pitch $env(STRAP6_PITCH) -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width $env(STRAP7_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $env(MESH_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $env(MESH_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The kit's via arrays above M6 break the deck's cut spacing, so they get a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $env(UPPER_CUT_PITCH)
+# The kit's via arrays above M6 break the deck's cut spacing, so they get wider cut pitches: on V6 the
+# cuts of a 0.288 um strap are bars 0.288 um long, which need 0.333 um or more of pitch across them.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $env(V6_CUT_PITCH)
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $env(UPPER_CUT_PITCH)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $env(UPPER_CUT_PITCH)
 
 # MACRO GRID
