@@ -641,9 +641,21 @@ module bnd_tests;
     checkpoint("after stale check", 0);
   endtask
 
+  // First core edge with sw_in_ready high once armed
+  bit ready_watch = 0;
+  real ready_rise_ns = -1.0;
+
+  always @(posedge bnd_tb.core_clk) begin
+    #0.01;
+    if (ready_watch && ready_rise_ns < 0.0 && bnd_tb.sw_in_ready === 1'b1) begin
+      ready_rise_ns = $realtime - 0.01;
+    end
+  end
+
   // A reset at each cycle offset of a configuration, counter or FIFO transfer.
   task automatic test_reset_cross();
     int id;
+    real finish;
     logic [31:0] data;
     bit error;
     bit aborted;
@@ -688,6 +700,46 @@ module bnd_tests;
       sparse_burst(4, 8, 80.0);
     end
     check_both_paths_used();
+
+    // With the core out of reset and waiting for its first configuration, the transfer that the release
+    // of hresetn starts is the one that raises sw_in_ready. A write in the first cycle after hresetn waits
+    // until that transfer has reached the core.
+    say("hresetn held past the core reset, write in its first cycle");
+    for (int k = 0; k < 4; k++) begin
+      bnd_tb.assert_reset(bnd_tb.R_CORE);
+      bnd_tb.assert_reset(bnd_tb.R_AHB);
+      wait_ns(bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+      bnd_tb.release_reset(bnd_tb.R_CORE);
+      wait_ns(100.0 + real'(k) * 0.7);
+      if (bnd_tb.sw_in_ready) begin
+        scoreboard.error("sw_in_ready is high with hresetn still held after a core reset");
+      end
+      ready_rise_ns = -1.0;
+      ready_watch = 1;
+      bnd_tb.release_reset(bnd_tb.R_AHB);
+      scoreboard.config_changed($realtime, 400.0);
+      id = bnd_tb.ahb.post(1, ADDR_THRESH + 4, 32'h0000_0033);
+      while (bnd_tb.ahb.results[id].finish < 0.0) #0.1;
+      finish = bnd_tb.ahb.results[id].finish;
+      bnd_tb.ahb.collect(id, data, error, aborted);
+      if (error || aborted) begin
+        scoreboard.error("write in the first cycle after hresetn failed");
+      end else begin
+        scoreboard.set_register(ADDR_THRESH + 4, 32'h33, $realtime);
+        wait_ns(50.0);
+        $display("write after hresetn: sw_in_ready rose at %0.2f ns, the write completed at %0.2f ns", ready_rise_ns,
+                 finish);
+        if (ready_rise_ns < 0.0 || finish < ready_rise_ns) begin
+          scoreboard.error($sformatf("write in the first cycle after hresetn completed at %0.2f ns, sw_in_ready rose at %0.2f ns",
+                                     finish, ready_rise_ns));
+        end
+      end
+      ready_watch = 0;
+      reg_expect(ADDR_THRESH + 4, 32'h33, "THRESH[1] written in the first cycle after hresetn");
+      reg_write(ADDR_THRESH + 4, THRESH_DEFAULT);
+      set_timeout(400);
+      sparse_burst(4, 8, 80.0);
+    end
 
     say("core reset across a counter read");
     for (int k = 0; k < 8; k++) begin
@@ -989,6 +1041,38 @@ module bnd_tests;
     tag = far_send(0, 1);
     wait_delivered(tag, 1000.0, "after bad frames");
 
+    // The missing packet reaches stage A exactly TIMEOUT cycles after its successor (kept) or one
+    // cycle later (dropped), first with a short timeout and then at the last ages before the wrap.
+    say("missing packet at the expiry cycle");
+    begin
+      int c;
+      int limit;
+      bit kept;
+      c = 2 % contexts;
+      limit = 300;
+      aged_gap(c, limit, limit, kept);
+      if (!kept) begin
+        scoreboard.error($sformatf("a missing packet %0d cycles after its successor was dropped, TIMEOUT %0d", limit,
+                                   limit));
+      end
+      aged_gap(c, limit, limit + 1, kept);
+      if (kept) begin
+        scoreboard.error($sformatf("a missing packet %0d cycles after its successor was kept, TIMEOUT %0d", limit + 1,
+                                   limit));
+      end
+      lost[c]++;
+      late[c]++;
+      aged_gap(c, AGE_LIMIT, AGE_LIMIT + 1, kept);
+      if (kept) begin
+        scoreboard.error($sformatf("a missing packet %0d cycles after its successor was kept, TIMEOUT %0d",
+                                   AGE_LIMIT + 1, AGE_LIMIT));
+      end
+      lost[c]++;
+      late[c]++;
+      // the drops of the skip race above are judged against this timeout
+      set_timeout(timeout);
+    end
+
     drain();
     read_counters(after);
     for (int c = 0; c < contexts; c++) begin
@@ -1016,6 +1100,55 @@ module bnd_tests;
       scoreboard.error("frames with a bad check were not counted");
     end
     scoreboard.check_counters(after, "loss");
+  endtask
+
+  // EXPIRY CYCLE
+  localparam int AGE_LIMIT = 65534;        // ages wrap at 65,536 cycles
+
+  // Stops core_clk after the given edge and sends one laser frame while it is stopped. After the restart the
+  // frame's words are read and reach stage A a fixed number of edges later, so two frames sent this way
+  // enter stage A exactly as many cycles apart as their edges.
+  task automatic send_with_core_held(longint held_edge, int ctx, int seq, output int unsigned tag);
+    if (held_edge - bnd_tb.core_cycle > 40) begin
+      wait_ns(real'(held_edge - bnd_tb.core_cycle - 20) * core_ns());
+    end
+    while (bnd_tb.core_cycle < held_edge) begin
+      @(posedge bnd_tb.core_clk);
+      #0.01;
+    end
+    bnd_tb.core_hold = 1;
+    if (bnd_tb.core_cycle != held_edge) begin
+      scoreboard.error($sformatf("core_clk held after edge %0d, aimed at %0d", bnd_tb.core_cycle, held_edge));
+    end
+    wait_ns(2.0);
+    tag = far_send_seq(ctx, seq, 1, 0.0, 0.0);
+    while (!bnd_tb.laser_far.idle()) wait_ns(1.0);
+    wait_ns(20.0);
+    bnd_tb.core_hold = 0;
+  endtask
+
+  // One missing packet behind its successor, reaching stage A `apart` cycles after it with the timeout
+  // at `limit` cycles: kept tells whether it was delivered.
+  task automatic aged_gap(int ctx, int limit, longint apart, output bit kept);
+    int unsigned tag;
+    int unsigned after_tag;
+    int unsigned gap_tag;
+    int gap_seq;
+    longint first_edge;
+    set_timeout(limit);
+    tag = far_send(ctx, 1);
+    wait_delivered(tag, 500.0, "expiry trial start");
+    wait_ns(50.0);
+    gap_seq = far_seq[ctx];
+    far_seq[ctx] = (gap_seq + 2) & 'hFFFF;
+    first_edge = bnd_tb.core_cycle + 4;
+    send_with_core_held(first_edge, ctx, (gap_seq + 1) & 'hFFFF, after_tag);
+    send_with_core_held(first_edge + apart, ctx, gap_seq, gap_tag);
+    wait_delivered(after_tag, 600.0, "successor of a missing packet");
+    wait_ns(200.0);
+    kept = scoreboard.packets[gap_tag].delivered;
+    $display("expiry trial: TIMEOUT %0d, missing packet %0d cycles after its successor, %s", limit, apart,
+             kept ? "kept" : "dropped");
   endtask
 
   // CONFIGURATION AND PATH CHANGES
@@ -2260,6 +2393,7 @@ module bnd_tests;
     case (test_name)
       "idle": bnd_tb.watchdog_us = 40.0;
       "reset_cross", "config", "copies": bnd_tb.watchdog_us = 80.0;
+      "loss": bnd_tb.watchdog_us = 100.0;
       default: bnd_tb.watchdog_us = 50.0;
     endcase
     case (test_name)
