@@ -2,7 +2,6 @@
 # order that follows their places.
 source [file join $env(CONSTRAINTS_DIR) scan_chains.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Scan flops by clock and edge
 foreach inst [$block getInsts] {
@@ -18,18 +17,23 @@ foreach group [array names flops] {
   if {$group ni $scan_chains} { error "no scan chain is planned for [llength $flops($group)] flops on $group" }
 }
 
-# Location order: vertical bands of the die, walked up and down in turn.
-set band [expr {round(20.0 * $dbu)}]
-proc serpentine {insts} {
-  global band
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $band}]
-    set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along $x $inst]
+# Location order: each chain takes a vertical strip of the die with an equal share of its group's flops, and
+# runs up the strip's west half and down its east half. Both ends of every chain then lie at the south edge,
+# where the scan ports are. Chains that ended anywhere on the die missed their port budgets by up to 206 ps
+# (run F3).
+proc strips {insts count} {
+  set keyed [lmap inst $insts { concat [$inst getLocation] [list $inst] }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set size [expr {int(ceil([llength $keyed] / double($count)))}]
+  set result {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set members [lrange $keyed [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set up [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+    lappend result [lmap entry [concat $up $down] { lindex $entry 2 }]
   }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $entry 3 }
+  return $result
 }
 
 proc connect_pin {iterm net} {
@@ -49,14 +53,8 @@ proc output_net {inst} {
 
 # Chains
 foreach group [lsort -unique $scan_chains] {
-  set chain_index 0
   set chains [lsearch -all -exact $scan_chains $group]
-  set ordered [serpentine $flops($group)]
-  set count [llength $chains]
-  set size [expr {int(ceil([llength $ordered] / double($count)))}]
-  foreach bit $chains {
-    set chain [lrange $ordered [expr {$chain_index * $size}] [expr {($chain_index + 1) * $size - 1}]]
-    incr chain_index
+  foreach bit $chains chain [strips $flops($group) [llength $chains]] {
     if {![llength $chain]} { error "scan chain $bit on $group is empty" }
 
     set last [llength $chain]

@@ -55,7 +55,7 @@ proc clock_source {iterm} {
 }
 
 # A synchroniser's first stage takes its data straight from a flop of another clock, and must not end a chain.
-# Buffers that repair put in front of it are looked through.
+# Buffers and inverters that synthesis or repair put in front of it are looked through.
 proc first_stage {inst clock} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
@@ -64,7 +64,7 @@ proc first_stage {inst clock} {
     set cell [$driver getInst]
     set clock_pin [$cell findITerm CLK]
     if {$clock_pin ne "NULL"} { return [expr {[lindex [clock_source $clock_pin] 0] ne $clock}] }
-    if {![string match BUF* [[$cell getMaster] getName]]} { return 0 }
+    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return 0 }
     set net [[$cell findITerm A] getNet]
   }
   return 0
