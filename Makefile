@@ -81,8 +81,8 @@ $(eval $(call layout_stage,floorplan,floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_f
 $(eval $(call layout_stage,scan,scan_swap.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_scan.odb,))
 $(eval $(call layout_stage,pdn,pdn.tcl,$(BUILD)/3_scan.odb,$(BUILD)/4_pdn.odb,$(PDN_SETTINGS)))
 $(eval $(call layout_stage,place,place.tcl,$(BUILD)/4_pdn.odb,$(BUILD)/5_place.odb,$(PLACE_SETTINGS),flow/scan_stitch.tcl))
-$(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$(CTS_SETTINGS),flow/lane_windows.tcl))
-$(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl))
+$(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$(CTS_SETTINGS),flow/lane_windows.tcl flow/lane_vt.tcl))
+$(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl flow/lane_vt.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS) ECO_ROUNDS,flow/lane_windows.tcl))
 $(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
 

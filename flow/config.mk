@@ -66,7 +66,7 @@ PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
 PORT_BUFFER = BUFx4_ASAP7_75t_R
-PORT_BUFFER_PATTERN = ^(fade_|h|laser_tx_|eb_tx_)
+PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|rst_)
 # The floorplan check holds the reorder windows to the south band.
 STORE_MACRO = fakeram7_256x256
 WINDOW_PATTERN = ^u_rx_path\.g_window
@@ -84,9 +84,10 @@ CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 40
 CTS_MAX_SKEW = 30
 HOLD_MARGIN = 5
-# Receive lane windows of the layout: the pins' hold window less the matching target
-LASER_RX_AIM = 35
-EB_RX_AIM = 90
+# Hold windows of the receive lanes in the layout, narrower than the pins' 180 and 350 ps, so that hold repair
+# pads a lane towards its capture clock. Set from lane skew with SLVT lane buffers (runs L1 to L3, F4c to F4f).
+LASER_RX_AIM = 100
+EB_RX_AIM = 100
 # Delay behind the transmit output cells' select pins: more than a launch flop's clock-to-output at SS (65 ps)
 TX_SELECT_BUFFER = BUFx4_ASAP7_75t_L
 TX_SELECT_STAGES = 4

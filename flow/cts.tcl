@@ -53,6 +53,7 @@ foreach unit {u_laser_tx u_eb_tx} {
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source [file join [file dirname [info script]] lane_vt.tcl]
 detailed_placement
 check_placement
 global_connect

@@ -19,11 +19,12 @@ set_placement_padding -instances $padded -left $env(PLACE_PAD_SITES) -right $env
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 
 # PORT BUFFERS
-# The fabric and fade inputs, the fabric outputs and the transmit lanes meet one buffer at their pins. The
-# switch ports keep the registers and hold buffers that stand at their pins. The transmit lanes and their
-# forwarded clocks get the same cell, so that they stay matched by structure. Every port buffer is kept from
-# repair, which otherwise removed 119 of them (sign-off run S3). The buffers go in after global placement,
-# since with them in the netlist the placer put the windows in the east strip.
+# Every port but the clocks, the scan ports and the switch outputs and controls meets one buffer at its pin.
+# Those keep the registers and inverters that stand at their pins. The transmit lanes and their forwarded
+# clocks get the same cell, so that they stay matched by structure, and the receive lanes' buffers join
+# their hold padding. Every port buffer is kept from repair, and the switch data inputs and the resets get
+# one too, since sign-off found 97 of them meeting logic at the pin (run S4). The buffers go in after
+# global placement, since with them in the netlist the placer put the windows in the east strip.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {

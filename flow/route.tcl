@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+source [file join [file dirname [info script]] lane_vt.tcl]
 detailed_placement
 global_route -end_incremental
 check_placement
