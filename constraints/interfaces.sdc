@@ -45,7 +45,9 @@ set_output_delay -clock laser_tx_clk -min 90 $laser_tx
 set_output_delay -clock laser_tx_clk -clock_fall -max -90 -add_delay $laser_tx
 set_output_delay -clock laser_tx_clk -clock_fall -min 90 -add_delay $laser_tx
 
-# A lane is compared with the forwarded clock edge that it leaves with, not with the next one.
+# A lane is compared with the forwarded clock edge that it leaves with, not with the next one. Lane and
+# forwarded clock leave through the same output cell on the same edge of laser_txc, so that edge is the
+# launch edge; the lane-skew check measures every lane against it at SS and FF.
 set_multicycle_path -setup 0 -to $laser_tx
 set_multicycle_path -hold -1 -to $laser_tx
 
@@ -60,7 +62,8 @@ set eb_tx [get_ports {eb_tx_data* eb_tx_ctl*}]
 set_output_delay -clock eb_tx_clk -max -150 $eb_tx
 set_output_delay -clock eb_tx_clk -min 150 $eb_tx
 
-# A lane is compared with the forwarded clock edge that it leaves with, not with the next one.
+# A lane is compared with the forwarded clock edge that it leaves with, not with the next one, for the
+# same reason as the laser lanes, and the lane-skew check measures it the same way.
 set_multicycle_path -setup 0 -to $eb_tx
 set_multicycle_path -hold -1 -to $eb_tx
 
