@@ -194,3 +194,36 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 61
      - 18,889 cells, 51,152 macros
      - 2026-12-23-detailed-route
+   * - F3
+     - 3e144c0 (RTL 06fdd22)
+     - GDS, ECO route; sign-off run S4
+     - -267 (SS), -9.5 (FF)
+     - -171 placed
+     - -337
+     - -81 (SS), -6.1 (FF)
+     - 26
+     - 19
+     - 18,578 cells, 51,152 macros
+     - 2026-12-23-second-pass
+   * - W3
+     - 3e144c0 with RTL changes, not kept
+     - GDS, ECO route
+     - -188 (SS), -110 (FF)
+     - -132 placed
+     - -11
+     - -74 (SS), -4.2 (FF)
+     - 
+     - 3,148
+     - 
+     - 2026-12-23-second-pass
+   * - F4
+     - 8048ae4 (RTL 06fdd22)
+     - GDS, ECO route
+     - -168 (SS), -73 (FF)
+     - -114 placed
+     - -87
+     - -52 (SS), -0.3 (FF)
+     - 1
+     - 19
+     - 17,626 cells, 51,152 macros
+     - 2026-12-23-second-pass
