@@ -54,18 +54,31 @@ proc clock_source {iterm} {
   return {}
 }
 
-# A synchroniser's first stage takes its data straight from a flop of another clock, and must not end a chain.
-# Buffers and inverters that synthesis or repair put in front of it are looked through.
+# A synchroniser's first stage takes its data from a flop of another clock, and must not end a chain. The
+# logic in front of it is searched a few cells deep, since a reset synchroniser's input can come through a
+# gate (chain 22 ended on one in run F4). A flop that logic joins to another clock is kept from the end too.
 proc first_stage {inst clock} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set cell [$driver getInst]
-    set clock_pin [$cell findITerm CLK]
-    if {$clock_pin ne "NULL"} { return [expr {[lindex [clock_source $clock_pin] 0] ne $clock}] }
-    if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} { return 0 }
-    set net [[$cell findITerm A] getNet]
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isBlock]} continue
+      set clock_pin [$cell findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        if {[lindex [clock_source $clock_pin] 0] ne $clock} { return 1 }
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
+      }
+    }
+    set nets $next
   }
   return 0
 }
