@@ -218,7 +218,7 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 2026-12-23-second-pass
    * - F4
      - 8048ae4 (RTL 06fdd22)
-     - GDS, ECO route
+     - GDS, ECO route; sign-off checks of run S5
      - -168 (SS), -73 (FF)
      - -114 placed
      - -87
@@ -226,4 +226,15 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 1
      - 19
      - 17,626 cells, 51,152 macros
+     - 2026-12-23-second-pass
+   * - F5
+     - 9716a1a (RTL 06fdd22)
+     - GDS, ECO route; sign-off checks of run S6
+     - -94 (SS), -16 (FF)
+     - -135 placed
+     - -26
+     - -69 (SS), -4.5 (FF)
+     - 2
+     - 20
+     - 17,846 cells, 51,152 macros
      - 2026-12-23-second-pass
