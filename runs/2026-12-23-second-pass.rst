@@ -293,3 +293,35 @@ The own checks on F5: scan-shift, reset-x, idle-power (12.8%), slvt (3.10%), out
 48.03%) and pin-order pass. clock-tree fails on core_clk's insertion of 433.0 ps at SS (skew 56.6 ps;
 284.2 and 34.6 ps at FF). lane-skew fails: laser receive 109.2 ps at SS and 54.5 ps at FF, laser transmit
 149.1 ps at SS; the E-band lanes are within 48.6 ps (receive) and 105.1 ps (transmit) at SS.
+
+Mutant runs M1 and M2
+---------------------
+
+``signoff run signoff/bnd.toml --only lock,design,bench,mutants`` on the frozen RTL, before (M1) and
+after (M2) the tests of commit fd3a3a3:
+
+.. code-block:: text
+
+   M1   fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent); control: 14 of 20
+   M2   pass all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent); control: 14 of 20
+
+Mutant 0 (a window's age limit) is caught by the loss run, which now sends a missing packet exactly
+TIMEOUT and TIMEOUT + 1 cycles behind its successor, and mutant 3 (the register interface's write wait)
+by the reset_cross run, which posts a write at once after hresetn. Mutant 25 repeats a reset that the
+synchroniser already asserts, mutant 9 holds the receive path's clock gate open, and mutant 1 changes
+the allocator's fill rotation, which moves release beats by a cycle or two in an order that the
+specification leaves free. The bench's 12 runs took 28.5 s in M2.
+
+Sign-off run S6
+---------------
+
+The crossings, electrical, slack, drc, lvs and routing checks on the layout of F5:
+
+.. code-block:: text
+
+   FAIL  crossings    fail pending/*: nothing fails under the pending row bnd:crossings: remove the row
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+
+The crossings row is removed. The electrical, slack and routing checks had not reported when this record
+was written.
