@@ -286,8 +286,8 @@ configuration transfer's reset synchroniser in F4, ends elsewhere.
 F5 differs from F4 in the last flops of a few chains. Its figures: core_clk -134.7 ps at placement (F4:
 -113.7 ps); after routing setup -93.9 ps at SS and -15.5 ps at FF (TNS -26.0 ns), hold -69.1 ps at SS
 and -4.5 ps at FF; 2 gcell edges over in global route and 20 router markers after the ECO route (19 M4
-spacing faults at SRAM pin edges and one M4 short at a macro pin). A CI run of commit e6229a2 in a clean
-clone, with an empty HOME, rebuilt F4 to the same figures and passed.
+spacing faults at SRAM pin edges and one M4 short at a macro pin). CI runs in a clean clone with an empty
+HOME rebuilt F4 (commit e6229a2) and F5 (commit 78d5e96) to the same figures, and passed.
 
 The own checks on F5: scan-shift, reset-x, idle-power (12.8%), slvt (3.10%), outline (utilization
 48.03%) and pin-order pass. clock-tree fails on core_clk's insertion of 433.0 ps at SS (skew 56.6 ps;
