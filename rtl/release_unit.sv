@@ -736,7 +736,10 @@ module release_unit #(
 
     assign skid_entry[e] = entry;
 
-    assign entry_write = skid_push & (skid_tail == 3'(e));
+    // Read data are written into the tail entry whenever they land, also when they pass straight to the
+    // output register and the tail does not move: the tail entry is free then and no pick flag reads it.
+    // The gate's enable so starts at registers and the macros' valid, not at sw_out_ready.
+    assign entry_write = rd_data_valid & (skid_tail == 3'(e));
 
     bnd_icg u_icg (
       .clk     (clk),

@@ -464,11 +464,11 @@ module reorder_window (
   logic        f_valid;
   logic        f_far;
   logic [15:0] f_seq;
-  logic [15:0] f_time;
+  logic [15:0] f_age;
   logic        f_time_ok;
   logic        near_valid;
   logic [15:0] near_seq;
-  logic [15:0] near_time;
+  logic [15:0] near_age;
   logic        timer_wait;
   logic        timer_busy;
   logic        timer_outstanding;
@@ -527,16 +527,16 @@ module reorder_window (
   // An arrival in the cycle of the result counts as one made during the search
   logic        near_any;
   logic [15:0] near_any_seq;
-  logic [15:0] near_any_time;
+  logic [15:0] near_any_age;
 
   always_comb begin
     near_any = near_valid;
     near_any_seq = near_seq;
-    near_any_time = near_time;
+    near_any_age = near_age;
     if (update_set && (!near_valid || arrival_before_near)) begin
       near_any = 1'b1;
       near_any_seq = update_seq;
-      near_any_time = update_time;
+      near_any_age = 16'd1;
     end
   end
 
@@ -560,7 +560,7 @@ module reorder_window (
   logic        far_expire;
   logic        sweep_done;
 
-  // Age is judged one cycle ahead for every time that f_time can take, and registered with it,
+  // Age is judged one cycle ahead for every age that the reference can take, and registered with it,
   // so a new TIMEOUT takes effect one cycle late. The next age (now + 1 - t) reaches
   // max(TIMEOUT, 1) when now - t reaches one less, unless now - t is 0xFFFF.
   logic        aged_hold;
@@ -579,18 +579,27 @@ module reorder_window (
   // Each window counts its own copy of the arrival stage's time, which starts with the same reset, so
   // the age compares do not wait for the shared counter's wires
   logic [15:0] time_now;
+  // and the time of the next cycle, so that a descriptor's time enters the age with one subtraction
+  logic [15:0] time_next;
 
   always_ff @(posedge time_clk) begin
     if (rst) begin
       time_now <= 16'd0;
+      time_next <= 16'd1;
     end else begin
       time_now <= time_now + 16'd1;
+      time_next <= time_next + 16'd1;
     end
   end
-  assign aged_hold = aged_after(bnd_pkg::seq_diff(time_now, f_time), limit_less);
+  // The reference's age, now - t, is kept in a register rather than its time t, so that the age compares
+  // need no subtraction: it counts up with the clock, and a new reference loads the age that its time has
+  // in the next cycle. An update's time is one cycle before now, so it enters at an age of 2; a time read
+  // from a descriptor enters at now + 1 - t. The window's clock runs while f_valid or near_valid is set,
+  // which is while the ages are read.
+  assign aged_hold = aged_after(f_age, limit_less);
   // An update carries the time of its stage A, exactly one cycle before now
   assign aged_update = aged_after(16'd1, limit_less);
-  assign aged_near = aged_after(bnd_pkg::seq_diff(time_now, near_time), limit_less);
+  assign aged_near = aged_after(near_age, limit_less);
   assign aged_timer = aged_after(bnd_pkg::seq_diff(time_now, timer_time), limit_less);
   assign aged_near_any = (update_set && (!near_valid || arrival_before_near)) ? aged_update : aged_near;
   assign near_expire = (skip_state == SKIP_IDLE) & f_valid & ~f_far & ~ahead[0]
@@ -737,12 +746,12 @@ module reorder_window (
       f_valid <= 1'b0;
       f_far <= 1'b0;
       f_seq <= 16'd0;
-      f_time <= 16'd0;
+      f_age <= 16'd0;
       aged <= 1'b0;
       f_time_ok <= 1'b0;
       near_valid <= 1'b0;
       near_seq <= 16'd0;
-      near_time <= 16'd0;
+      near_age <= 16'd0;
       search_step <= 2'd0;
       search_group <= 3'd0;
       search_phase <= 1'b0;
@@ -846,6 +855,8 @@ module reorder_window (
 
       // timer reference
       aged <= aged_hold;
+      f_age <= f_age + 16'd1;
+      near_age <= near_age + 16'd1;
       if (moved || update_sweep) begin
         f_valid <= 1'b0;
         timer_wait <= 1'b0;
@@ -854,7 +865,7 @@ module reorder_window (
           f_valid <= 1'b1;
           f_far <= 1'b0;
           f_seq <= near_any_seq;
-          f_time <= near_any_time;
+          f_age <= near_any_age + 16'd1;
           aged <= aged_near_any;
           f_time_ok <= 1'b1;
         end else if (result_ahead) begin
@@ -872,24 +883,24 @@ module reorder_window (
         if (!near_valid || arrival_before_near) begin
           near_valid <= 1'b1;
           near_seq <= update_seq;
-          near_time <= update_time;
+          near_age <= 16'd2;
         end
       end else if (update_set && (!f_valid || f_far || arrival_before_f)) begin
         f_valid <= 1'b1;
         f_far <= 1'b0;
         f_seq <= update_seq;
-        f_time <= update_time;
+        f_age <= 16'd2;
         aged <= aged_update;
         f_time_ok <= 1'b1;
         timer_wait <= 1'b0;
       end else if (update_far && empty && !f_valid) begin
         f_valid <= 1'b1;
         f_far <= 1'b1;
-        f_time <= update_time;
+        f_age <= 16'd2;
         aged <= aged_update;
         f_time_ok <= 1'b1;
       end else if (timer_response && timer_wait) begin
-        f_time <= timer_time;
+        f_age <= time_next - timer_time;
         aged <= aged_timer;
         f_time_ok <= 1'b1;
         timer_wait <= 1'b0;
@@ -940,6 +951,10 @@ module reorder_window (
       end
       assert (time_now == now)
         else $error("reorder_window: time copy differs from the arrival stage's time");
+      assert (time_next == 16'(time_now + 16'd1))
+        else $error("reorder_window: next time copy is wrong");
+      assert (!(update_set || update_far) || update_time == 16'(time_now - 16'd1))
+        else $error("reorder_window: an update's time is not one cycle before now");
       assert (empty == ~|arrived)
         else $error("reorder_window: registered empty flag is wrong");
       assert (!(update_take && !empty))
