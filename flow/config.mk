@@ -23,16 +23,29 @@ TAP_CELL = TAPCELL_ASAP7_75t_L
 
 # SYNTHESIS
 CONTEXTS ?= 3
+# High effort, and the hand-written sums, compares, chains and parity trees built again as synthesis builds its
+# own. With sums and chains built again, run E5 took the frozen RTL's placed core clock from -135 ps (run F5)
+# to -71 ps on the same seed, and E10 to -13 ps with the SLVT round; parity trees and FAx1 came with run H2.
+# The run record of the placed-timing runs has the spread over seeds.
+SYNTH_EFFORT = high
+SYNTH_REBUILD = adders,chains,parities
 # Flops without a scan twin, latches and the platform's weakest cells are barred. Flops come in LVT only.
+# FAx1 is barred because synthesis took its slow sum output for three-input parities in the frame checks.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
-  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL FAx1*
 
 # FLOORPLAN
-# The outline is sized from the synthesized cell area. At 63% the receive path's windows overflowed global
+# The outline is fixed at the one that run F5 computed from its netlist at 45%: sized from each netlist, it
+# moved the modem FIFO column by 0.3 um with every synthesis, and two such layouts left 2,800 router markers
+# at the FIFOs' pins (runs E5 and E10), where the same netlist in the fixed outline left the 19 of run F5 (run E11).
+# CORE_UTILIZATION sizes the outline only when CORE_WIDTH and CORE_HEIGHT are empty.
+# The outline was sized from the synthesized cell area. At 63% the receive path's windows overflowed global
 # routing (runs V3 to V12). At 52% global routing passed but the detailed route did not close, because the
 # logic stayed packed in the east strip; 45% with a placement density of 0.30 spreads it into the south band
 # (placement runs V13 to V37). Repair, the trees and hold buffers then add about 5 points.
 CORE_UTILIZATION = 45
+CORE_WIDTH = 300.888
+CORE_HEIGHT = 481.41
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08
 STRIP_MIN = 14.0
@@ -62,9 +75,14 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
+# The placer's seed moves the placed core clock by 45 ps and more on one netlist; the seed is the best of those
+# drawn on the netlist of record (the run record of the placed-timing runs).
+PLACE_SEED = 3
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
+PLACE_SLVT_REPAIR = 1
+LVT_ONLY_CELLS = SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|rst_)
 # The floorplan check holds the reorder windows to the south band.

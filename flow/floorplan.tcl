@@ -28,9 +28,16 @@ foreach inst [$block getInsts] {
 # The core holds cells and macros at the planned utilization, 1.6 times as tall as it is wide.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {$site_width * round(sqrt($core_area / $env(CORE_ASPECT)) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $env(CORE_ASPECT) / $row_height)}]
+# The outline is fixed once it is handed to integration: CORE_WIDTH and CORE_HEIGHT hold it, and the floorplan
+# check holds the utilization that the netlist then reaches. Left empty, both follow from the netlist's area.
+if {$env(CORE_WIDTH) ne "" && $env(CORE_HEIGHT) ne ""} {
+  set core_width [expr {$site_width * round($env(CORE_WIDTH) / $site_width)}]
+  set core_height [expr {$row_height * round($env(CORE_HEIGHT) / $row_height)}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0)}]
+  set core_width [expr {$site_width * round(sqrt($core_area / $env(CORE_ASPECT)) / $site_width)}]
+  set core_height [expr {$row_height * round($core_width * $env(CORE_ASPECT) / $row_height)}]
+}
 set margin $env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

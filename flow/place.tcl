@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 
-# SLVT is kept for timing repair after the clock tree, within its 25% share of the cells.
+# SLVT is kept from the first round of setup repair and from the placer's own repairs, and given only to
+# the paths that LVT and RVT leave short, within its 25% share of the cells.
 set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
 
 # PADDING
@@ -16,7 +17,7 @@ set_placement_padding -instances $padded -left $env(PLACE_PAD_SITES) -right $env
 
 # GLOBAL PLACEMENT
 # Clocks are ideal until the tree is built. Cells swell where the global routes crowd.
-global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
 # PORT BUFFERS
 # Every port but the clocks, the scan ports and the switch outputs and controls meets one buffer at its pin.
@@ -57,6 +58,13 @@ repair_design -case_ports
 # SETUP REPAIR
 # Sizes, buffers and LVT swaps against placement parasitics. Hold waits for the clock tree.
 repair_timing -setup
+# Paths that LVT and RVT cells leave short get SLVT twins of their logic cells in a second round, which
+# changes only the threshold of cells on those paths. Flops and clock gates stay LVT.
+if {$env(PLACE_SLVT_REPAIR)} {
+  unset_dont_use $env(PLACE_DONT_USE)
+  set_dont_use $env(LVT_ONLY_CELLS)
+  repair_timing -setup -sequence vt_swap
+}
 detailed_placement
 check_placement
 

@@ -18,7 +18,7 @@ set_thread_count $env(SYNTH_THREADS)
 # DESIGN RULES
 # Registers keep their names and polarity so that equivalence can pair them with the RTL, and constant or
 # equal registers stay so that the RTL check can follow them.
-set_design_rules -same_polarity
+set_design_rules -same_polarity -rebuild $env(SYNTH_REBUILD)
 set_register_policy keep
 set_keep_registers
 
@@ -35,7 +35,7 @@ link_design $top
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/$top.v
 report_cell_usage > $out/cells.rpt
 report_design_area
