@@ -75,8 +75,9 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
-# The placer's seed moves the placed core clock by 45 ps and more on one netlist; the seed is the best of those
-# drawn on the netlist of record (the run record of the placed-timing runs).
+# The placer's seed moves the placed core clock by up to 163 ps on one netlist. Of seeds 1 to 6 on the netlist
+# of record at 8 threads (-36 to -199 ps placed), seeds 1 and 3 were routed (runs F7 and F6), and seed 3 left
+# the smaller setup and hold misses (the run record of the placed-timing runs).
 PLACE_SEED = 3
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6

@@ -27,3 +27,16 @@ The last changes before the freeze, each with the report line that called for it
 
 Not yet run on the frozen RTL: crossings (the receive FIFO's third synchroniser flop moved into
 ``cdc_fifo``), gate simulation and the RTL match, which come with the next full sign-off run.
+
+Changes after the freeze
+------------------------
+
+- Commit a78be03, called for by the placement reports of trial runs E1 to E11 (record
+  ``2026-12-23-placed-timing``), first ``u_rx_path.g_window[0].u_window.aged$_SDFF_PP0_/D ... -95.36``
+  of run E1, whose path held 585 ps of logic: the reorder window keeps the ages of its timer reference
+  and of the nearest arrival in registers in place of their times, and the release unit writes a skid
+  entry whenever read data land, so that its clock gates' enables no longer start at sw_out_ready
+  (``u_rx_path.u_release.g_skid[4].u_icg.u_icg/ENA ... -109.60`` after routing in run E11).
+  The bench passes (20 of 20 items); the mutants check passes with 27 of 30 caught and 14 of 20 in
+  control logic (run M3, ``signoff run --only lock,design,bench,mutants``); eqcheck proves the final
+  netlist of run F6 equal to this RTL.
