@@ -75,15 +75,14 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
-# The placer's seed moves the placed core clock by up to 163 ps on one netlist. Of seeds 1 to 6 on the netlist
-# of record at 8 threads (-36 to -199 ps placed), seeds 1 and 3 were routed (runs F7 and F6), and seed 3 left
-# the smaller setup and hold misses (the run record of the placed-timing runs).
-PLACE_SEED = 3
+# The placer's seed moves the placed core clock by up to 163 ps on one netlist. Seeds 1 to 4 on the netlist of
+# record at 8 threads gave -40.4, -30.9, -38.6 and -41.7 ps (runs T1 to T4), and seed 2 is kept (the run record
+# of the placed-timing runs).
+PLACE_SEED = 2
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
 PLACE_SLVT_REPAIR = 1
-LVT_ONLY_CELLS = SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|rst_)
 # The floorplan check holds the reorder windows to the south band.

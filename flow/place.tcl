@@ -59,10 +59,11 @@ repair_design -case_ports
 # Sizes, buffers and LVT swaps against placement parasitics. Hold waits for the clock tree.
 repair_timing -setup
 # Paths that LVT and RVT cells leave short get SLVT twins of their logic cells in a second round, which
-# changes only the threshold of cells on those paths. Flops and clock gates stay LVT.
+# changes only the threshold of cells on those paths. The barred cells are barred again after the release,
+# since it frees their SLVT flavours too: flops, clock gates and the weakest cells stay out.
 if {$env(PLACE_SLVT_REPAIR)} {
   unset_dont_use $env(PLACE_DONT_USE)
-  set_dont_use $env(LVT_ONLY_CELLS)
+  set_dont_use $env(DONT_USE_CELLS)
   repair_timing -setup -sequence vt_swap
 }
 detailed_placement
