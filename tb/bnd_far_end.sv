@@ -55,6 +55,8 @@ module bnd_far_end #(
   real last_word_ns = 0.0;
   int frames_sent = 0;
   int frames_dup_seen = 0;
+  int groups_full = 0;                     // groups of our frames that reached nine words
+  int groups_short = 0;                    // groups that a flush ended early
   real last_tx_edge = 0.0;
   bit [31:0] random_state = 32'h1234_5678 + LINK;
 
@@ -182,6 +184,9 @@ module bnd_far_end #(
 
     // group framing and padding
     if (high_ctl[1]) begin
+      if (in_group && !truncation_excused && group_words < GROUP_WORDS) begin
+        groups_short++;
+      end
       if (in_group && rx_count > 0 && !truncation_excused) begin
         if (rx_count >= WORD_BITS || rx_buffer != '0) begin
           scoreboard.error($sformatf("link %0d group ended with %0d bits that are not zero padding", LINK, rx_count));
@@ -199,6 +204,9 @@ module bnd_far_end #(
       return;
     end
     group_words++;
+    if (group_words == GROUP_WORDS) begin
+      groups_full++;
+    end
     if (group_words > GROUP_WORDS) begin
       scoreboard.error($sformatf("link %0d group longer than %0d words", LINK, GROUP_WORDS));
     end

@@ -1069,6 +1069,53 @@ module bnd_tests;
       end
       lost[c]++;
       late[c]++;
+      // above 512 cycles, where bits 8 and 9 of the age compare decide
+      c = 0;
+      limit = 513;
+      aged_gap(c, limit, limit, kept);
+      if (!kept) begin
+        scoreboard.error($sformatf("a missing packet %0d cycles after its successor was dropped, TIMEOUT %0d", limit,
+                                   limit));
+      end
+      aged_gap(c, limit, limit + 1, kept);
+      if (kept) begin
+        scoreboard.error($sformatf("a missing packet %0d cycles after its successor was kept, TIMEOUT %0d", limit + 1,
+                                   limit));
+      end
+      lost[c]++;
+      late[c]++;
+    end
+
+    // An entry between the gap and the search's hit that arrives around the search result becomes the
+    // reference, so the gap waits TIMEOUT cycles from that arrival and not from the hit's.
+    say("arrival around the search result");
+    begin
+      int c;
+      int limit;
+      c = 1 % contexts;
+      limit = 60;
+      set_timeout(limit);
+      for (int offset = SEARCH_FIRST; offset <= SEARCH_LAST; offset++) begin
+        int unsigned trial_tags[4];
+        int base;
+        longint hit_edge;
+        base = far_seq[c];
+        far_seq[c] = (base + 4) & 'hFFFF;
+        // hit at base + 3, pointer entry at base, the nearer entry at base + 2, and the gap at base + 1
+        // half a timeout after the nearer entry; the hit alone would have timed out before that
+        hit_edge = bnd_tb.core_cycle + 4;
+        send_with_core_held(hit_edge, c, (base + 3) & 'hFFFF, trial_tags[3]);
+        send_with_core_held(hit_edge + 45 - offset, c, base, trial_tags[0]);
+        send_with_core_held(hit_edge + 45, c, (base + 2) & 'hFFFF, trial_tags[2]);
+        send_with_core_held(hit_edge + 45 + limit / 2, c, (base + 1) & 'hFFFF, trial_tags[1]);
+        wait_delivered(trial_tags[3], 600.0, "hit after an arrival around the search result");
+        if (!scoreboard.packets[trial_tags[1]].delivered) begin
+          scoreboard.error($sformatf("gap skipped %0d cycles after the nearer entry arrived, %0d after the pointer entry, TIMEOUT %0d",
+                                     limit / 2, offset, limit));
+          lost[c]++;
+          late[c]++;
+        end
+      end
       // the drops of the skip race above are judged against this timeout
       set_timeout(timeout);
     end
@@ -1104,6 +1151,9 @@ module bnd_tests;
 
   // EXPIRY CYCLE
   localparam int AGE_LIMIT = 65534;        // ages wrap at 65,536 cycles
+  // Arrivals after the pointer entry that bracket the cycle in which the search result is registered
+  localparam int SEARCH_FIRST = 2;
+  localparam int SEARCH_LAST = 17;
 
   // Stops core_clk after the given edge and sends one laser frame while it is stopped. After the restart the
   // frame's words are read and reach stage A a fixed number of edges later, so two frames sent this way
@@ -1451,6 +1501,38 @@ module bnd_tests;
         scoreboard.error($sformatf("weights %0d/%0d gave %0d laser and %0d E-band frames",
                                    weights[i][0], weights[i][1], laser_count, eb_count));
       end
+    end
+
+    // E-band alone under sustained load: frames wait at the gearbox, so no group is flushed early
+    say("sustained load on E-band alone");
+    begin
+      int short_mark;
+      int full_mark;
+      longint accepted_mark;
+      longint first_cycle;
+      bnd_tb.fade.send(0, 77, 0, 0);
+      accepted_mark = bnd_tb.source.accepted;
+      first_cycle = bnd_tb.core_cycle;
+      bnd_tb.source.queue_packets(2 % contexts, 120);
+      // the FIFO and queues hold about 32 frames, so backpressure has started well before the 60th
+      while (bnd_tb.source.accepted - accepted_mark < 60) core_cycles(1);
+      wait_ns(100.0);
+      short_mark = bnd_tb.eb_far.groups_short;
+      full_mark = bnd_tb.eb_far.groups_full;
+      while (!bnd_tb.source.idle()) core_cycles(1);
+      if (bnd_tb.core_cycle - first_cycle < 480) begin
+        scoreboard.error($sformatf("120 E-band packets were taken in %0d core cycles, so the link never held them back",
+                                   bnd_tb.core_cycle - first_cycle));
+      end
+      wait_ns(100.0);
+      $display("sustained E-band load: %0d full and %0d short groups", bnd_tb.eb_far.groups_full - full_mark,
+               bnd_tb.eb_far.groups_short - short_mark);
+      if (bnd_tb.eb_far.groups_short != short_mark || bnd_tb.eb_far.groups_full - full_mark < 20) begin
+        scoreboard.error($sformatf("E-band under sustained load sent %0d short groups and %0d full ones",
+                                   bnd_tb.eb_far.groups_short - short_mark, bnd_tb.eb_far.groups_full - full_mark));
+      end
+      wait_far_idle();
+      wait_ns(200.0);
     end
 
     // both weights zero: nothing leaves and sw_in fills up
