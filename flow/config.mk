@@ -25,8 +25,8 @@ TAP_CELL = TAPCELL_ASAP7_75t_L
 CONTEXTS ?= 3
 # High effort, and the hand-written sums, compares, chains and parity trees built again as synthesis builds its
 # own. With sums and chains built again, run E5 took the frozen RTL's placed core clock from -135 ps (run F5)
-# to -71 ps on the same seed, and E10 to -13 ps with the SLVT round; parity trees and FAx1 came with run H2.
-# The run record of the placed-timing runs has the spread over seeds.
+# to -71 ps on the same seed at four threads, and E10 to -13 ps with the SLVT round. Parity trees and FAx1
+# came with run H2. The run record of the placed-timing runs has the spread over seeds.
 SYNTH_EFFORT = high
 SYNTH_REBUILD = adders,chains,parities
 # Flops without a scan twin, latches and the platform's weakest cells are barred. Flops come in LVT only.
@@ -111,6 +111,10 @@ TX_SELECT_BUFFER = BUFx4_ASAP7_75t_L
 TX_SELECT_STAGES = 4
 
 # ROUTING
+# Longest unbuffered wire, held on the global routes. An SRAM output drives a long wire without breaking a
+# slew limit, and one such net of 180 um cost 560 ps in run F8. In placement the same limit took the core
+# clock from -30.9 to -90.6 ps (run W2), so it waits for the global routes.
+MAX_WIRE_LENGTH = 120
 # The bound ends a route that does not converge; a closing route of this block takes about 20 minutes.
 ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 3000

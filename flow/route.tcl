@@ -19,7 +19,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose -all
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $env(MAX_WIRE_LENGTH)
 repair_timing -setup
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 source [file join [file dirname [info script]] lane_vt.tcl]
