@@ -1,11 +1,13 @@
-Placed core clock: trial runs E1 to E11, R1, A, B, G, H and K, and run F6
-==========================================================================
+Placed core clock: trial runs E1 to E11, R1, W2, series A, B, G, H, K, T and U, and runs F6 to F10
+==================================================================================================
 
 Runs at CONTEXTS = 3, SS, ideal clocks, with scan flops, clock gates, 5% derates and the uncertainties of
 the constraints. Every trial starts from the flow of commit 9716a1a (run F5: core_clk -134.7 ps at
 placement) and changes what its row says. Placement trials ran ``make place reports`` at three or four
-threads; run F5 showed that the thread count does not change the result. Each figure is the worst core_clk
-endpoint of ``reports/place.rpt``; the SLVT share is that of the placed cells.
+threads. The placement changes with the thread count (K3 at four threads placed at -26.3 ps, the same
+netlist and seed at eight at -38.1 ps in run F6), so figures compare only within one thread count.
+Each figure is the worst core_clk endpoint of ``reports/place.rpt``; the SLVT share is that of the
+placed cells.
 
 Cause
 -----
@@ -175,9 +177,64 @@ K5 to K7 add W3's single-sum age of the descriptor's time to that RTL.
      - -48.0
      - -78.2
 
+At the thread count of the flow (8), the H2 netlist placed at -36.2 ps with seed 1 and -38.1 ps with
+seed 3, and seeds 5 and 6 at -178 and -199 ps. Seeds 3 and 1 went through the whole flow as runs F6 and
+F7. F6 left setup at -89.7 ps (SS) and -24.1 ps (FF), hold at -41.1 ps (SS) and 19 router markers; F7
+left -118.6 ps, -50.6 ps, -91.5 ps and 20 markers, with the second store channel's read registers
+worst.
+
+CI run C7 on F6's commit then failed the floorplan check: two scan chains broke at SLVT hold buffers
+(HB2xp67), which the flow bars. Releasing the SLVT flavours for the second round of repair had released
+those too. With the barred cells barred again after the release, seeds 1 to 4 gave -40.4, -30.9, -38.6
+and -41.7 ps (runs T1 to T4), and seeds 5 to 8 gave -178.2, -199.2, -90.3 and -43.2 ps. Seed 2 is the
+only one drawn within the target, and seeds 2 and 3 went through the flow as runs F8 and F9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Placed (ps)
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+     - Router markers
+   * - F8
+     - 2
+     - -30.9
+     - -271.3 / -195.5
+     - -97.9 / -19.8
+     - 20
+   * - F9
+     - 3
+     - -38.6
+     - -101.0 / -11.0
+     - -82.8 / -11.3
+     - 19
+   * - F10
+     - 2
+     - -30.9
+     - -168.8 / -5.0
+     - -97.4 / -19.5
+     - 20
+
+F8's worst setup path ran from a store bank's read data pin to the read multiplexer 180 um away on one
+unbuffered net: the macro's output model drives it without breaking a slew limit, so no repair cut it,
+and the wire cost 560 ps. Its second was sw_out_ready into the output register's clock gate, placed
+far from the west edge (-173 ps). ``repair_routed_timing`` on F8's routed database undid both of its
+rounds, since each lost more total slack than it won, and is not in the flow. A limit of 120 um on
+unbuffered wire took placement to -90.6 ps (run W2), so the limit is applied on the global routes
+only; F10 is F8 with that limit. In F10 the read data path is at -103 ps, and the worst setup path is
+sw_out_ready into the output register's clock gate (-168.8 ps), as in F8. A gate enable without
+sw_out_ready (the register's own enable keeps the input) passed the bench, but its netlist placed at -76
+to -138 ps over seeds 1 to 4 (runs U1 to U4), so it is not in the RTL. The hold misses at SS are the laser
+transmit pins' data-pin paths, as in every run since F3.
+
+F10 is the layout of record: its placement meets the target, and its routed figures are worse than
+F9's at SS because of the clock gate path above, which depends on where the placer puts the gate.
+
 The RTL of W3 was worse than the frozen RTL at every seed drawn and stays out. K5 to K7 gave no sign of a
-gain, so W3's single-sum age stays out too. The H2 and K settings are those of commits a78be03 and ff343e5,
-with seed 3, the best of the four drawn. The SLVT round kept the share at 10 to 14% in every run.
+gain, so W3's single-sum age stays out too. The H2 and K settings are those of commits a78be03 and ff343e5.
+These series ran at four threads, and the placement differs at eight. The SLVT round kept the share at 10 to 14% in every run.
 
 Of the kinds above, after the change on the netlist of H2 the windows' ``aged`` flags are at -18 to -40 ps,
 with 300 to 510 ps of logic, and the worst endpoints are spread over the windows' ``empty`` and
@@ -188,3 +245,21 @@ What was not tried: the RTL changes of W3 for the allocator and the arrival chec
 a78be03 one at a time, a placement density above 0.30 with the fixed outline, and register copies in
 placement (``set_opt_config -copy_registers``), which the equivalence check's pairing of registers would
 have to follow.
+
+Bench and mutants on the new RTL
+--------------------------------
+
+``signoff run signoff/bnd.toml --only lock,design,bench,mutants`` on commit a78be03 (run M3) and on
+commit 1a5cf1d, which adds three tests (run M4):
+
+.. code-block:: text
+
+   M3  PASS  bench        20 of 20 items passed, 187 s
+   M3  PASS  mutants      2 of 2 items passed, 723 s        (27 of 30 caught, 14 of 20 in control logic)
+   M4  PASS  bench        20 of 20 items passed, 168 s
+   M4  PASS  mutants      2 of 2 items passed, 1052 s       (27 of 30 caught, 17 of 20 in control logic)
+
+M4's new tests are the loss timeout at TIMEOUT 513 (a missing packet kept 513 cycles after its successor
+and dropped at 514), an arrival around the window's search result, and E-band packing while sw_in is held
+back. Each was seen to fail on its mutant in M4. The survivors that remain are in the README's list of
+weaknesses, with the reason that no port shows them. The bench's runs took 32.5 s together in M4.

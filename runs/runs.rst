@@ -238,3 +238,146 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 20
      - 17,846 cells, 51,152 macros
      - 2026-12-23-second-pass
+   * - E1 to E11, series A, B, G, H, K
+     - 9716a1a with the changes of each run
+     - placement trials
+     - 
+     - -881 to -12.5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-placed-timing
+   * - E5
+     - 9716a1a, synthesis at high effort, not kept
+     - GDS, ECO route
+     - -84 (SS), -1.3 (FF)
+     - -71 placed
+     - -11
+     - -83 (SS), -12 (FF)
+     - 4
+     - 2,901
+     - 
+     - 2026-12-23-placed-timing
+   * - E10
+     - E5 with the SLVT round, not kept
+     - GDS, ECO route
+     - -79 (SS), +4.3 (FF)
+     - -12.5 placed
+     - -4.1
+     - -71 (SS), -7.4 (FF)
+     - 4
+     - 2,828
+     - 
+     - 2026-12-23-placed-timing
+   * - E11
+     - E10 in the outline of F5
+     - GDS, ECO route
+     - -112 (SS), -6.1 (FF)
+     - -76 placed
+     - -8.2
+     - -70 (SS), +0.4 (FF)
+     - 1
+     - 19
+     - 
+     - 2026-12-23-placed-timing
+   * - F6
+     - ff343e5 (RTL a78be03)
+     - GDS, ECO route; sign-off checks of run S7
+     - -90 (SS), -24 (FF)
+     - -38.1 placed
+     - -8.8
+     - -41 (SS), +4.5 (FF)
+     - 1
+     - 19
+     - 17,590 cells, 51,152 macros
+     - 2026-12-23-placed-timing
+   * - F7
+     - ff343e5 with placer seed 1, not kept
+     - GDS, ECO route
+     - -119 (SS), -51 (FF)
+     - -36.2 placed
+     - -3.3
+     - -92 (SS), -12 (FF)
+     - 6
+     - 20
+     - 
+     - 2026-12-23-placed-timing
+   * - C7
+     - 0194213
+     - GDS, CI from an empty build (CI FAIL: scan chains broken by barred SLVT hold buffers)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-placed-timing
+   * - T1 to T8
+     - 95da1a3 with placer seeds 1 to 8
+     - placement
+     - 
+     - -199 to -30.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-placed-timing
+   * - F8
+     - 95da1a3 (RTL a78be03), seed 2
+     - GDS, ECO route
+     - -271 (SS), -196 (FF)
+     - -30.9 placed
+     - -5.2
+     - -98 (SS), -20 (FF)
+     - 2
+     - 20
+     - 
+     - 2026-12-23-placed-timing
+   * - F9
+     - 95da1a3 with seed 3, not kept
+     - GDS, ECO route
+     - -101 (SS), -11 (FF)
+     - -38.6 placed
+     - -9.2
+     - -83 (SS), -11 (FF)
+     - 5
+     - 19
+     - 
+     - 2026-12-23-placed-timing
+   * - W2
+     - F8 with a wire length limit in placement, not kept
+     - placement
+     - 
+     - -90.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-placed-timing
+   * - U1 to U4
+     - 95da1a3 with the output gate's enable changed in the RTL, not kept
+     - placement
+     - 
+     - -138 to -76
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-23-placed-timing
+   * - F10
+     - 6db3792 (RTL a78be03)
+     - GDS, ECO route
+     - -169 (SS), -5.0 (FF)
+     - -30.9 placed
+     - -4.7
+     - -97 (SS), -20 (FF)
+     - 2
+     - 20
+     - 17,892 cells, 51,152 macros
+     - 2026-12-23-placed-timing
