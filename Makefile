@@ -41,7 +41,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route eco final views signoff reports images equiv early check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final handoff views signoff reports images equiv early check-floorplan clean FORCE
 all: place reports images
 
 # SYNTHESIS
@@ -85,6 +85,7 @@ $(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$
 $(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl flow/lane_vt.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS) ECO_ROUNDS,flow/lane_windows.tcl))
 $(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
+$(eval $(call layout_stage,handoff,handoff.tcl,$(BUILD)/8_final.odb,$(BUILD)/8_final.def,PLATFORM_DIR))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -94,6 +95,7 @@ cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
+handoff: $(BUILD)/8_final.def
 
 # HAND-OFF VIEWS
 # Abstract, Liberty at SS and FF, netlist, parasitics and the functional constraints as the layout reads them.
@@ -102,7 +104,7 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/8_final.odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	STAGE=views STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PIN) $(LAYOUT) flow/views.tcl \
 	  > $(BUILD)/logs/views_$*.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/logs/views_$*.log | tail -5; exit 1; }
-views: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib
+views: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib $(BUILD)/8_final.def
 	cp $(BUILD)/8_final.v $(BUILD)/8_final.gds $(BUILD)/8_final.slow.spef $(BUILD)/8_final.fast.spef $(VIEW_DIR)/
 
 # REPORTS
@@ -118,7 +120,7 @@ $(REPORT_DIR)/place_named.rpt: $(BUILD)/5_place.odb flow/report_named.tcl
 reports: $(REPORT_DIR)/place.rpt $(REPORT_DIR)/place_named.rpt
 
 IMAGE_DIR = $(BUILD)/images
-$(IMAGE_DIR)/layout.png: $(BUILD)/8_final.odb flow/image.tcl
+$(IMAGE_DIR)/layout.png: $(BUILD)/8_final.def flow/image.tcl
 	IMAGE_DEF=$(BUILD)/8_final.def IMAGE_DIR=$(IMAGE_DIR) $(PIN) $(PICTURE) flow/image.tcl \
 	  > $(BUILD)/logs/image.log 2>&1 || { tail -5 $(BUILD)/logs/image.log; exit 1; }
 images: $(IMAGE_DIR)/layout.png
@@ -139,7 +141,7 @@ equiv: $(BUILD)/8_final.odb
 # The whole sign-off on the final layout, then the own checks of what it does not measure. Every step runs,
 # and the target fails if any of them failed.
 OWN_CHECKS = scan-shift reset-x idle-power lane-skew clock-tree slvt outline pin-order
-signoff: $(BUILD)/8_final.odb views
+signoff: $(BUILD)/8_final.def views
 	@failed=""; \
 	signoff run signoff/bnd.toml || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

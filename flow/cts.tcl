@@ -59,5 +59,4 @@ check_placement
 global_connect
 
 write_db $env(STAGE_OUTPUT)
-write_def [file rootname $env(STAGE_OUTPUT)].def
 write_verilog [file rootname $env(STAGE_OUTPUT)].v

@@ -50,4 +50,3 @@ if {$markers < 0} { set markers [finish_route] }
 puts "router violations left: $markers"
 
 write_db $env(STAGE_OUTPUT)
-write_def [file rootname $env(STAGE_OUTPUT)].def

@@ -20,22 +20,17 @@ filler_placement $env(FILL_CELLS)
 check_placement
 global_connect
 
-# DATABASE AND VIEWS
-# The database and DEF are written before extraction, which drops the router's patches.
+# DATABASE
+# Written before extraction, which drops the router's patches. DEF, GDS and the netlist with supplies are
+# written from it by the hand-off stage.
 write_db $env(STAGE_OUTPUT)
-write_def $stem.def
-write_verilog -include_pwr_gnd $stem.pwr.v
-
-# GDS
-set cell_gds [glob $env(PLATFORM_DIR)/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds]
-write_gds -tech $env(PLATFORM_DIR)/KLayout/asap7.lyt -cells $cell_gds -allow_empty {fake.*} $stem.gds
 
 # PARASITICS AND TIMING
 set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 write_spef $stem.slow.spef
-file copy -force $stem.slow.spef $stem.fast.spef
+exec ln -sfn [file tail $stem.slow.spef] $stem.fast.spef
 foreach corner $corners {
   read_spef -corner $corner $stem.$corner.spef
 }

@@ -36,4 +36,3 @@ set markers [finish_route]
 puts "router violations left: $markers"
 
 write_db $env(STAGE_OUTPUT)
-write_def [file rootname $env(STAGE_OUTPUT)].def
