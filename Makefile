@@ -75,7 +75,7 @@ PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED PLACE_DONT_USE PLACE_SLVT_REPAIR PORT_
 CTS_SETTINGS = $(PLACE_SETTINGS) CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_MAX_SKEW HOLD_MARGIN TREE_CORNERS LASER_RX_AIM EB_RX_AIM TX_SELECT_BUFFER TX_SELECT_STAGES
 ROUTE_SETTINGS = $(CTS_SETTINGS) MAX_WIRE_LENGTH ROUTE_ITERATIONS ROUTE_TIME_LIMIT
-FINAL_SETTINGS = $(ROUTE_SETTINGS) FILL_CELLS PLATFORM_DIR
+FINAL_SETTINGS = $(ROUTE_SETTINGS) PLATFORM_DIR
 
 $(eval $(call layout_stage,floorplan,floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_floorplan.odb,$(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,scan,scan_swap.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_scan.odb,))
@@ -85,7 +85,7 @@ $(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$
 $(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl flow/lane_vt.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS) ECO_ROUNDS,flow/lane_windows.tcl))
 $(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
-$(eval $(call layout_stage,handoff,handoff.tcl,$(BUILD)/8_final.odb,$(BUILD)/8_final.def,PLATFORM_DIR))
+$(eval $(call layout_stage,handoff,handoff.tcl,$(BUILD)/8_final.odb,$(BUILD)/8_final.def,FILL_CELLS PLATFORM_DIR))
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb

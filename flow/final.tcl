@@ -9,20 +9,10 @@ set stem [file rootname $env(STAGE_OUTPUT)]
 set reports [file join [file dirname $env(STAGE_OUTPUT)] reports]
 file mkdir $reports
 
-# NETLIST
-# Written before the fillers, which carry no logic.
+# NETLIST AND DATABASE
+# The database is written before extraction, which drops the router's patches. The hand-off stage fills it
+# and writes DEF, GDS and the netlist with supplies.
 write_verilog $stem.v
-
-# FILL
-# Plain fillers of every threshold flavour, since rows take the flavour of their neighbours. Decap cells placed
-# after routing can break spacing to the wires over them.
-filler_placement $env(FILL_CELLS)
-check_placement
-global_connect
-
-# DATABASE
-# Written before extraction, which drops the router's patches. DEF, GDS and the netlist with supplies are
-# written from it by the hand-off stage.
 write_db $env(STAGE_OUTPUT)
 
 # PARASITICS AND TIMING

@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 set stem [file rootname $env(STAGE_OUTPUT)]
 
+# FILL
+# Plain fillers of every threshold flavour, since rows take the flavour of their neighbours. Decap cells placed
+# after routing can break spacing to the wires over them.
+filler_placement $env(FILL_CELLS)
+check_placement
+global_connect
+
 # LAYOUT VIEWS
 write_def $stem.def
 write_verilog -include_pwr_gnd $stem.pwr.v
