@@ -381,3 +381,36 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 20
      - 17,892 cells, 51,152 macros
      - 2026-12-23-placed-timing
+   * - C9
+     - bc9e3a8
+     - GDS, CI from an empty build (CI PASS, build/ peaked at 4.24 GB)
+     - -169 (SS), -5.0 (FF)
+     - -30.9 placed
+     - -4.7
+     - -97 (SS), -20 (FF)
+     - 2
+     - 20
+     - 
+     - 2026-12-24-ci-disk
+   * - C10
+     - 05c8aaa
+     - routed and extracted, CI from an empty build (CI PASS, 2.45 GB)
+     - -169 (SS), -5.0 (FF)
+     - -30.9 placed
+     - -4.7
+     - -97 (SS), -20 (FF)
+     - 2
+     - 20
+     - 
+     - 2026-12-24-ci-disk
+   * - C11
+     - 0ce5cd7
+     - routed and extracted, CI from an empty build (CI PASS, 1.84 GB)
+     - -169 (SS), -5.0 (FF)
+     - -30.9 placed
+     - -4.7
+     - -97 (SS), -20 (FF)
+     - 2
+     - 20
+     - 
+     - 2026-12-24-ci-disk
