@@ -56,6 +56,15 @@ set_multicycle_path -hold -1 -to $laser_tx
 set_false_path -rise_from [get_clocks laser_txc] -fall_to [get_clocks laser_tx_clk]
 set_false_path -fall_from [get_clocks laser_txc] -rise_to [get_clocks laser_tx_clk]
 
+# A lane cell passes its rising-phase bit only while laser_txc is high at its select, and its falling-phase
+# bit only while laser_txc is low. Each bit is launched by the edge that opens its own phase, so it reaches
+# the data pins while the cell still shows the other bit, and the lane cannot change before the select
+# path does. The earliest change of a lane is therefore the select path, which stays timed for hold, and
+# the hold paths through the data pins do not exist. Setup through the data pins stays timed, since a late
+# bit does show at the pin. The specification's section on port budgets gives the argument in full.
+set laser_tx_data_pins [get_pins [lmap pin {A2 B2 C1 C2} { string cat {u_laser_tx.*.u_out.u_mux/} $pin }]]
+set_false_path -hold -through $laser_tx_data_pins -to $laser_tx
+
 # E-BAND TRANSMIT
 # Edge-aligned SDR: every lane must change within 150 ps of the rising edge of eb_tx_clk at the pins.
 set eb_tx [get_ports {eb_tx_data* eb_tx_ctl*}]

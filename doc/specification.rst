@@ -681,6 +681,28 @@ The receive lanes are constrained against their clock pin (input delay 180 to
 timed against the generated clock on their output port, with an output delay of
 plus and minus the window and a multicycle of 0 for setup and -1 for hold.
 
+Each laser lane leaves through an AO222 cell whose output is
+``clk & rise_d | ~clk & fall_d | rise_d & fall_d``, with laser_txc on the
+select and its inverse from a local inverter. We time hold at the lane pins
+only through the select, and set a false path for hold through the data pins
+(A2, B2, C1, C2). The reasoning is as follows.
+
+- While the select is low the output equals fall_d, whatever rise_d is, and
+  while it is high the output equals rise_d. The third term only covers the
+  select change when both bits are 1.
+- rise_d comes from a flop on the rising edge of laser_txc, so it changes once
+  a period, at the start of the high phase that shows it. fall_d comes from a
+  flop on the falling edge and changes at the start of the low phase.
+- A new rise_d that reaches the cell before the select rises is hidden until
+  the select rises. One that reaches it later shows at its own arrival. In
+  both cases the lane changes no earlier than the select path, so the earliest
+  change of the lane is the select path, and the data-pin paths can only be
+  later. The same holds for fall_d with the inverted select.
+
+Setup through the data pins stays timed, since a late bit does show at the
+pin. The E-band lane cells take the same bit on both data pins and keep their
+hold checks.
+
 Clocks and crossings
 --------------------
 

@@ -57,6 +57,7 @@ LANE_STRIP = 14.11
 PIN_KEEPOUT = 4.0
 MACRO_HALO_X = 0
 MACRO_HALO_Y = 0.54
+MACRO_STACK_GAP = 0.048
 
 # POWER GRID
 RAIL_WIDTH = 0.018
@@ -75,10 +76,10 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
-# The placer's seed moves the placed core clock by up to 163 ps on one netlist. Seeds 1 to 4 on the netlist of
-# record at 8 threads gave -40.4, -30.9, -38.6 and -41.7 ps (runs T1 to T4), and seed 2 is kept (the run record
-# of the placed-timing runs).
-PLACE_SEED = 2
+# The placer's seed moves the placed core clock by up to 144 ps on one netlist. Seeds 1 to 8 on the netlist and
+# floorplan of record at 8 threads gave -58.8, -41.9, -32.9, -29.1, -173.5, -40.6, -34.2 and -63.7 ps (runs X1
+# and Y1 to Y8), and the best of them is kept.
+PLACE_SEED = 4
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL

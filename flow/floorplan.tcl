@@ -136,11 +136,14 @@ set column_x(D) [expr {$column_x(C) + $bank_width + $env(STORE_CHANNEL)}]
 # The bottom edge sits on a row boundary that is also on the M4 track grid (every 2.16 um), which leaves
 # at most 2.16 um of long rows above the store.
 set row_grid 2.16
-set store_bottom [expr {$row_grid * floor(($core_top - 4 * $bank_height) / $row_grid + 1e-6)}]
+# Stacked macros stand one M4 track apart. The first and last pins lie 48 nm inside a macro's edge, and a wire
+# there needs 72 nm to the next macro's obstruction, which is wide metal (19 markers in run F10).
+set stack_gap $env(MACRO_STACK_GAP)
+set store_bottom [expr {$row_grid * floor(($core_top - 4 * $bank_height - 3 * $stack_gap) / $row_grid + 1e-6)}]
 set index 0
 foreach column {A B C D} orientation {MY R0 MY R0} {
   for {set row 0} {$row < 4} {incr row} {
-    set y [expr {$store_bottom + (3 - $row) * $bank_height}]
+    set y [expr {$store_bottom + (3 - $row) * ($bank_height + $stack_gap)}]
     place [lindex $banks $index] $column_x($column) $y $orientation
     incr index
   }
@@ -150,10 +153,11 @@ foreach column {A B C D} orientation {MY R0 MY R0} {
 # store's height next to the receive FIFOs. The arrival region east of it is then one strip, free of macros up
 # to the FIFO column.
 set descriptor_x [expr {$column_x(D) + $bank_width}]
-set descriptor_bottom [expr {$row_grid * round(($store_bottom + 2 * $bank_height - [llength $descriptors] * $descriptor_height / 2) / $row_grid)}]
+set descriptor_pitch [expr {$descriptor_height + $stack_gap}]
+set descriptor_bottom [expr {$row_grid * round(($store_bottom + 2 * $bank_height - [llength $descriptors] * $descriptor_pitch / 2) / $row_grid)}]
 set index 0
 foreach inst $descriptors {
-  place $inst $descriptor_x [expr {$descriptor_bottom + ([llength $descriptors] - 1 - $index) * $descriptor_height}] MY
+  place $inst $descriptor_x [expr {$descriptor_bottom + ([llength $descriptors] - 1 - $index) * $descriptor_pitch}] MY
   incr index
 }
 
@@ -168,10 +172,10 @@ foreach inst $fifo_column {
   incr index
 }
 
-# Cell links: two pairs in the south band, abutting the store. The first pair faces the continuation of the
+# Cell links: two pairs in the south band, one track under the store. The first pair faces the continuation of the
 # C-D store channel. The second pair stands under the descriptor column and faces a channel of its own, open
 # to the arrival logic.
-set link_y [expr {$store_bottom - $link_height}]
+set link_y [expr {$store_bottom - $stack_gap - $link_height}]
 set store_channel_west [expr {$column_x(C) + $bank_width}]
 set link_x [list [expr {$store_channel_west - $link_width}] $column_x(D) $descriptor_x \
   [expr {$descriptor_x + $link_width + $env(DESCRIPTOR_CHANNEL)}]]
