@@ -414,3 +414,80 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 20
      - 
      - 2026-12-24-ci-disk
+   * - X1
+     - b27e339 with a hold false path through the laser lane cells' data pins and 48 nm between stacked macros, not kept
+     - final, ECO route
+     - -77.5 (SS), -15.8 (FF)
+     - -41.9 placed
+     - -7.3
+     - -18.8 (SS), +3.0 (FF)
+     - 1
+     - 0
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - X2
+     - b27e339 with 48 nm between stacked macros, not kept
+     - placement
+     - 
+     - -124.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - X3
+     - b27e339 with the hold false path of X1 alone, not kept
+     - final, ECO route
+     - -48.9 (SS), 0.0 (FF)
+     - -46.7 placed
+     - -2.5
+     - -22.1 (SS), -10.0 (FF)
+     - 2
+     - 20
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - Z1 to Z8
+     - b27e339 with the hold false path of X1, placer seeds 1 to 8, not kept
+     - placement
+     - 
+     - -53.9 to -19.3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - Z5
+     - b27e339 with the hold false path of X1, seed 5, not kept
+     - final, ECO route
+     - -100.8 (SS), -5.0 (FF)
+     - -19.3 placed
+     - -2.4
+     - -35.4 (SS), +7.4 (FF)
+     - 1
+     - 20
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - Y1 to Y8
+     - 9678346 at placer seeds 1 to 8
+     - placement
+     - 
+     - -173.5 to -29.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-transmit-hold-and-macro-gap
+   * - F11
+     - 9678346 (RTL a78be03), seed 4
+     - GDS, ECO route
+     - -56.5 (SS), -5.7 (FF)
+     - -29.1 placed
+     - -8.4
+     - -2.1 (SS), +8.1 (FF)
+     - 4
+     - 0
+     - 17,892 cells, 51,152 macros
+     - 2026-12-24-transmit-hold-and-macro-gap
