@@ -79,6 +79,10 @@ Fix
      - 0ce5cd7 (fill in the hand-off stage)
      - 1.84
      - CI PASS, F10 reproduced
+   * - C12
+     - 7985668 (layout of run F11)
+     - 1.81
+     - CI PASS, F11 reproduced
 
 C11 peaked at the end of the flow, with the routed database, parasitics, netlist and the
 equivalence job in place, below the 1.95 GB that the failed run had written. The routed figures
@@ -91,7 +95,7 @@ Bench time
 ----------
 
 The bench runs took 48 s together in C9, 65 s in C10 (with a synthesis on the other cores), 60 s
-in C11 (beside a sign-off run) and 56 s alone on an idle machine, against 32.5 s (run M4) and 34.6 s (run C8) on the machine of the
+in C11 and 51 s in C12 (each beside a sign-off run) and 56 s alone on an idle machine, against 32.5 s (run M4) and 34.6 s (run C8) on the machine of the
 previous runs. The tests are the same. The sign-off's bench check passes with a note above 40 s.
 We did not shorten the tests: the longest, the loss run (64 us simulated, about 14 s), waits
 65,535 core cycles for the timeout at the last age before the wrap.

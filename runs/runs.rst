@@ -491,3 +491,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 0
      - 17,892 cells, 51,152 macros
      - 2026-12-24-transmit-hold-and-macro-gap
+   * - C12
+     - 7985668
+     - routed and extracted, CI from an empty build (CI PASS, 1.81 GB)
+     - -56.5 (SS), -5.7 (FF)
+     - -29.1 placed
+     - -8.4
+     - -2.1 (SS), +8.1 (FF)
+     - 4
+     - 0
+     - 
+     - 2026-12-24-ci-disk
