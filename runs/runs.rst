@@ -502,3 +502,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 0
      - 
      - 2026-12-24-ci-disk
+   * - S10
+     - 9678346, layout F11
+     - sign-off stopped after drc (crossings FAIL, lvs and drc PASS)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-signoff-s10
