@@ -39,5 +39,5 @@ Changes after the freeze
   (``u_rx_path.u_release.g_skid[4].u_icg.u_icg/ENA ... -109.60`` after routing in run E11).
   The bench passes (20 of 20 items); the mutants check passes with 27 of 30 caught and 14 of 20 in
   control logic (run M3, ``signoff run --only lock,design,bench,mutants``), and 17 of 20 with the
-  tests of commit 1a5cf1d (run M4); eqcheck proves the final netlists of runs F6 and F10 equal to this
+  tests of commit 1a5cf1d (run M4); the equivalence check (tools/) proves the final netlists of runs F6 and F10 equal to this
   RTL.

@@ -87,7 +87,7 @@ Fix
 C11 peaked at the end of the flow, with the routed database, parasitics, netlist and the
 equivalence job in place, below the 1.95 GB that the failed run had written. The routed figures
 of C9, C10 and C11 equal those of run F10 (setup -168.8 ps at SS and -5.0 ps at
-FF, hold -97.4 and -19.5 ps, 20 router markers), and eqcheck found the final netlist equivalent
+FF, hold -97.4 and -19.5 ps, 20 router markers), and the equivalence check (tools/) found the final netlist equivalent
 in both. The hand-off stage wrote a DEF and a GDS of the same sizes as the final stage did
 before (406,339,334 and 407,172,128 bytes).
 

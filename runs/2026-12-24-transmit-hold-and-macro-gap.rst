@@ -148,5 +148,5 @@ X1's E-band receive lanes spread to 150 ps at SS, which we have not explained; F
 are in the README. Z5 was routed as the best placed seed of the exception alone, before the seeds
 of both changes were known.
 
-Not run on X1 to X3, Y and Z: sign-off, the bench and eqcheck (the RTL is that of F10). F11's
-netlist is proved by CI's eqcheck step.
+Not run on X1 to X3, Y and Z: sign-off, the bench and the equivalence check (the RTL is that of F10). F11's
+netlist is proved by the equivalence check of CI (tools/).

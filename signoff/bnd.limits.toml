@@ -133,3 +133,10 @@ min = 99.0
 [[goal]]
 figure = "bench_release_pct"
 min = 99.0
+
+# OUTLINE AT RTL FREEZE
+# 63% utilization of the frozen design's cells and macros (about 69,700 um2), a core of 1.6:1 (about
+# 263 x 421 um) and its 1.08 um margin on every side
+[[goal]]
+figure = "die_area_um2"
+max = 112200
