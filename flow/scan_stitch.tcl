@@ -78,6 +78,10 @@ foreach group [lsort -unique $scan_chains] {
     }
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
     $port connect [output_net [lindex $chain end]]
-    puts "scan chain $bit: [llength $chain] flops on $group"
+
+    # The flop that now drives the port must be no synchroniser's first stage
+    set end [[[$port getNet] getFirstOutput] getInst]
+    if {[first_stage $end [lindex $group 0]]} { error "scan chain $bit ends on synchroniser [$end getName]" }
+    puts "scan chain $bit: [llength $chain] flops on $group, last [$end getName]"
   }
 }

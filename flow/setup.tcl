@@ -54,33 +54,45 @@ proc clock_source {iterm} {
   return {}
 }
 
-# A synchroniser's first stage takes its data from a flop of another clock, and must not end a chain. The
-# logic in front of it is searched a few cells deep, since a reset synchroniser's input can come through a
-# gate (chain 22 ended on one in run F4). A flop that logic joins to another clock is kept from the end too.
+# A synchroniser's first stage samples a signal of another clock, and must not end a chain. The logic in
+# front of its data, set and reset pins is followed back to the registers, macros, ports and ties where it
+# starts, with no bound on its depth: the placer's repair put seven buffers and inverters into the core
+# reset in front of the E-band transmit FIFO's reset synchroniser, and a search of six cells ended short of
+# the reset's select gate and register (run S10). A flop is a first stage when a register of another clock
+# starts that logic, or when no register or macro does and a reset port does, as at a reset synchroniser's
+# tied first stage. A flop that logic joins to another clock is kept from the end too.
 proc first_stage {inst clock} {
-  set nets [list [[$inst findITerm D] getNet]]
-  set seen {}
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [dict exists $seen $net]} continue
-      dict set seen $net 1
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set cell [$driver getInst]
-      if {[[$cell getMaster] isBlock]} continue
-      set clock_pin [$cell findITerm CLK]
-      if {$clock_pin ne "NULL"} {
-        if {[lindex [clock_source $clock_pin] 0] ne $clock} { return 1 }
-        continue
-      }
-      foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} { lappend next [$iterm getNet] }
-      }
-    }
-    set nets $next
+  set nets {}
+  foreach pin {D SETN RESETN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} { lappend nets [$iterm getNet] }
   }
-  return 0
+  set seen {}
+  set registers 0
+  set reset_port 0
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $::env(RESET_PORTS)} { set reset_port 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock]} { incr registers; continue }
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      if {[lindex [clock_source $clock_pin] 0] ne $clock} { return 1 }
+      incr registers
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] }
+    }
+  }
+  return [expr {!$registers && $reset_port}]
 }
 
 # Tool settings of the stage, if the tool has any
