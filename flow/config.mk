@@ -35,17 +35,14 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL FAx1*
 
 # FLOORPLAN
-# The outline is fixed at the one that run F5 computed from its netlist at 45%: sized from each netlist, it
-# moved the modem FIFO column by 0.3 um with every synthesis, and two such layouts left 2,800 router markers
-# at the FIFOs' pins (runs E5 and E10), where the same netlist in the fixed outline left the 19 of run F5 (run E11).
-# CORE_UTILIZATION sizes the outline only when CORE_WIDTH and CORE_HEIGHT are empty.
-# The outline was sized from the synthesized cell area. At 63% the receive path's windows overflowed global
-# routing (runs V3 to V12). At 52% global routing passed but the detailed route did not close, because the
-# logic stayed packed in the east strip; 45% with a placement density of 0.30 spreads it into the south band
-# (placement runs V13 to V37). Repair, the trees and hold buffers then add about 5 points.
-CORE_UTILIZATION = 45
-CORE_WIDTH = 300.888
-CORE_HEIGHT = 481.41
+# The outline is fixed, so that the modem FIFO column does not move with every synthesis. It holds the cells and
+# macros of the frozen netlist at 63% (a core of 262.98 x 420.66 um at 1.6:1, a die of 112,106 um2 with the
+# 1.08 um margin). At this outline the global route after placement had no overflow (run A1), where earlier
+# netlists had overflowed at 63% in the arrival region (runs V3 to V12). CORE_UTILIZATION sizes the outline only
+# when CORE_WIDTH and CORE_HEIGHT are empty.
+CORE_UTILIZATION = 63
+CORE_WIDTH = 262.98
+CORE_HEIGHT = 420.66
 CORE_ASPECT = 1.6
 CORE_MARGIN = 1.08
 STRIP_MIN = 14.0

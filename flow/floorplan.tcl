@@ -163,7 +163,12 @@ foreach inst $descriptors {
 
 # Modem FIFOs: one column with one cell strip east of it, centred on the die's height, receive FIFOs north
 # and transmit FIFOs south in the order of the east pins. Their pins face west, to the core_clk logic.
-set fifo_x [expr {$core_right - $env(LANE_STRIP) - $fifo_width}]
+# The column's west edge, where the pins are, keeps one phase on the 0.432 um grid that the site and the M3 and
+# M5 tracks share. Pin access into these 24 nm pins depends on where the tracks cross them: moved by 0.108 um
+# off that phase, the column left 2,863 router markers at its pins (run A1).
+set fifo_phase 0.426
+set fifo_grid 0.432
+set fifo_x [expr {$fifo_grid * floor(($core_right - $env(LANE_STRIP) - $fifo_width - $fifo_phase) / $fifo_grid + 1e-6) + $fifo_phase}]
 set fifo_bottom [expr {$row_grid * round(($core_bottom + ($core_height - 10 * $fifo_height) / 2) / $row_grid)}]
 set fifo_top [expr {$fifo_bottom + 10 * $fifo_height}]
 set index 0
