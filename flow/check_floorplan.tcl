@@ -21,7 +21,8 @@ set core_height [expr {$core_top - $core_bottom}]
 
 # OUTLINE AND UTILIZATION
 # The core is 1.6 times as tall as wide, and holds cells, taps and macros at the planned utilization with
-# the growth that placement repair allows.
+# the growth that placement repair allows. The placed netlist has no clock tree and no hold buffers yet,
+# which took run A3 from 60.6% at placement to 62.3% routed, so placement may lie up to 3 points below.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -34,7 +35,7 @@ set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set aspect [expr {$core_height / $core_width}]
 result outline [expr {abs($aspect - $env(CORE_ASPECT)) < 0.01}] \
   [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $aspect]
-result utilization [expr {$utilization >= $env(CORE_UTILIZATION) - 1 && $utilization <= $env(CORE_UTILIZATION) + 6}] \
+result utilization [expr {$utilization >= $env(CORE_UTILIZATION) - 3 && $utilization <= $env(CORE_UTILIZATION) + 6}] \
   [format "%.1f%% of the core, planned %s%%" $utilization $env(CORE_UTILIZATION)]
 
 # MACROS

@@ -513,3 +513,47 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-24-signoff-s10
+   * - A1
+     - 5fd95c5 with a core of 262.98 x 420.66 um, seed 4
+     - GDS, ECO route
+     - -72.1 (SS), -22.0 (FF)
+     - -35.4 placed
+     - -9.8
+     - -6.2 (SS), +1.8 (FF)
+     - 0 at placement
+     - 3,465
+     - 
+     - 2026-12-24-outline-63
+   * - A2
+     - A1 with the FIFO column on its track phase
+     - GDS, ECO route
+     - -153.9 (SS), -1.3 (FF)
+     - -72.0 placed
+     - -8.6
+     - -10.3 (SS), +6.6 (FF)
+     - 0 at placement
+     - 0
+     - 
+     - 2026-12-24-outline-63
+   * - A3
+     - edafc67 (RTL a78be03), seed 4
+     - GDS, ECO route, own layout checks
+     - -153.9 (SS), -1.3 (FF)
+     - -72.0 placed
+     - -8.6
+     - -10.3 (SS), +6.6 (FF)
+     - 0 at placement
+     - 0
+     - 112,106 um2 die, 62.3% routed
+     - 2026-12-24-outline-63
+   * - T1 to T4
+     - 9678346 at four threads, clock tree trials
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-outline-63
