@@ -140,7 +140,7 @@ equiv: $(BUILD)/8_final.odb
 # SIGN-OFF
 # The whole sign-off on the final layout, then the own checks of what it does not measure. Every step runs,
 # and the target fails if any of them failed.
-OWN_CHECKS = scan-shift reset-x idle-power lane-skew clock-tree slvt outline pin-order
+OWN_CHECKS = scan-shift reset-x idle-power release-bound lane-skew clock-tree slvt outline pin-order
 signoff: $(BUILD)/8_final.def views
 	@failed=""; \
 	signoff run signoff/bnd.toml || failed="$$failed signoff"; \

@@ -21,7 +21,7 @@ $(SIM_NETLIST): $(NETLIST)
 	@mkdir -p $(dir $@)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
 
-.PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist idle-power
+.PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist idle-power release-bound
 
 # SCAN SHIFT
 scan-shift: $(SIM_NETLIST)
@@ -65,3 +65,22 @@ idle-power: $(SIM_NETLIST)
 	  --simulate "$(SIMULATE)" --layout "$(PIN) $(LAYOUT)" --script checks/idle_power.tcl \
 	  --db $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --libs $(POWER_LIBS) --sdc $(FUNC_SDC) --rc $(RC_SCRIPT) \
 	  --timeout $(CHECK_TIMEOUT)
+
+# RELEASE BOUND
+# The bench's workload, loss and copies runs on the RTL with a monitor bound into the design, which counts
+# the core_clk cycles from the FIFO read of a frame's last word to the sw_out registers for every packet
+# that arrives next in order. The bench itself stays at the ports, so this runs outside it.
+RELEASE_RUNS ?= workload loss copies
+RELEASE_FILES = $(CELL_MODELS) checks/reset_x_models.v $(REGFILE_MODEL) $(RTL_FILES) $(BENCH_FILES) tb/bnd_release_bound.sv
+
+release-bound:
+	@mkdir -p $(CHECK_DIR)/release
+	@failed=""; \
+	for run in $(RELEASE_RUNS); do \
+	  log=$(CHECK_DIR)/release/$$run.log; \
+	  plusargs=$$(python3 -c 'import json, sys; print(next(r for r in json.load(open("design.json"))["bench"]["plusargs"] if "+test=" + sys.argv[1] + " " in r + " "))' $$run); \
+	  $(PIN) $(SIMULATE) bnd_tb $$log $(RELEASE_FILES) $$plusargs +period_ns=$(CORE_PERIOD) || failed="$$failed $$run"; \
+	  grep -q "^BENCH PASS" $$log || failed="$$failed $$run"; \
+	  echo "$$run: $$(grep -h "^release bound:" $$log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release bound failed:$$failed"; exit 1; fi
