@@ -741,6 +741,8 @@ module bnd_tests;
       sparse_burst(4, 8, 80.0);
     end
 
+    ready_after_core_reset();
+
     say("core reset across a counter read");
     for (int k = 0; k < 8; k++) begin
       id = bnd_tb.ahb.post(0, ADDR_COUNT + 4 * random_range(0, 8 * contexts - 1), '0);
@@ -793,6 +795,191 @@ module bnd_tests;
       wait_ns(200.0);
     end
     checkpoint("after crossing resets", 0);
+  endtask
+
+  // SW_IN_READY AFTER A CORE RESET
+  // sw_in_ready rises with the transfer that answers the core's request after its reset, which carries the
+  // incremented EPOCH. It can come second, behind the transfer that a write completed as the reset began
+  // still owes. A CTRL write that turns the laser off has its address phase at hclk edge k of the assertion
+  // or of the release, counted from the last edge before it. The value of a write completed before
+  // sw_in_ready rose is in force for the packet accepted in the first ready cycle, and that of a write
+  // completed later is not, because a write waits while the transfer ahead of it is in flight.
+  localparam int READY_TRIALS = 6;
+  int ready_written[2];
+  int ready_refused[2];
+  int ready_pending;                       // written after the reset pin fell, so still owed at the release
+
+  task automatic ready_after_core_reset();
+    say("sw_in_ready after a core reset, CTRL write pending at the release");
+    loop_traffic(0, 100, 0.0);
+    reg_write(ADDR_CTRL, 'hF);
+    bnd_tb.fade.send(204, 51, 0, 0);
+    ready_written = '{0, 0};
+    ready_refused = '{0, 0};
+    ready_pending = 0;
+    for (int k = -1; k < READY_TRIALS - 1; k++) ready_trial(0, k);
+    for (int k = 2; k < READY_TRIALS + 2; k++) ready_trial(1, k);
+    if (ready_pending == 0 || ready_refused[0] == 0 || ready_written[1] == 0 || ready_refused[1] == 0) begin
+      scoreboard.error($sformatf("CTRL writes around a core reset: %0d written after the assertion and %0d refused, %0d written and %0d refused at the release",
+                                 ready_pending, ready_refused[0], ready_written[1], ready_refused[1]));
+    end
+  endtask
+
+  // A packet offered on sw_in while sw_in_ready is low, and its tag.
+  task automatic offer_one(output int unsigned tag);
+    bnd_tb.source.queue_packets(0, 1);
+    while (!bnd_tb.source.pending || bnd_tb.source.queued_contexts.size() > 0) #0.1;
+    tag = bnd_tb.source.pending_tag;
+  endtask
+
+  task automatic ready_trial(bit at_release, int k);
+    real hclk_ns;
+    logic [31:0] epoch;
+    logic [31:0] data;
+    int id;
+    int unsigned tag;
+    int expected;
+    bit error;
+    bit aborted;
+    bit posted;
+    real edge_at;
+    real address_at;
+    real written_at;
+    real accepted_at;
+    real release_at;
+    real assert_at;
+
+    hclk_ns = bnd_tb.HCLK_NS;
+    stop_traffic();
+    wait_far_idle();
+    wait_ns(100.0);
+    reg_read(ADDR_EPOCH, epoch);
+    scoreboard.epoch_register = epoch;
+    scoreboard.tx_epoch = epoch;
+
+    // the write goes out at edge k - 2 and has its address phase at edge k
+    posted = 0;
+    assert_at = 0.0;
+    release_at = 0.0;
+    edge_at = 0.0;
+    for (int j = -3; !posted || j <= 0; j++) begin
+      @(posedge bnd_tb.hclk);
+      #0.1;
+      if (j == k - 2) begin
+        scoreboard.config_changed($realtime, 400.0);
+        id = bnd_tb.ahb.post(1, ADDR_CTRL, 32'hE);
+        posted = 1;
+      end
+      if (j == 0) begin
+        edge_at = $realtime - 0.1;
+        #(real'(random_range(0, 23)) / 10.0);
+        if (!at_release) begin
+          bnd_tb.assert_reset(bnd_tb.R_CORE);
+          assert_at = $realtime;
+        end else begin
+          ready_rise_ns = -1.0;
+          ready_watch = 1;
+          bnd_tb.release_reset(bnd_tb.R_CORE);
+          release_at = $realtime;
+        end
+      end
+      if (j == -3 && at_release) begin
+        // the reset began long enough before the release to last its minimum length
+        bnd_tb.assert_reset(bnd_tb.R_CORE);
+        assert_at = $realtime;
+        wait_ns(4.0 * core_ns());
+        offer_one(tag);
+        j = -2;
+        while ($realtime < assert_at + bnd_tb.reset_min_ns(bnd_tb.R_CORE) - 2.0 * hclk_ns) #0.1;
+      end
+    end
+    while (bnd_tb.ahb.results[id].finish < 0.0) #0.1;
+    address_at = bnd_tb.ahb.results[id].start + hclk_ns;
+    written_at = bnd_tb.ahb.results[id].finish;
+    bnd_tb.ahb.collect(id, data, error, aborted);
+    if (!at_release) begin
+      wait_ns(4.0 * core_ns());
+      offer_one(tag);
+      wait_ns(bnd_tb.reset_min_ns(bnd_tb.R_CORE) - ($realtime - assert_at));
+      @(posedge bnd_tb.hclk);
+      #(real'(random_range(1, 24)) / 10.0);
+      ready_rise_ns = -1.0;
+      ready_watch = 1;
+      bnd_tb.release_reset(bnd_tb.R_CORE);
+      release_at = $realtime;
+    end
+    wait_ns(16.0 * hclk_ns);
+    ready_watch = 0;
+
+    // Refused only while hclk can have seen the reset, which it does through three hclk edges once
+    // the assertion or two core edges and three hclk edges once the release
+    if (aborted ||
+        (!at_release && error && address_at < assert_at) ||
+        (!at_release && !error && address_at > assert_at + 3.0 * hclk_ns) ||
+        (at_release && error && address_at > release_at + 2.0 * core_ns() + 3.0 * hclk_ns) ||
+        (at_release && !error && address_at < release_at)) begin
+      scoreboard.error($sformatf("CTRL write with its address phase %0.2f ns after a core reset's %s: error %0d, aborted %0d",
+                                 address_at - (at_release ? release_at : assert_at), at_release ? "release" : "assertion",
+                                 error, aborted));
+    end
+    if (error) begin
+      ready_refused[at_release]++;
+    end else begin
+      ready_written[at_release]++;
+      if (!at_release && address_at > assert_at) ready_pending++;
+      scoreboard.set_register(ADDR_CTRL, 'hE, written_at);
+    end
+
+    // rise within two transfers, each within the 8 hclk cycles of an AHB wait
+    if (ready_rise_ns < 0.0) begin
+      scoreboard.error($sformatf("sw_in_ready still low %0.1f ns after a core reset", 16.0 * hclk_ns));
+      return;
+    end
+
+    // accepted in the first ready cycle: ready is high after edge e, so the transfer is taken at edge e + 1
+    if (!scoreboard.packets.exists(tag)) begin
+      scoreboard.error("the packet offered across a core reset was not accepted");
+      return;
+    end
+    accepted_at = scoreboard.packets[tag].accepted;
+    if (accepted_at < ready_rise_ns + 0.75 * core_ns() || accepted_at > ready_rise_ns + 1.25 * core_ns()) begin
+      scoreboard.error($sformatf("packet offered across a core reset taken at %0.2f ns, sw_in_ready rose at %0.2f ns",
+                                 accepted_at, ready_rise_ns));
+    end
+
+    // the first packet goes to the laser under the reset CTRL and to E-band under the written one
+    while (scoreboard.packets[tag].seen == 2'b00 && $realtime - accepted_at < 400.0) core_cycles(4);
+    expected = -1;
+    if (error || written_at > ready_rise_ns + core_ns()) begin
+      expected = LASER;
+    end else if (written_at < ready_rise_ns) begin
+      expected = EBAND;
+    end
+    $display("core reset with a write at the %s: address %0.2f ns, %s at %0.2f ns, sw_in_ready at %0.2f ns after the release, first packet on %s",
+             at_release ? "release" : "assertion", address_at - (at_release ? release_at : assert_at),
+             error ? "refused" : "written", written_at - (at_release ? release_at : assert_at), ready_rise_ns - release_at,
+             scoreboard.packets[tag].seen == 2'b01 ? "laser" : scoreboard.packets[tag].seen == 2'b10 ? "E-band" : "neither");
+    if (scoreboard.packets[tag].seen == 2'b00 ||
+        (expected >= 0 && scoreboard.packets[tag].seen != (expected == LASER ? 2'b01 : 2'b10))) begin
+      scoreboard.error($sformatf("first packet after a core reset sent on %b, expected link %0d (write %s at %0.2f ns, sw_in_ready at %0.2f ns)",
+                                 scoreboard.packets[tag].seen, expected, error ? "refused" : "completed", written_at,
+                                 ready_rise_ns));
+    end
+
+    // EPOCH counted the release, and the scoreboard held the frame's epoch to it
+    reg_expect(ADDR_EPOCH, (epoch + 1) & 3, "EPOCH after a core reset");
+    reg_expect(ADDR_CTRL, error ? 'hF : 'hE, "CTRL after a write around a core reset");
+    if (!error) begin
+      sparse_burst(4, 8, 80.0);
+      reg_write(ADDR_CTRL, 'hF);
+    end
+  endtask
+
+  task automatic test_ready_after_reset();
+    power_up();
+    set_timeout(400);
+    ready_after_core_reset();
+    checkpoint("after core resets with a write pending", 0);
   endtask
 
   // A few packets one at a time, so that path choice follows the configuration.
@@ -2484,6 +2671,7 @@ module bnd_tests;
       "reset_alone": test_reset_alone();
       "reset_mix": test_reset_mix();
       "reset_cross": test_reset_cross();
+      "ready_after_reset": test_ready_after_reset();
       "loss": test_loss();
       "config": test_config();
       "copies": test_copies();
