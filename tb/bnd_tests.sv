@@ -848,6 +848,9 @@ module bnd_tests;
     real accepted_at;
     real release_at;
     real assert_at;
+    string edge_name;
+    string outcome;
+    string link_name;
 
     hclk_ns = bnd_tb.HCLK_NS;
     stop_traffic();
@@ -955,10 +958,12 @@ module bnd_tests;
     end else if (written_at < ready_rise_ns) begin
       expected = EBAND;
     end
-    $display("core reset with a write at the %s: address %0.2f ns, %s at %0.2f ns, sw_in_ready at %0.2f ns after the release, first packet on %s",
-             at_release ? "release" : "assertion", address_at - (at_release ? release_at : assert_at),
-             error ? "refused" : "written", written_at - (at_release ? release_at : assert_at), ready_rise_ns - release_at,
-             scoreboard.packets[tag].seen == 2'b01 ? "laser" : scoreboard.packets[tag].seen == 2'b10 ? "E-band" : "neither");
+    edge_name = at_release ? "release" : "assertion";
+    outcome = error ? "refused" : "written";
+    link_name = scoreboard.packets[tag].seen == 2'b01 ? "laser" : scoreboard.packets[tag].seen == 2'b10 ? "E-band" : "neither";
+    $display("core reset with a write at the %0s: address %0.2f ns, %0s at %0.2f ns, sw_in_ready at %0.2f ns after the release, first packet on %0s",
+             edge_name, address_at - (at_release ? release_at : assert_at), outcome,
+             written_at - (at_release ? release_at : assert_at), ready_rise_ns - release_at, link_name);
     if (scoreboard.packets[tag].seen == 2'b00 ||
         (expected >= 0 && scoreboard.packets[tag].seen != (expected == LASER ? 2'b01 : 2'b10))) begin
       scoreboard.error($sformatf("first packet after a core reset sent on %b, expected link %0d (write %s at %0.2f ns, sw_in_ready at %0.2f ns)",
