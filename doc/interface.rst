@@ -76,7 +76,7 @@ Switch and fade predictions (west and south edges)
      - 1
      - core_clk
      - output delay 310 ps
-     - 0, and 0 after reset until the first configuration transfer arrives
+     - 0, and 0 after reset until the configuration transfer that answers the core's request arrives
    * - sw_out_valid
      - out
      - 1
@@ -545,9 +545,11 @@ Configuration reaches the core by a handshake that carries CTRL, TIMEOUT, every
 THRESH and EPOCH together. A transfer starts after every register write and when
 either side of the handshake leaves reset. The core applies each transfer at
 one core_clk edge. It takes CTRL, TIMEOUT and THRESH from every transfer, and
-EPOCH only from the first transfer after its own reset. Until that first
-transfer the core uses the register reset values for CTRL, TIMEOUT and THRESH
-and sends nothing.
+EPOCH only from the transfer that answers its own request after its reset,
+which carries EPOCH already incremented by that release. A transfer that was
+still owed at the release, for a write completed while the core was held in
+reset, can arrive first and is not that answer. Until the answer arrives the
+core sends nothing.
 
 Where requests meet
 -------------------
@@ -626,9 +628,10 @@ First access after each reset
    * - Reset
      - Outcome
    * - rst_core_n
-     - sw_in_ready rises once the first configuration transfer has reached the
-       core, and a transfer in the first cycle with sw_in_ready high is
-       accepted. sw_out_ready has no effect until a packet is delivered. A
+     - sw_in_ready rises once the configuration transfer that answers the
+       core's request after the release has reached the core, which is the
+       second transfer when a write's transfer was still owed at the release.
+       A transfer in the first cycle with sw_in_ready high is accepted. sw_out_ready has no effect until a packet is delivered. A
        fade_valid in the first cycle is taken. Until hclk sees the release, an
        AHB write or a read of COUNT or SKEW gets an ERROR response, and a read
        of either still waiting when hclk sees the assertion also ends with

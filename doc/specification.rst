@@ -206,9 +206,10 @@ taken at edge e is used by decisions from edge e + 2 on.
 Each context has one 16-bit sequence counter, shared by both paths, so both
 copies of a duplicate carry one number. After the core's reset the counters
 start at 0, and each context's first 512 packets carry the restart flag. The
-epoch is taken from the first configuration transfer after the core's reset,
-and the transmit side takes no packet until that transfer has arrived, so every
-packet carries the new epoch.
+epoch is taken from the configuration transfer that answers the core's request
+after its reset, which can be the second transfer after the release when a
+write's transfer was still owed then. The transmit side takes no packet until
+that transfer has arrived, so every packet carries the new epoch.
 
 The laser gearbox writes 256-bit words into four fakeregfile_128x64 macros side
 by side, and the E-band gearbox 64-bit words into one. Each FIFO is 128 words
