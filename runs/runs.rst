@@ -557,3 +557,25 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-24-outline-63
+   * - B20
+     - 6552e11
+     - design and bench PASS, 20 of 20 items
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-bench-reset-and-release
+   * - B21
+     - 6552e11
+     - release bound worst 11 cycles (limit 12)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-bench-reset-and-release
