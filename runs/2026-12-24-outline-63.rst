@@ -117,7 +117,12 @@ window now reaches three points below (60.6% placed, 62.3% routed); it still fai
 Not run
 -------
 
-On A3: sign-off, the equivalence check, idle power, scan shift and the netlist reset check, and
+CI run C13 (``.ci/run`` on commit dadf5ce, from an empty checkout and home folder) passed in about 60
+minutes, with 1.6 GB in build/: the bench, coverage and mutant checks, the flow, which rebuilt A3 to the
+same figures, the floorplan check, the early sign-off, the equivalence check (EQUIVALENT) and the slack
+and routing steps against signoff/pending.
+
+On A3: sign-off, idle power, scan shift and the netlist reset check, and
 other placer seeds. A spread over four seeds at the new outline is still to be run.
 
 Clock tree trials (T1 to T4)

@@ -579,3 +579,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-24-bench-reset-and-release
+   * - C13
+     - dadf5ce
+     - routed and extracted, CI from an empty build and home folder (CI PASS, 1.6 GB); rebuilt A3 to the same figures, equivalence check EQUIVALENT
+     - -153.9 (SS), -1.3 (FF)
+     - 
+     - -8.6
+     - -10.3 (SS), +6.6 (FF)
+     - 0 at placement
+     - 0
+     - 
+     - 2026-12-24-outline-63
