@@ -198,3 +198,35 @@ Second review
        synchronised with ordinary flops, and the minimum reset length covers
        the extra edges.
      - reset_alone, reset_mix, reset_cross, sign-off crossing check
+
+After the RTL freeze
+--------------------
+
+Findings against the frozen RTL, from its review and from the routed layout of
+record (run F11), each with the change that it led to. The timing rows cite the
+routed setup report of run F11 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 7
+     - A far end reset by hresetn with its core restarts at epoch 1. Where our
+       context holds that epoch, the far end's new packets are numbered behind
+       our pointer and dropped as late, and no timer starts, for up to 32,768
+       packets of the context, which at a low packet rate lasts seconds.
+     - serious
+     - A late drop behind the pointer with the window and the release queue
+       empty starts the fallen-behind timer when none runs, and a kept arrival
+       stops it, as the RTL already did. Delivery resumes within one timeout.
+       The model then showed old and new packets mixing when the far end's
+       reset is short (epochs two apart, or an old packet stored behind a gap),
+       so the integration notes require the first core reset from hresetn on
+       to outlast the longest frame transit plus TIMEOUT, in place of limiting
+       hresetn to whole-chip resets.
+     - model link_protocol; no bench test yet

@@ -82,10 +82,14 @@ block synchronises its release. The chip must keep these rules:
   arrival stage (the link delay and receive FIFO, above the 5 µs path skew).
   The 2-bit restart epoch tells newer from older only while frames of at most
   two epochs are in flight.
-- hresetn clears the restart epoch. It should be asserted only with the whole
-  chip, because a later hresetn together with rst_core_n restarts the epoch
-  count, and the far end can then lose up to 32,768 packets of each context
-  before it resynchronises.
+- hresetn clears the restart epoch, so the next release of rst_core_n restarts
+  at epoch 1 whatever epoch the link carried before. The first rst_core_n
+  pulse from an assertion of hresetn on (the same pulse when both are asserted
+  together) must therefore last longer than the longest frame transit above
+  plus the far end's TIMEOUT (5.6 µs at its reset value). The far end then
+  holds no frame and no stored packet of the old epoch when the first frame of
+  the new one arrives, and takes up the new traffic of each context within one
+  timeout (Immingham-BND specification, Restart and epochs).
 - The fabric must accept HREADYOUT low while hresetn is asserted. The block
   holds it low so that no transfer is accepted while its registers are in
   reset.

@@ -283,14 +283,16 @@ synchronised context is classified by the first rule that matches:
    timer.
 #. Behind the pointer by at most 512, with D set and A clear, it is a second
    copy of a released packet. It is dropped as a duplicate.
-#. Otherwise behind the pointer, it is dropped as late.
+#. Otherwise behind the pointer, it is dropped as late. If the window and the
+   release queue are both empty and no timer runs, it starts the
+   fallen-behind timer.
 #. At 512 or more past rd_seq it is outside the acceptance range and dropped
    (R2). If the window and the release queue are both empty and no timer runs,
    it starts the fallen-behind timer.
 #. Below a registered skip target, it is dropped as late.
 #. With A set, it is a second copy and dropped as a duplicate.
-#. Otherwise it is kept. If no free cell is offered, it is dropped for want of
-   a cell instead.
+#. Otherwise it is kept, which stops a running fallen-behind timer. If no free
+   cell is offered, it is dropped for want of a cell instead.
 
 An arrival of a sweeping context is dropped as a restart drop. An arrival of an
 unsynchronised context is dropped as late if its epoch is one behind the
@@ -389,14 +391,38 @@ as lost while its packet is still on time.
 Fallen-behind context
 ~~~~~~~~~~~~~~~~~~~~~
 
-A context falls behind when its window holds no arrived entry and every new
-arrival lies beyond the acceptance range, for example after its output was held
-off while the far end kept sending (case 1). Such an arrival is dropped, but
-once the release queue has drained as well it starts the context's timer from
-its own arrival time. Output backpressure alone therefore never unsynchronises
-a context. At expiry the context becomes unsynchronised and forgets its epoch,
-so its next arrival of any epoch becomes the pointer. Delivery resumes within
-one timeout.
+A context falls behind when its window holds no arrived entry and new arrivals
+no longer fit it. Three drops show this, and each starts the context's timer
+from its own arrival time when the window and the release queue are both empty
+and no timer runs:
+
+- an arrival beyond the acceptance range (rule 5), for example after the output
+  was held off while the far end kept sending (case 1)
+- an arrival one epoch behind (rule 2), after restarts that none of the
+  context's traffic got through
+- a late arrival behind the pointer (rule 4), for example from a far end that
+  restarted at the context's epoch (case 7)
+
+A kept arrival stops the timer. Output backpressure alone never starts it,
+because the release queue holds cells. At expiry the context becomes
+unsynchronised and forgets its epoch, so its next arrival of any epoch and
+number becomes the pointer. Delivery resumes within one timeout of the first
+such drop.
+
+The expiry never delivers a packet twice. A packet is delivered only after its
+first copy was kept, and a kept arrival stops the timer, so every packet
+delivered before the expiry was kept before the timer started. Its other copy
+reaches the arrival stage within the largest path skew of the first, and
+TIMEOUT exceeds that skew (see Sizes and margins), so at expiry no copy of a
+delivered packet is still in flight to be taken as the pointer.
+
+The new pointer is the first arrival after the expiry, so a packet sent before
+it on the slower path arrives behind the pointer and is lost. If that packet
+arrives after the new pointer's packet has been read, the window is empty, and
+its late drop starts the timer again. In sparse traffic with pauses longer than TIMEOUT, a context can therefore
+resynchronise again at the start of the next burst, and lose the packets that
+its first arrival overtook, for as long as each burst starts with such an
+overtaken packet.
 
 The same timer ends a lockout after restarts. If the far end restarts three
 times while none of the context's traffic gets through, every later arrival is
@@ -429,12 +455,26 @@ our own core resets. A far-end core reset costs the old packets still in flight
 and the new ones that arrive during its sweep, and our own core reset costs the
 packets that we held.
 
-A far end whose hresetn is reset with its core restarts its epoch at 0. If that
-equals our context's epoch, its new numbers are ordinary arrivals. Numbers ahead
-of our range resynchronise through the fallen-behind rule within one timeout,
-but numbers behind our pointer are dropped as late until they catch up, up to
-32,768 packets of the context. The integration notes restrict hresetn to whole
-chip resets for this reason.
+hresetn clears EPOCH, so the next core reset of a far end whose hresetn was
+reset, alone or with its core, restarts at epoch 1, as after power-up, whatever
+epoch it had before. If that equals our context's epoch, the far end's new
+numbers start at 0 as ordinary arrivals. Those within the acceptance range are
+kept, and those beyond it resynchronise the context through the fallen-behind
+rule. Those behind our pointer are dropped as late, and the first of them that
+finds the window and the release queue empty starts the fallen-behind timer
+(rule 4, case 7). The context therefore takes the far end's new traffic within
+one timeout of that drop. An epoch one ahead of ours re-bases the context, and
+one behind is dropped and starts the timer (rule 2).
+
+The new epoch can also lie two from the old one, and 2-bit epochs cannot order
+two epochs that far apart while frames of both are in flight. After the re-base
+an old frame would count as newer again, and a late copy of a delivered packet
+could become the pointer. At an equal epoch, a new packet could fill the gap in
+front of an old packet still stored in our window and be delivered before it.
+The integration notes therefore require the far end's first core reset from its
+hresetn on to last longer than the longest frame transit plus our TIMEOUT. Every
+old frame has then arrived and every stored old packet has been released before
+the first new frame is sent.
 
 Re-base sweep
 ~~~~~~~~~~~~~
@@ -1013,8 +1053,9 @@ a timeout or a missing verdict.
 - link_protocol is the protocol at message level for one context. The laser
   and E-band paths are in-order queues of depth 1 and 2 that may lose any
   frame, and the model has duplicates on both paths, sender restarts with
-  epochs, our own core reset, the gap timeout, the fallen-behind timer, the
-  re-base sweep and the release queue. It checks that every packet is
+  epochs, a sender's hresetn with its core (a power cycle, which may restart at
+  any epoch distance from the old one), our own core reset, the gap timeout,
+  the fallen-behind timer, the re-base sweep and the release queue. It checks that every packet is
   delivered at most once and in order, never of an older epoch after a newer
   one, that every cell belongs to exactly one of the free list, a window entry
   and the release queue, that an accepted arrival always finds a cell, and
@@ -1037,35 +1078,47 @@ a timeout or a missing verdict.
      - Time
      - Result
    * - link_protocol
-     - seq mod 8, window 2, 2 cells, 2 sender resets, 1 receiver reset
-     - 9,057,200
-     - 85 s
+     - seq mod 8, window 2, 2 cells, 1 sender reset or power cycle, 1 receiver
+       reset
+     - 3,467,840
+     - 72 s
      - no error, liveness holds
    * - link_protocol, outside ``make model``
-     - as above, 3 sender resets
-     - 27,144,656
-     - 286 s
+     - as above, 2 sender resets or power cycles
+     - 48,749,408
+     - 1,026 s
      - no error, liveness holds
    * - arrival_pipeline
      - seq mod 8, window 2, pointer step 2, 2 offers, 3 cells
      - 7,698,596
-     - 157 s
+     - 281 s
      - no error
-   * - link_protocol, epoch drop starts no timer
-     - 3 sender resets
-     - 24,489,664
-     - 257 s
-     - liveness fails, as expected
+   * - link_protocol, a kept arrival leaves the fallen-behind timer running
+     - 1 sender reset or power cycle
+     - 39,889
+     - 0 s
+     - a packet is delivered twice, as expected
+   * - link_protocol, power cycle with frames in flight, epoch two ahead
+     - 1 power cycle
+     - 52,774
+     - 0 s
+     - an old packet is taken as the pointer after the re-base, as expected
+   * - link_protocol, power cycle with an old packet stored
+     - 1 sender reset or power cycle
+     - 271,805
+     - 1 s
+     - an old packet is delivered after a new one, as expected
    * - arrival_pipeline, stage B merge removed
      -
      - 988
      - 0 s
      - cell ownership fails, as expected
 
-The three-reset run stays out of ``make model`` because it comes too close to
-the limit on a loaded machine. The two seeded runs show that the checks can
-fail. The models found four faults in the rules as first written, and each
-counterexample is a directed test:
+Times are with four threads. The two-reset run stays out of ``make model``
+because it takes far longer than the limit, which arrival_pipeline already
+comes close to. The seeded runs
+show that the checks can fail. The models found five faults in the rules as
+first written, and each counterexample is a directed test:
 
 .. list-table::
    :header-rows: 1
@@ -1093,6 +1146,13 @@ counterexample is a directed test:
      - An older-epoch drop with an empty window and queue starts the timer, and
        every fallen-behind expiry forgets the epoch.
      - r8_restart (case MC2)
+   * - After a far-end power cycle whose reset was shorter than the frame
+       transit, or than the transit and TIMEOUT, an old packet was taken as the
+       pointer after the re-base, or was released after a new one of the same
+       epoch
+     - The far end's first core reset from its hresetn on lasts longer than the
+       longest frame transit plus our TIMEOUT.
+     - far-end power cycle (case 7), not yet in the testbench
 
 What the models leave out:
 
@@ -1101,7 +1161,14 @@ What the models leave out:
   above eight contexts are not checked.
 - Timeouts may expire at any moment after they may start, and the fallen-behind
   timer only once every frame sent before it started has arrived or been lost,
-  which stands for TIMEOUT above the largest skew. The sender is held within a
+  which stands for TIMEOUT above the largest skew. The model keeps no D bits,
+  so every drop behind the pointer may start the timer, second copies
+  included, which only adds behaviours. A power cycle waits until no frame is
+  in flight and the window holds nothing, which stands for the reset length
+  that the integration notes require. With eight sequence numbers the new
+  numbers of a far end that restarted at our epoch soon come within reach
+  again, so the model cannot show the recovery within one timeout. With the
+  late drop starting no timer it still finds no error (2,563,376 states). The sender is held within a
   few packets of every stored packet, which stands for the timeout skipping a
   gap long before the sender could get 65,024 numbers ahead. The 12-cycle bound
   and SKEW are not modelled.

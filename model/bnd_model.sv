@@ -635,6 +635,17 @@ package bnd_model_pkg;
           seq_diff(p.seq, last_seq[p.ctx] + 1) >= WINDOW) begin
         add_context_span(p.ctx, t - margin_ns, t + (timeout_cycles + 60) * core_ns + margin_ns);
       end
+
+      // a late arrival, behind the last delivery and not a second copy within reach, may start the
+      // fallen-behind timer too (a far end that restarted at our epoch)
+      if (last_valid[p.ctx] && p.epoch == last_epoch[p.ctx] && seq_diff(p.seq, last_seq[p.ctx]) <= 0 &&
+          !(p.delivered && seq_diff(p.seq, last_seq[p.ctx]) > -WINDOW)) begin
+        add_context_span(p.ctx, t - margin_ns, t + (timeout_at(t) + 60) * core_ns + margin_ns);
+        if (!may_forget[p.ctx]) begin
+          may_forget[p.ctx] = 1;
+          forget_after[p.ctx] = t + (timeout_at(t) - 20) * core_ns;
+        end
+      end
     endfunction
 
     // Arrivals on a link from `since` on may be lost (receive reset or disable).
@@ -760,7 +771,8 @@ package bnd_model_pkg;
         // taken at the edge that the reset reached, from before the reset
         return;
       end
-      if (last_valid[c] && !resync[c]) begin
+      // after a fallen-behind expiry the next arrival of any number and epoch becomes the pointer
+      if (last_valid[c] && !resync[c] && !(may_forget[c] && t >= forget_after[c])) begin
         if (p.epoch == last_epoch[c]) begin
           d = seq_diff(p.seq, last_seq[c]);
           if (d <= 0) begin
@@ -768,7 +780,7 @@ package bnd_model_pkg;
           end else if (d > 1) begin
             check_skip(c, p, t);
           end
-        end else if (!epoch_newer(p.epoch, last_epoch[c]) && !(may_forget[c] && t >= forget_after[c])) begin
+        end else if (!epoch_newer(p.epoch, last_epoch[c])) begin
           error($sformatf("ctx %0d epoch %0d delivered after epoch %0d", c, p.epoch, last_epoch[c]));
         end
       end

@@ -854,6 +854,8 @@ module reorder_window (
       end
 
       // timer reference
+      // A kept arrival replaces a fallen-behind reference. The expiry then cannot take a late copy of a
+      // packet kept while that timer ran as the new pointer.
       aged <= aged_hold;
       f_age <= f_age + 16'd1;
       near_age <= near_age + 16'd1;

@@ -399,6 +399,7 @@ module rx_arrival #(
       logic       is_restart;
       logic       start_sweep;
       logic       epoch_old;
+      logic       late_behind;
 
       // merge
       mode_b = win_mode[c];
@@ -435,6 +436,7 @@ module rx_arrival #(
       is_restart = 1'b0;
       start_sweep = 1'b0;
       epoch_old = 1'b0;
+      late_behind = 1'b0;
       if (mode_b == SWEEP) begin
         is_restart = 1'b1;
       end else if (mode_b == UNSYNC) begin
@@ -456,6 +458,7 @@ module rx_arrival #(
           is_dup = 1'b1;
         end else begin
           is_late = 1'b1;
+          late_behind = 1'b1;
         end
       end else if (out_of_range_b) begin
         is_range = 1'b1;
@@ -477,7 +480,7 @@ module rx_arrival #(
       ctx_is_range[c] = is_range;
       ctx_is_restart[c] = is_restart;
       ctx_start_sweep[c] = start_sweep;
-      ctx_far[c] = (is_range | epoch_old) & win_empty[c];
+      ctx_far[c] = (is_range | epoch_old | late_behind) & win_empty[c];
     end
   end
 

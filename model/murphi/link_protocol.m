@@ -10,9 +10,9 @@ const
   FLIGHT_SPAN: 2;       -- a copy in flight is at most 3 packets older than the next one
   HELD_SPAN: 3;         -- and so is every stored or queued packet
   LAST_SPAN: 4;
-  SENDER_RESETS: 2;
+  SENDER_RESETS: 1;     -- core resets and power cycles together
   RECEIVER_RESETS: 1;
-  GENERATIONS: 3;       -- SENDER_RESETS + 1
+  GENERATIONS: 2;       -- SENDER_RESETS + 1
 
 type
   seq_t: 0..SEQS-1;
@@ -25,7 +25,7 @@ type
 
   frame_t: record
     id: id_t;           -- sequence number is id mod SEQS
-    gen: gen_t;         -- epoch is gen mod 4
+    gen: gen_t;         -- sender generation, whose epoch gen_epoch holds
   end;
 
   path_state_t: record
@@ -52,6 +52,7 @@ var
   -- SENDER
   send_id: id_t;
   send_gen: gen_t;
+  gen_epoch: array [gen_t] of epoch_t;
   sender_resets_left: 0..SENDER_RESETS;
 
   -- LINKS
@@ -107,7 +108,7 @@ end;
 
 function epoch_of(gen: gen_t): epoch_t;
 begin
-  return gen % 4;
+  return gen_epoch[gen];
 end;
 
 function slot_of(seq: seq_t): slot_t;
@@ -235,8 +236,10 @@ begin
   s := seq_of(f.id);
   slot := slot_of(s);
 
-  -- behind the pointer
+  -- behind the pointer. The model keeps no duplicate bits, so a second copy of a
+  -- released packet starts the timer here too, which only adds behaviours.
   if signed_seq(s, pointer) < 0 then
+    start_behind_wait();
     return;
   endif;
 
@@ -364,9 +367,27 @@ rule "sender core reset"
 ==>
 begin
   sender_resets_left := sender_resets_left - 1;
+  gen_epoch[send_gen + 1] := (gen_epoch[send_gen] + 1) % 4;
   send_gen := send_gen + 1;
   send_id := 0;
 end;
+
+-- hresetn with the core restarts the epoch count at 1. The epoch before it is
+-- free, so the new epoch may stand at any distance from the old one. Such a
+-- reset lasts longer than the longest frame transit and the receiver's
+-- timeout, so no frame of the sender is still in flight and the receiver's
+-- window holds none of its packets.
+ruleset restart_epoch: epoch_t do
+  rule "sender power cycle"
+    sender_resets_left > 0 & paths[LASER].count = 0 & paths[EBAND].count = 0 & window_empty()
+  ==>
+  begin
+    sender_resets_left := sender_resets_left - 1;
+    gen_epoch[send_gen + 1] := restart_epoch;
+    send_gen := send_gen + 1;
+    send_id := 0;
+  end;
+endruleset;
 
 -- LINK RULES
 
@@ -503,6 +524,8 @@ startstate
 begin
   send_id := 0;
   send_gen := 0;
+  undefine gen_epoch;
+  gen_epoch[0] := 0;
   sender_resets_left := SENDER_RESETS;
   for p: path_t do
     paths[p].count := 0;
