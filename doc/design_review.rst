@@ -230,3 +230,14 @@ routed setup report of run F11 at SS.
        to outlast the longest frame transit plus TIMEOUT, in place of limiting
        hresetn to whole-chip resets.
      - model link_protocol; no bench test yet
+   * - 8
+     - The specification and the interface said that sw_in_ready rises on the
+       first configuration transfer after a core reset. The RTL raises it on
+       the transfer that answers the core's request, which comes second when a
+       write's transfer or the reload after hresetn is owed at the release.
+     - minor
+     - The RTL is right, because only the answer carries the incremented
+       EPOCH. The documents now name the answer, the core_clk edges from its
+       start to its application and to sw_in_ready, and what happens to a
+       write around the release.
+     - reset_alone, reset_mix, config

@@ -76,7 +76,8 @@ Switch and fade predictions (west and south edges)
      - 1
      - core_clk
      - output delay 310 ps
-     - 0, and 0 after reset until the configuration transfer that answers the core's request arrives
+     - 0, and 0 after reset until the core has applied the configuration
+       transfer that answers its request
    * - sw_out_valid
      - out
      - 1
@@ -543,13 +544,17 @@ cycles, modulo 2^16.
 
 Configuration reaches the core by a handshake that carries CTRL, TIMEOUT, every
 THRESH and EPOCH together. A transfer starts after every register write and when
-either side of the handshake leaves reset. The core applies each transfer at
-one core_clk edge. It takes CTRL, TIMEOUT and THRESH from every transfer, and
-EPOCH only from the transfer that answers its own request after its reset,
-which carries EPOCH already incremented by that release. A transfer that was
-still owed at the release, for a write completed while the core was held in
-reset, can arrive first and is not that answer. Until the answer arrives the
-core sends nothing.
+either side of the handshake leaves reset. After its own reset the core requests
+a transfer, and the first transfer that starts once hclk has seen the request
+is the answer. The answer carries EPOCH plus one, and EPOCH reads the new value
+from the hclk edge at which the answer starts. The core applies each transfer
+at the fourth rising core_clk edge after the hclk edge at which it starts. It
+takes CTRL, TIMEOUT and THRESH from every transfer, and EPOCH only from the
+answer. From its reset until its first transfer the core uses the register
+reset values for CTRL, TIMEOUT and THRESH, and until the answer it sends
+nothing. The edge counts hold in a simulation without delays in which no
+core_clk edge coincides with the hclk edge. In silicon the synchroniser can add
+one core_clk cycle.
 
 Where requests meet
 -------------------
@@ -628,15 +633,24 @@ First access after each reset
    * - Reset
      - Outcome
    * - rst_core_n
-     - sw_in_ready rises once the configuration transfer that answers the
-       core's request after the release has reached the core, which is the
-       second transfer when a write's transfer was still owed at the release.
-       A transfer in the first cycle with sw_in_ready high is accepted. sw_out_ready has no effect until a packet is delivered. A
-       fade_valid in the first cycle is taken. Until hclk sees the release, an
-       AHB write or a read of COUNT or SKEW gets an ERROR response, and a read
-       of either still waiting when hclk sees the assertion also ends with
-       ERROR. The first COUNT read after hclk sees the release returns the
-       events since the release. The modem sides of all four FIFOs leave reset
+     - sw_in_ready rises at the fifth rising core_clk edge after the hclk edge
+       at which the answer to the core's request starts, one edge after the
+       core applies it, and a transfer in the first cycle with sw_in_ready
+       high is accepted. The answer is the first transfer after the release
+       unless a transfer is owed when hclk sees the release, which then comes
+       first: a register write that completed before hclk saw the assertion
+       but whose transfer had not started, or the reload after hresetn. Such a
+       transfer sets CTRL, TIMEOUT and THRESH in the core but not EPOCH and not
+       sw_in_ready, and the answer starts once it has reached the core. Until
+       hclk sees the release, an AHB write or a read of COUNT or SKEW gets an
+       ERROR response and changes nothing, and a write or a read still waiting
+       when hclk sees the assertion also ends with ERROR. A write after hclk
+       sees the release waits (hreadyout low) while the answer or another
+       transfer is owed or in flight. Its value reaches the core with the
+       answer or with a later transfer. sw_out_ready has no effect until a
+       packet is delivered. A fade_valid in the first cycle is taken. The first
+       COUNT read after hclk sees the release returns the events since the
+       release. The modem sides of all four FIFOs leave reset
        after the core, so receive words are ignored and transmit lanes stay at
        0 until then. The receive deframers start by hunting for a group start.
    * - hresetn

@@ -207,9 +207,8 @@ Each context has one 16-bit sequence counter, shared by both paths, so both
 copies of a duplicate carry one number. After the core's reset the counters
 start at 0, and each context's first 512 packets carry the restart flag. The
 epoch is taken from the configuration transfer that answers the core's request
-after its reset, which can be the second transfer after the release when a
-write's transfer was still owed then. The transmit side takes no packet until
-that transfer has arrived, so every packet carries the new epoch.
+after its reset (see Resets), and the transmit side takes no packet until that
+transfer has been applied, so every packet carries the new epoch.
 
 The laser gearbox writes 256-bit words into four fakeregfile_128x64 macros side
 by side, and the E-band gearbox 64-bit words into one. Each FIFO is 128 words
@@ -834,10 +833,16 @@ ever acts on a pointer of a side in reset.
      - the FIFO's write side and the gearbox. Their frames are lost, and the
        path is unusable for the scheduler until the release is seen.
 
-After the core's reset the configuration transfer carries the incremented
-EPOCH, and sw_in_ready stays low until it arrives. After either side of the
-configuration handshake leaves reset, the whole configuration is sent again
-(R13).
+After its reset the core requests a configuration transfer. The first
+transfer that starts once hclk has seen the request answers it and carries the
+incremented EPOCH. A transfer owed from before the release (a register write
+whose transfer had not started, or the reload after hresetn) starts first, so
+the answer can be the second transfer after the release. The core applies a
+transfer at the fourth rising core_clk edge after the hclk edge at which it
+starts, and sw_in_ready rises at the fifth edge after the answer's start. The
+other transfers set CTRL, TIMEOUT and THRESH but leave EPOCH and sw_in_ready
+alone. After either side of the configuration handshake leaves reset, the whole
+configuration is sent again (R13).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
