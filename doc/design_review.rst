@@ -241,3 +241,17 @@ routed setup report of run F11 at SS.
        start to its application and to sw_in_ready, and what happens to a
        write around the release.
      - reset_alone, reset_mix, config
+   * - 9
+     - The worst core_clk setup path (-53.9 ps) runs from the sw_out_ready pin
+       into the enable of the sw_out registers' clock gate (u_out_icg), whose
+       clock arrives at 232 ps against 360 ps at the registers that it gates, so
+       the late input meets an early clock.
+     - serious
+     - The gate now opens whenever a beat waits in the skid buffer or lands
+       from the store, which comes from flops alone, and the registers' own
+       enable holds them while the switch holds off. The ports see the same
+       values in every cycle. In F11 that enable path from sw_out_ready
+       already meets timing at +5.7 ps. Runs U1 to U4 placed the same change
+       at -76 to -138 ps on the flow of run F10, and no layout has been run on
+       this RTL yet.
+     - all bench runs, next layout run

@@ -667,6 +667,7 @@ module release_unit #(
   logic                      skid_pop;
   logic                      skid_push;
   logic                      out_load;
+  logic                      out_fill;
   logic [259:0]              out_next;
   logic                      out_clk;
   logic [259:0]              landing;
@@ -676,7 +677,8 @@ module release_unit #(
   assign out_free = ~sw_out_valid | take;
   assign skid_pop = out_free & (skid_count != 3'd0);
   assign skid_push = rd_data_valid & ~(out_free & (skid_count == 3'd0));
-  assign out_load = out_free & ((skid_count != 3'd0) | rd_data_valid);
+  assign out_fill = (skid_count != 3'd0) | rd_data_valid;
+  assign out_load = out_free & out_fill;
   // The entry that feeds sw_out is kept as a registered one-hot flag, so the 260-bit selection
   // starts at flops
   logic [SKID-1:0] skid_pick;
@@ -710,9 +712,11 @@ module release_unit #(
     end
   end
 
+  // The gate opens whenever a beat waits, and the registers' own enable holds them while the switch holds
+  // off. sw_out_ready so reaches their select, which is clocked late, not the gate, which is clocked early.
   bnd_icg u_out_icg (
     .clk     (clk),
-    .en      (out_load),
+    .en      (out_fill),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (out_clk)
