@@ -255,3 +255,16 @@ routed setup report of run F11 at SS.
        at -76 to -138 ps on the flow of run F10, and no layout has been run on
        this RTL yet.
      - all bench runs, next layout run
+   * - 10
+     - The second-worst group (-50.5 ps) runs from b_seq[1] of the arrival
+       stage through the decode of the slot within the looked-up block, the 8
+       to 1 selection of its arrived and duplicate bits, the keep-or-drop
+       decision and its fanout to the 512 duplicate bits of the context.
+     - serious
+     - The slot within the block is decoded on each link before the
+       arbitration and registered one-hot in stage B, so stage B selects the
+       bits with an AND-OR and the decode (two cells, 55 ps in F11) leaves the
+       path. The paths from the looked-up bits themselves (-40.3 ps in F11)
+       and the decision's fanout (two buffers of 71 and 118 ps) are the
+       layout's, and remain.
+     - all bench runs, next layout run

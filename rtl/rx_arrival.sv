@@ -169,6 +169,7 @@ module rx_arrival #(
   logic        b_valid;
   logic [15:0] b_seq;
   logic [15:0] b_window_seq;     // copy of b_seq for the windows' compares, apart from the slot decode
+  logic [7:0]  b_slot_bit;       // b_seq[2:0], one-hot
   logic [3:0]  b_ctx;
 
   // STAGE A: LOOKUP
@@ -179,13 +180,21 @@ module rx_arrival #(
   assign a_ctx_ok = (a_ctx < 4'(CONTEXTS));
 
   // Window blocks of every context are taken from the winning link and registered, and stage B
-  // picks the context and the slot
+  // picks the context and the slot. The slot within the block is decoded on each link before the
+  // arbitration and registered one-hot, so that stage B picks it with an AND-OR and no decode.
+  logic [1:0][7:0] link_slot_bit;
+  logic [7:0]      a_slot_bit;
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       a_arrived[c] = win_arrived[c][pick_eb];
       a_dup_bit[c] = win_dup[c][pick_eb];
     end
   end
+
+  assign link_slot_bit[0] = 8'd1 << laser_header[HDR_SEQ_LSB +: 3];
+  assign link_slot_bit[1] = 8'd1 << eb_header[HDR_SEQ_LSB +: 3];
+  assign a_slot_bit = link_slot_bit[pick_eb];
 
   // Position checks are formed for both links and every context at once, then chosen by the
   // context and the arbitration, so that neither is in front of the subtractions
@@ -325,10 +334,12 @@ module rx_arrival #(
     if (rst) begin
       b_seq <= 16'd0;
       b_window_seq <= 16'd0;
+      b_slot_bit <= 8'd1;
       b_ctx <= 4'd0;
     end else begin
       b_seq <= a_seq;
       b_window_seq <= a_seq;
+      b_slot_bit <= a_slot_bit;
       b_ctx <= a_ctx;
     end
     b_dup_flag <= a_header[HDR_DUP];
@@ -404,8 +415,8 @@ module rx_arrival #(
       // merge
       mode_b = win_mode[c];
       epoch_rel = b_epoch - win_epoch[c];
-      arrived_b = b_arrived_block[c][b_seq[2:0]] | (merge & c_kept & b_same_seq);
-      dup_b = b_dup_block[c][b_seq[2:0]] & ~(merge & c_cleared & b_same_seq);
+      arrived_b = |(b_arrived_block[c] & b_slot_bit) | (merge & c_kept & b_same_seq);
+      dup_b = |(b_dup_block[c] & b_slot_bit) & ~(merge & c_cleared & b_same_seq);
       if (merge && c_kept && b_same_seq) begin
         dup_b = c_dup_flag;
       end
@@ -651,6 +662,14 @@ module rx_arrival #(
           skew[c] <= seq_diff(e_time, desc_rsp_data[27:12]);
         end
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (b_slot_bit == 8'd1 << b_seq[2:0])
+        else $error("rx_arrival: registered slot flag is wrong");
     end
   end
 
