@@ -418,10 +418,10 @@ delivered packet is still in flight to be taken as the pointer.
 The new pointer is the first arrival after the expiry, so a packet sent before
 it on the slower path arrives behind the pointer and is lost. If that packet
 arrives after the new pointer's packet has been read, the window is empty, and
-its late drop starts the timer again. In sparse traffic with pauses longer than TIMEOUT, a context can therefore
-resynchronise again at the start of the next burst, and lose the packets that
-its first arrival overtook, for as long as each burst starts with such an
-overtaken packet.
+its late drop starts the timer again. In sparse traffic with pauses longer than
+TIMEOUT, a context can therefore resynchronise again at the start of the next
+burst, and lose the packets that its first arrival overtook, for as long as
+each burst starts with such an overtaken packet.
 
 The same timer ends a lockout after restarts. If the far end restarts three
 times while none of the context's traffic gets through, every later arrival is
