@@ -56,14 +56,35 @@ set_multicycle_path -hold -1 -to $laser_tx
 set_false_path -rise_from [get_clocks laser_txc] -fall_to [get_clocks laser_tx_clk]
 set_false_path -fall_from [get_clocks laser_txc] -rise_to [get_clocks laser_tx_clk]
 
-# A lane cell passes its rising-phase bit only while laser_txc is high at its select, and its falling-phase
-# bit only while laser_txc is low. Each bit is launched by the edge that opens its own phase, so it reaches
-# the data pins while the cell still shows the other bit, and the lane cannot change before the select
-# path does. The earliest change of a lane is therefore the select path, which stays timed for hold, and
-# the hold paths through the data pins do not exist. Setup through the data pins stays timed, since a late
-# bit does show at the pin. The specification's section on port budgets gives the argument in full.
+# A lane cell shows its high-phase bit (A2, C1) while laser_txc is high at its select and its low-phase bit
+# (B2, C2) while it is low. Each bit is launched half a cycle before its phase opens, so it changes while the
+# cell hides it and never reaches the lane. A lane changes only through the select, on the same edge as
+# laser_tx_clk, and the data-pin paths to the lanes are not timed. The data checks below take their place.
+# The specification's section on port budgets gives the argument in full.
 set laser_tx_data_pins [get_pins [lmap pin {A2 B2 C1 C2} { string cat {u_laser_tx.*.u_out.u_mux/} $pin }]]
-set_false_path -hold -through $laser_tx_data_pins -to $laser_tx
+set_false_path -through $laser_tx_data_pins -to $laser_tx
+
+# Lane cell data checks
+# Every data pin of a lane cell must be settled before the select starts to show its phase (A1 rising for
+# the high-phase pins, A1 falling for the low-phase ones) and held until the select has finished leaving
+# that phase (B1 rising and B1 falling), so that the data pins are still across each select change.
+foreach lane_cell [get_cells u_laser_tx.*.u_out.u_mux] {
+  foreach pin {A1 B1 A2 B2 C1 C2} {
+    set cell_pin($pin) [get_pins -of_objects $lane_cell -filter "lib_pin_name == $pin"]
+  }
+  foreach high {A2 C1} low {B2 C2} {
+    set_data_check -rise_from $cell_pin(A1) -to $cell_pin($high) -setup 0
+    set_data_check -rise_from $cell_pin(B1) -to $cell_pin($high) -hold 0
+    set_data_check -fall_from $cell_pin(A1) -to $cell_pin($low) -setup 0
+    set_data_check -fall_from $cell_pin(B1) -to $cell_pin($low) -hold 0
+  }
+}
+
+# The timer judges a data check against the reference edge of the launching cycle. A bit is launched half a
+# cycle before the select edge that shows it, so setup is moved on to that next edge, and hold to the
+# launching edge itself, at which the select leaves the phase of the previous bit.
+set_multicycle_path -setup 1 -through $laser_tx_data_pins
+set_multicycle_path -hold -1 -through $laser_tx_data_pins
 
 # E-BAND TRANSMIT
 # Edge-aligned SDR: every lane must change within 150 ps of the rising edge of eb_tx_clk at the pins.

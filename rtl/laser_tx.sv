@@ -47,13 +47,16 @@ module laser_tx (
   logic         fifo_empty;
   logic [255:0] read_data;
   logic         read_group;
+  logic         read_parity;   // parity of read_data[127:0]
   logic         fifo_busy;
   logic         unused_read_busy;
   logic         unused_read_busy_next;
 
+  // The parity of the high-phase half is formed at the write and kept in the side column, because the
+  // high-phase register loads half a cycle after the macro read, too soon for a 128-bit XOR behind it.
   cdc_fifo #(
     .MACROS     (4),
-    .SIDE_BITS  (1),
+    .SIDE_BITS  (2),
     .WRITE_SYNC (3),
     .READ_SYNC  (2)
   ) u_fifo (
@@ -66,7 +69,7 @@ module laser_tx (
     .w_room      (fifo_room),
     .w_en        (word_valid),
     .w_data      (word),
-    .w_side      (word_group),
+    .w_side      ({^word[127:0], word_group}),
     .rclk        (laser_txc),
     .rclk_gated  (laser_txc),
     .rrst_own    (txc_rst),
@@ -74,7 +77,7 @@ module laser_tx (
     .r_empty     (fifo_empty),
     .r_en        (1'b1),
     .r_data      (read_data),
-    .r_side      (read_group),
+    .r_side      ({read_parity, read_group}),
     .w_busy      (fifo_busy),
     .r_busy      (unused_read_busy),
     .r_busy_next (unused_read_busy_next)
@@ -97,75 +100,78 @@ module laser_tx (
   end
 
   // LAUNCH REGISTERS
-  // The rising-edge register drives the high phase (word[127:0]); the falling-edge register drives the low
-  // phase from the staged upper half. With no word both hold the last upper half, so idle lanes stay still.
-  logic [128:0] stage;         // parity and word[255:128]
-  logic [131:0] rise;
-  logic [131:0] fall;
-  logic [131:0] rise_n;        // complement of rise
-  logic [131:0] fall_n;        // complement of fall
-  logic         stage_clk;
-  logic         launch_clk;
+  // Each phase's bits are launched half a cycle before the phase opens: the high phase (word[127:0]) on the
+  // falling edge before it and the low phase (word[255:128]) on the rising edge before it. The output cell
+  // then hides every launch, and a lane changes only when its select does. With no word both hold the last
+  // upper half, so idle lanes stay still.
+  logic [131:0] high;
+  logic [131:0] low;
+  logic [131:0] high_n;        // complement of high
+  logic [131:0] low_n;         // complement of low
+  logic         txc_n;
+  logic         high_clk;
+  logic         low_clk;
 
-  bnd_icg u_stage_icg (
-    .clk     (laser_txc),
-    .en      (read_pending),
+  // The high-phase register needs an enable that is known only after the rising edge (a reset that starts in
+  // this cycle), so its gate runs on the inverted clock and samples the enable in the high phase.
+  assign txc_n = ~laser_txc;
+
+  bnd_icg u_high_icg (
+    .clk     (txc_n),
+    .en      (read_pending | high[128 + bnd_pkg::CTL_VALID]),
     .rst     (modem_rst),
     .test_en (test_en),
-    .gclk    (stage_clk)
+    .gclk    (high_clk)
   );
 
-  bnd_icg u_launch_icg (
+  bnd_icg u_low_icg (
     .clk     (laser_txc),
-    .en      (read_pending | rise[128 + bnd_pkg::CTL_VALID]),
+    .en      (read_pending | low[128 + bnd_pkg::CTL_VALID]),
     .rst     (modem_rst),
     .test_en (test_en),
-    .gclk    (launch_clk)
+    .gclk    (low_clk)
   );
-
-  always_ff @(posedge stage_clk) begin
-    if (modem_rst) begin
-      stage <= '0;
-    end else begin
-      stage <= {^read_data[255:128], read_data[255:128]};
-    end
-  end
 
   // The launch registers hold the complement of the lane, because the flops in use have only an inverted
   // output. That output then drives the output cell with no gate between.
   // Lane order: ctl[3:0] above data[127:0]
-  always_ff @(posedge launch_clk) begin
+  always_ff @(posedge high_clk) begin
     if (modem_rst) begin
-      rise_n <= '1;
+      high_n <= '1;
     end else if (read_pending) begin
-      rise_n <= ~{toggle, ^read_data[127:0], read_group, 1'b1, read_data[127:0]};
+      high_n <= ~{toggle, read_parity, read_group, 1'b1, read_data[127:0]};
     end else begin
-      rise_n <= ~{fall[131:129], 1'b0, fall[127:0]};
+      high_n <= ~{low[131:129], 1'b0, low[127:0]};
     end
   end
 
-  // No reset here: a word in flight at reset entry still gets its low phase, and zeros follow
-  always_ff @(negedge launch_clk) begin
-    fall_n <= ~{rise[131], stage[128], rise[129:128], stage[127:0]};
+  always_ff @(posedge low_clk) begin
+    if (modem_rst) begin
+      low_n <= '1;
+    end else if (read_pending) begin
+      low_n <= ~{toggle, ^read_data[255:128], read_group, 1'b1, read_data[255:128]};
+    end else begin
+      low_n <= ~{low[131:129], 1'b0, low[127:0]};
+    end
   end
 
-  assign rise = ~rise_n;
-  assign fall = ~fall_n;
+  assign high = ~high_n;
+  assign low = ~low_n;
 
   // OUTPUT CELLS
   for (genvar i = 0; i < 132; i++) begin : g_lane
     if (i < 128) begin : g_data
       bnd_ddr_out u_out (
         .clk    (laser_txc),
-        .rise_d (rise[i]),
-        .fall_d (fall[i]),
+        .rise_d (high[i]),
+        .fall_d (low[i]),
         .q      (laser_tx_data[i])
       );
     end else begin : g_ctl
       bnd_ddr_out u_out (
         .clk    (laser_txc),
-        .rise_d (rise[i]),
-        .fall_d (fall[i]),
+        .rise_d (high[i]),
+        .fall_d (low[i]),
         .q      (laser_tx_ctl[i-128])
       );
     end
