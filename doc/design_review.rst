@@ -268,3 +268,18 @@ routed setup report of run F11 at SS.
        and the decision's fanout (two buffers of 71 and 118 ps) are the
        layout's, and remain.
      - all bench runs, next layout run
+   * - 11
+     - A laser lane bit is launched by the edge that opens its phase, so it
+       reaches the output cell's data pin after the select has switched, and
+       the lane trails laser_tx_clk, which changes through the select alone.
+       The lane-skew check measured lanes 116.5 ps from the forwarded clock at
+       SS in run F11, against 90 ps.
+     - serious
+     - Each bit is launched half a cycle before its phase opens, the
+       high-phase bit on the falling edge and the low-phase bit on the rising
+       edge, so lanes and forwarded clock change through the select alone.
+       Data checks in every lane cell hold the data pins still across each
+       select change, and the paths through the data pins to the lanes are
+       false paths. The high-phase parity travels in the FIFO's side column.
+       The lanes carry the same values in the same phases as before.
+     - every bench run, the lane cells' data checks, lane-skew check

@@ -212,11 +212,12 @@ transfer has been applied, so every packet carries the new epoch.
 
 The laser gearbox writes 256-bit words into four fakeregfile_128x64 macros side
 by side, and the E-band gearbox 64-bit words into one. Each FIFO is 128 words
-deep, with group start and toggle in a flop column on the macro's pointers. The
-laser lanes are launched on both edges of laser_txc through an output cell that
-takes the clock on its select, and laser_tx_clk passes through the same cell
-type with constant inputs. E-band is launched on the rising edge of eb_txc, and
-eb_tx_clk passes through the same output cell type as its lanes.
+deep, with group start in a flop column on the macro's pointers, and on the
+laser also the parity of the high-phase half. The toggle is formed at the read.
+The laser lanes are launched on both edges of laser_txc, each bit half a cycle
+before the output cell selects it, and laser_tx_clk passes through the same
+cell type with constant inputs. E-band is launched on the rising edge of
+eb_txc, and eb_tx_clk passes through the same output cell type as its lanes.
 
 With clear-sky weights the gearboxes keep up with a burst at one beat per cycle.
 The laser gets four packets in five and writes one word per cycle, three words
@@ -723,25 +724,62 @@ plus and minus the window and a multicycle of 0 for setup and -1 for hold.
 
 Each laser lane leaves through an AO222 cell whose output is
 ``clk & rise_d | ~clk & fall_d | rise_d & fall_d``, with laser_txc on the
-select and its inverse from a local inverter. We time hold at the lane pins
-only through the select, and set a false path for hold through the data pins
-(A2, B2, C1, C2). The reasoning is as follows.
+select (A1) and its inverse from a local inverter (B1). The high-phase bit
+drives rise_d (A2, C1) and the low-phase bit fall_d (B2, C2). Each bit is
+launched half a cycle before its phase opens. The high-phase bit comes from a
+register on the falling edge of laser_txc, whose clock gate runs on the
+inverted clock, and the low-phase bit from a register on the rising edge. The
+parity of the high-phase half is formed at the FIFO write and kept in the
+FIFO's side column, since the high-phase register loads half a cycle after the
+macro read.
 
-- While the select is low the output equals fall_d, whatever rise_d is, and
-  while it is high the output equals rise_d. The third term only covers the
-  select change when both bits are 1.
-- rise_d comes from a flop on the rising edge of laser_txc, so it changes once
-  a period, at the start of the high phase that shows it. fall_d comes from a
-  flop on the falling edge and changes at the start of the low phase.
-- A new rise_d that reaches the cell before the select rises is hidden until
-  the select rises. One that reaches it later shows at its own arrival. In
-  both cases the lane changes no earlier than the select path, so the earliest
-  change of the lane is the select path, and the data-pin paths can only be
-  later. The same holds for fall_d with the inverted select.
+We time the lanes at their pins only through the select, and set a false path
+through the data pins to the lane pins. Data checks in each cell take the
+place of that timing. The reasoning is as follows.
 
-Setup through the data pins stays timed, since a late bit does show at the
-pin. The E-band lane cells take the same bit on both data pins and keep their
-hold checks.
+- While the select is high (A1 high, B1 low) the output equals rise_d, and
+  while it is low (A1 low, B1 high) it equals fall_d. The third term only
+  covers the select change when both bits are 1.
+- A high-phase bit changes after B1 has risen, in the low phase, which shows
+  fall_d, and has settled before A1 rises. A low-phase bit changes after B1 has
+  fallen, in the high phase, and has settled before A1 falls. All four data
+  pins are therefore still through every select change, which starts at A1
+  and ends at B1.
+- A data-pin change thus never reaches the lane. Every lane change is a select
+  change, on the same edge of laser_txc as laser_tx_clk, which passes through
+  the same cell type with constant data. The lane-skew check measures exactly
+  these select paths against the forwarded clock.
+
+The data checks hold each cell to these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data pins
+     - Launched on
+     - Settled before
+     - Held until
+   * - A2, C1 (high phase)
+     - falling edge of laser_txc
+     - A1 rises
+     - B1 rises
+   * - B2, C2 (low phase)
+     - rising edge of laser_txc
+     - A1 falls
+     - B1 falls
+
+Setup is a half-cycle check, from the launch to the next select edge. Hold is
+a check on the launching edge itself, so its margin is the launch flop's
+clock-to-output less the local inverter and the hold uncertainty. The timer
+takes a data check against the reference edge of the launching cycle, so the
+constraints move setup on by one cycle and hold by one cycle the other way
+(multicycle paths through the data pins). A late select is therefore a hold
+fault of the data pins and no longer a lane fault, and any delay that the
+layout puts in front of the laser selects, beyond the launch flops' clock,
+must be paid by hold padding on the data pins.
+
+The E-band lane cells take the same bit on both data pins and keep their
+timing through the data pins.
 
 Clocks and crossings
 --------------------
@@ -977,10 +1015,12 @@ Clock trees, power and Vt
   350), so that hold repair pads a lane that leads its clock. Sign-off reads
   the specification's windows.
 - A transmit lane and its forwarded clock pass through the same output cell
-  type. A laser lane's launch flop changes on the edge at which its cell
-  selects it, and an E-band lane's on the edge that its cell ignores, so the
-  select pins of every output cell of a port, the forwarded clock's included,
-  sit behind four buffers. The lanes then change with the select. Every modem
+  type. An E-band lane's launch flop changes on the edge that its cell
+  ignores, so the select pins of every E-band output cell, the forwarded
+  clock's included, sit behind four buffers, and the lanes change with the
+  select. A laser lane's bit is launched half a cycle before its cell selects
+  it and needs no such delay. A delay at the laser selects comes out of the
+  hold margin of the cells' data checks (section on port budgets). Every modem
   tree has at most 380 ps of insertion.
 - Rails are on M1 and M2, straps on M5 and M6, the mesh on M8 and M9, and a grid
   on M4 reaches the SRAM pins. Signals stay on M1 to M7. Static IR drop is at
