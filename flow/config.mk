@@ -83,6 +83,11 @@ PLACE_DONT_USE = *_ASAP7_75t_SL
 PLACE_SLVT_REPAIR = 1
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|rst_)
+# scan_en tree: the most loads of a buffer and the buffer cell, at each level from the SE pins up, the last
+# value serving every level above. Upper levels that took 16 buffers each left nets of up to 450 um, with
+# slews of 1.4 ns on a global route of the placed layout, and fanouts of 4 and 2 there kept them under 230 ps.
+SCAN_ENABLE_FANOUT = 24 4 4 4 2
+SCAN_ENABLE_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 # The floorplan check holds the reorder windows to the south band.
 STORE_MACRO = fakeram7_256x256
 WINDOW_PATTERN = ^u_rx_path\.g_window

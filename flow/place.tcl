@@ -50,7 +50,7 @@ puts "port buffers: $buffered"
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# ELECTRICAL REPAIR AND LEGALISATION
+# ELECTRICAL REPAIR
 # scan_en is held by case analysis in both modes, so it is buffered only when asked for.
 estimate_parasitics -placement
 repair_design -case_ports
@@ -66,6 +66,95 @@ if {$env(PLACE_SLVT_REPAIR)} {
   set_dont_use $env(DONT_USE_CELLS)
   repair_timing -setup -sequence vt_swap
 }
+
+# SCAN ENABLE TREE
+# The placer's timing repair buffers scan_en into a chain of up to 19 levels, and sign-off found scan enables
+# among the pins over the slew limit (run S8). That chain is taken out. The SE pins are then split in halves
+# across their longer extent until no group holds more than the level's fanout, each group gets a buffer at
+# its centre, and the buffers of one level are grouped the same way for the next, up to a single root.
+# The tree goes in after setup repair and its buffers are kept from later repair: built before it, the tree
+# lost two thirds of its upper levels to the repair, and the core clock placed at -44.8 ps against -21.5 ps.
+set scan_enable [$block findNet scan_en]
+set enable_pins {}
+set chain_cells {}
+set nets [list [list $scan_enable 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets end] net inverted
+  set nets [lreplace $nets end end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set cell [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      if {$inverted} { error "SE of [$cell getName] is behind an odd number of inverters" }
+      lappend enable_pins $iterm
+    } elseif {[regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+      lappend chain_cells $cell
+      lappend nets [list [[$cell findITerm Y] getNet] $inverted]
+    } elseif {[regexp {^(INV|CKINV)} [[$cell getMaster] getName]]} {
+      lappend chain_cells $cell
+      lappend nets [list [[$cell findITerm Y] getNet] [expr {!$inverted}]]
+    } else {
+      error "scan_en reaches [$cell getName]/[[$iterm getMTerm] getName], which is no SE pin"
+    }
+  }
+}
+foreach iterm $enable_pins {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach cell $chain_cells {
+  set net [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+proc halves {points size} {
+  if {[llength $points] <= $size} { return [list $points] }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [halves [lrange $points 0 $half-1] $size] [halves [lrange $points $half end] $size]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set cells $env(SCAN_ENABLE_BUFFERS)
+set fanouts $env(SCAN_ENABLE_FANOUT)
+set tree_buffers {}
+set level 0
+while {[llength $enable_pins] > 1} {
+  set points [lmap iterm $enable_pins {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+  }]
+  set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+  set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
+  set inputs {}
+  foreach group [halves $points $fanout] {
+    set scale [expr {double([llength $group] * $dbu)}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / $scale}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / $scale}]
+    set pins [lmap point $group {
+      set iterm [lindex $point 2]
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name scan_enable_buffer -net_name scan_enable_net
+    set buffer [[[[lindex $group 0 2] getNet] getFirstOutput] getInst]
+    lappend tree_buffers $buffer
+    lappend inputs [$buffer findITerm A]
+  }
+  puts "scan enable level $level: [llength $inputs] $cell for [llength $enable_pins] pins"
+  set enable_pins $inputs
+  incr level
+}
+foreach buffer $tree_buffers {
+  $buffer setDoNotTouch 1
+}
+
+# LEGALISATION
 detailed_placement
 check_placement
 
