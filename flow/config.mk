@@ -104,6 +104,8 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f
 CTS_CLUSTER_SIZE = 24
 CTS_CLUSTER_DIAMETER = 40
 CTS_MAX_SKEW = 30
+# The core clock's root line, from its pin to the first branch, is routed at double width and spacing.
+TRUNK_CLOCK = core_clk
 HOLD_MARGIN = 5
 # Hold windows of the receive lanes in the layout, narrower than the pins' 180 and 350 ps, so that hold repair
 # pads a lane towards its capture clock. Set from lane skew with SLVT lane buffers (runs L1 to L3, F4c to F4f).

@@ -13,6 +13,21 @@ unset_dont_use [concat $env(CTS_ROOT_BUFFER) $env(CTS_BUFFERS)]
 clock_tree_synthesis -root_buf $env(CTS_ROOT_BUFFER) -buf_list $env(CTS_BUFFERS) -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $env(CTS_CLUSTER_DIAMETER) -max_skew $env(CTS_MAX_SKEW) -apply_ndr root_only
 
+# CORE CLOCK TRUNK
+# The tree's root runs as one buffered line from the west pin into the core before it branches. Those nets
+# get double width and spacing, which the tree's own rule (double spacing) leaves at single width.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set block [ord::get_db_block]
+set net [[$block findBTerm $env(TRUNK_CLOCK)] getNet]
+while {1} {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![get_property [get_lib_cells -of_objects [sta::db_inst_to_sta $buffer]] is_buffer]} break
+  set net [[$buffer findITerm Y] getNet]
+  puts "$env(TRUNK_CLOCK) trunk: [$buffer getName] at [lmap coordinate [$buffer getLocation] { expr {double($coordinate) / [$block getDbUnitsPerMicron]} }]"
+}
+
 set_dont_use [concat $env(DONT_USE_CELLS) $env(PLACE_DONT_USE)]
 
 # PORT BUDGETS BEHIND THE TREE
