@@ -169,6 +169,7 @@ package bnd_model_pkg;
       bit dup_strict;
       int source;                 // 0 our transmitter, 1 far-end generator
       int generation;
+      int life;                   // far-end power cycles before the packet was numbered
       real accepted;
       bit [1:0] seen;
       bit [1:0] excused;
@@ -233,6 +234,9 @@ package bnd_model_pkg;
     span_t context_spans[MAX_CONTEXTS][$];
     span_t link_spans[2][$];
     real core_resets[$];
+    int far_life = 0;
+    real far_resets[$];
+    int last_life[MAX_CONTEXTS];
     int current_epoch[MAX_CONTEXTS];
     bit last_valid[MAX_CONTEXTS];
     int last_seq[MAX_CONTEXTS];
@@ -267,6 +271,7 @@ package bnd_model_pkg;
         last_valid[c] = 0;
         last_seq[c] = 0;
         last_epoch[c] = 0;
+        last_life[c] = -1;
         resync[c] = 0;
         may_forget[c] = 0;
         forget_after[c] = 0.0;
@@ -574,8 +579,20 @@ package bnd_model_pkg;
       p.dup = dup;
       p.source = 1;
       p.generation = -1;
+      p.life = far_life;
       packets[tag] = p;
       return tag;
+    endfunction
+
+    // A far end reset by hresetn and its core reset numbers from 0 again, possibly in the same epoch.
+    // Its new packets are ordered among themselves, and none of its old ones may follow them.
+    function void far_end_reset(real t);
+      far_life++;
+      far_resets.push_back(t);
+    endfunction
+
+    function bit same_life(int unsigned a, int unsigned b);
+      return packets[a].life == packets[b].life;
     endfunction
 
     // RECEIVE SIDE
@@ -771,8 +788,13 @@ package bnd_model_pkg;
         // taken at the edge that the reset reached, from before the reset
         return;
       end
+      // a packet from after a far-end reset orders against packets from before it by life, not number
+      if (p.source == 1 && last_life[c] >= 0 && p.life != last_life[c]) begin
+        if (p.life < last_life[c]) begin
+          error($sformatf("ctx %0d seq %0d from before a far-end reset delivered after a packet from after it", c, p.seq));
+        end
       // after a fallen-behind expiry the next arrival of any number and epoch becomes the pointer
-      if (last_valid[c] && !resync[c] && !(may_forget[c] && t >= forget_after[c])) begin
+      end else if (last_valid[c] && !resync[c] && !(may_forget[c] && t >= forget_after[c])) begin
         if (p.epoch == last_epoch[c]) begin
           d = seq_diff(p.seq, last_seq[c]);
           if (d <= 0) begin
@@ -785,6 +807,7 @@ package bnd_model_pkg;
         end
       end
       may_forget[c] = 0;
+      last_life[c] = p.source == 1 ? p.life : -1;
       current_epoch[c] = p.epoch;
       last_valid[c] = 1;
       last_seq[c] = p.seq;
@@ -802,7 +825,7 @@ package bnd_model_pkg;
         arrival_t a;
         a = arrival_log[c][i];
         scanned++;
-        if (a.t > t || a.epoch != p.epoch) continue;
+        if (a.t > t || a.epoch != p.epoch || packets[a.tag].life != p.life) continue;
         if (seq_diff(a.seq, last_seq[c]) > 0 && seq_diff(a.seq, last_seq[c]) <= WINDOW && a.t < earliest) begin
           earliest = a.t;
         end
@@ -861,7 +884,7 @@ package bnd_model_pkg;
           why = "older epoch";
           return 1;
         end
-        if (q.t <= limit && q.epoch == a.epoch && seq_diff(q.seq, a.seq) > 0) begin
+        if (q.t <= limit && q.epoch == a.epoch && same_life(q.tag, a.tag) && seq_diff(q.seq, a.seq) > 0) begin
           why = "arrived after its timeout";
           return 1;
         end
@@ -871,7 +894,7 @@ package bnd_model_pkg;
       have_ref = 0;
       ref_seq = 0;
       for (int i = delivery_log[c].size() - 1; i >= 0; i--) begin
-        if (delivery_log[c][i].t <= a.t && delivery_log[c][i].epoch == a.epoch) begin
+        if (delivery_log[c][i].t <= a.t && delivery_log[c][i].epoch == a.epoch && same_life(delivery_log[c][i].tag, a.tag)) begin
           ref_seq = delivery_log[c][i].seq + 1;
           have_ref = 1;
           break;
@@ -898,7 +921,7 @@ package bnd_model_pkg;
           if (first_after < 0.0) first_after = q.t;
           if (q.t > first_after + margin_ns) break;
         end
-        if (q.epoch == a.epoch && seq_diff(q.seq, a.seq) > 0) return 1;
+        if (q.epoch == a.epoch && same_life(q.tag, a.tag) && seq_diff(q.seq, a.seq) > 0) return 1;
       end
       return 0;
     endfunction

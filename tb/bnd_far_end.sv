@@ -508,6 +508,15 @@ module bnd_far_end #(
     end
   endfunction
 
+  // Far-end power cycle: frames not yet on the lanes are lost with the rest of the group, and the link
+  // stays idle for the given number of words.
+  function automatic void power_cycle(int idle_words);
+    out_queue.delete();
+    gearbox_reset();
+    far_toggle = 1;
+    reset_left = idle_words;
+  endfunction
+
   // RECEIVE RESET WINDOWS
   function automatic void receive_reset_begin();
     rx_reset = 1;

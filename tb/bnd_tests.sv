@@ -2599,7 +2599,235 @@ module bnd_tests;
       end
     end
     checkpoint("end of restart", 0);
+    far_power_cycle();
   endtask
+
+  task automatic test_far_power_cycle();
+    power_up();
+    far_power_cycle();
+  endtask
+
+  // FAR-END POWER CYCLE
+  // A far end reset by hresetn and its core reset together numbers from 0 again in epoch 0. Our contexts
+  // hold epoch 0 with their pointers far above, so its new packets are dropped as late. Once a context's
+  // old window and release queue are empty, such a drop starts the fallen-behind timer, and at its expiry
+  // the next arrival becomes the pointer.
+  localparam int FAR_TIMEOUT = 500;
+  localparam int FAR_BASE = 20000;         // our pointers before the power cycle
+  localparam int FAR_PACE = 4;             // core cycles between far-end packets, round robin over contexts
+  localparam real FAR_RESET_NS = 200.0;    // far-end lanes idle while it is in reset
+  bit far_pacer_on = 0;
+  bit far_pacer_run = 0;
+  int unsigned far_tags[$];
+
+  task automatic far_pacer();
+    int c;
+    c = 0;
+    far_pacer_run = 1;
+    fork
+      while (far_pacer_run) begin
+        if (far_pacer_on) begin
+          far_tags.push_back(far_send(c, random_path()));
+          c = (c + 1) % contexts;
+        end
+        core_cycles(FAR_PACE);
+      end
+    join_none
+  endtask
+
+  task automatic far_power_cycle();
+    int unsigned start_count[COUNTERS];
+    int unsigned after[COUNTERS];
+    int old_life;
+    int slack;
+    real reset_at;
+    real limit;
+    real bound[16];
+
+    say("far end power-cycled in mid-traffic");
+    bnd_tb.pulse_reset(bnd_tb.R_CORE, bnd_tb.reset_min_ns(bnd_tb.R_CORE));
+    set_timeout(FAR_TIMEOUT);
+    far_mode(1);
+    far_epoch = 0;
+    for (int c = 0; c < 16; c++) begin
+      far_seq[c] = FAR_BASE + 1000 * c;
+      far_restart_left[c] = 0;
+    end
+    synchronise_contexts();
+    read_counters(start_count);
+    far_tags.delete();
+    old_life = scoreboard.far_life;
+
+    // Context 0 misses one packet shortly before the reset, so that its old window drains through a loss
+    // timeout. The far end then drops what it has not sent, stays idle through its reset and starts
+    // again from 0.
+    far_pacer_on = 1;
+    far_pacer();
+    wait_ns(340.0);
+    far_seq[0]++;
+    wait_ns(60.0);
+    far_pacer_on = 0;
+    core_cycles(1);
+    bnd_tb.laser_far.power_cycle(int'(FAR_RESET_NS / 1.28));
+    bnd_tb.eb_far.power_cycle(int'(FAR_RESET_NS / 1.28));
+    reset_at = $realtime;
+    scoreboard.far_end_reset(reset_at);
+    far_epoch = 0;
+    for (int c = 0; c < 16; c++) begin
+      far_seq[c] = 0;
+      far_restart_left[c] = RESTART_SPAN;
+    end
+    wait_ns(FAR_RESET_NS);
+    far_pacer_on = 1;
+
+    // Resumption within the drain, one timeout and the slack: the timer starts from the RTL's own arrival
+    // time, the search and timer read take up to 16 cycles as for a loss, the pointer is the next arrival,
+    // which can be up to three turns of the pacer later on E-band, and it reaches sw_out within the
+    // in-order bound.
+    slack = 16 + IN_ORDER_BOUND + 3 * contexts * FAR_PACE;
+    limit = reset_at + FAR_RESET_NS + 2.0 * real'(FAR_TIMEOUT + slack) * core_ns() + 300.0;
+    while ($realtime < limit && !far_all_resumed(old_life)) core_cycles(20);
+    wait_ns(300.0);
+    far_pacer_on = 0;
+    far_pacer_run = 0;
+    for (int c = 0; c < contexts; c++) begin
+      far_judge(c, old_life, reset_at, slack, bound[c]);
+      scoreboard.add_context_span(c, reset_at + FAR_RESET_NS - 1.0, bound[c] + scoreboard.margin_ns);
+    end
+    drain();
+    read_counters(after);
+    for (int c = 0; c < contexts; c++) far_counts(c, old_life, bound[c], start_count, after);
+    scoreboard.check_counters(after, "after a far-end power cycle");
+    set_timeout(800);
+  endtask
+
+  function automatic bit far_all_resumed(int old_life);
+    bit [15:0] resumed;
+    resumed = '0;
+    foreach (far_tags[i]) begin
+      if (scoreboard.packets[far_tags[i]].life != old_life && scoreboard.packets[far_tags[i]].delivered) begin
+        resumed[scoreboard.packets[far_tags[i]].ctx] = 1;
+      end
+    end
+    return resumed == 16'((1 << contexts) - 1);
+  endfunction
+
+  // Resumption time against its bound, and the new numbers delivered once each, consecutive and after
+  // every old one.
+  task automatic far_judge(int c, int old_life, real reset_at, int slack, output real bound);
+    real drained;
+    real first_new;
+    real first_late;
+    real resumed;
+    int previous;
+    bit new_seen;
+    drained = reset_at;
+    first_new = -1.0;
+    first_late = -1.0;
+    resumed = -1.0;
+    foreach (far_tags[i]) begin
+      bnd_model::packet_t p;
+      p = scoreboard.packets[far_tags[i]];
+      if (p.ctx != c) continue;
+      if (p.life == old_life && p.delivered && p.delivered_at > drained) drained = p.delivered_at;
+      if (p.life != old_life && p.delivered && (resumed < 0.0 || p.delivered_at < resumed)) resumed = p.delivered_at;
+    end
+    foreach (far_tags[i]) begin
+      bnd_model::packet_t p;
+      p = scoreboard.packets[far_tags[i]];
+      if (p.ctx != c || p.life == old_life || p.arrivals == 0) continue;
+      if (first_new < 0.0 || p.last_arrival < first_new) first_new = p.last_arrival;
+      if (p.last_arrival >= drained && (first_late < 0.0 || p.last_arrival < first_late)) first_late = p.last_arrival;
+    end
+    bound = (first_late < 0.0 ? drained : first_late) + real'(FAR_TIMEOUT + slack) * core_ns();
+    $display("far-end power cycle: ctx %0d drained %0.1f ns after the reset, first late arrival after that %0.1f ns, resumed %0.1f ns (bound %0.1f ns, %0d cycles after the first late arrival)",
+             c, drained - reset_at, first_late - reset_at, resumed < 0.0 ? -1.0 : resumed - reset_at, bound - reset_at,
+             resumed < 0.0 ? -1 : int'((resumed - first_late) / core_ns()));
+    if (resumed < 0.0) begin
+      scoreboard.error($sformatf("ctx %0d delivered none of the far end's packets after its power cycle (TIMEOUT %0d)", c,
+                                 FAR_TIMEOUT));
+    end else if (resumed < first_new + real'(FAR_TIMEOUT) * core_ns()) begin
+      scoreboard.error($sformatf("ctx %0d took the far end's new numbering %0.1f ns after the first of them arrived, before the timeout of %0d cycles",
+                                 c, resumed - first_new, FAR_TIMEOUT));
+    end else if (first_late < 0.0 || resumed > bound) begin
+      scoreboard.error($sformatf("ctx %0d resumed %0.1f ns after a far-end power cycle, %0.1f ns after its first late arrival with the old window drained, bound %0d cycles",
+                                 c, resumed - reset_at, resumed - first_late, FAR_TIMEOUT + slack));
+    end
+
+    // order of the new numbers and no old one after them
+    new_seen = 0;
+    previous = 0;
+    foreach (scoreboard.delivery_log[c][i]) begin
+      bnd_model::packet_t p;
+      p = scoreboard.packets[scoreboard.delivery_log[c][i].tag];
+      if (p.source != 1 || scoreboard.delivery_log[c][i].t < reset_at) continue;
+      if (p.life == old_life) begin
+        if (new_seen) scoreboard.error($sformatf("ctx %0d delivered seq %0d of the far end's old numbering after its new one", c, p.seq));
+      end else begin
+        if (new_seen && p.seq != previous + 1) begin
+          scoreboard.error($sformatf("ctx %0d delivered seq %0d after seq %0d of the far end's new numbering", c, p.seq, previous));
+        end
+        new_seen = 1;
+        previous = p.seq;
+      end
+    end
+  endtask
+
+  // Drops: new numbers that arrived and were not delivered are late, old numbers missing below the last old
+  // arrival are lost, and nothing else is dropped. Every new number that arrived after the bound is delivered.
+  task automatic far_counts(int c, int old_life, real bound, int unsigned start_count[COUNTERS],
+                            int unsigned after[COUNTERS]);
+    int late_low;
+    int late_high;
+    int lost;
+    int last_old;
+    bit have_old;
+    int moved[SLOTS];
+    have_old = 0;
+    last_old = 0;
+    foreach (far_tags[i]) begin
+      bnd_model::packet_t p;
+      p = scoreboard.packets[far_tags[i]];
+      if (p.ctx == c && p.life == old_life && p.arrivals > 0 && (!have_old || seq_diff(p.seq, last_old) > 0)) begin
+        last_old = p.seq;
+        have_old = 1;
+      end
+    end
+    late_low = 0;
+    late_high = 0;
+    lost = 0;
+    foreach (far_tags[i]) begin
+      bnd_model::packet_t p;
+      p = scoreboard.packets[far_tags[i]];
+      if (p.ctx != c) continue;
+      if (p.life != old_life && p.arrivals > 0 && !p.delivered) begin
+        if (p.last_arrival > bound) begin
+          scoreboard.error($sformatf("ctx %0d seq %0d of the far end's new numbering arrived %0.1f ns after the resumption bound and was not delivered",
+                                     c, p.seq, p.last_arrival - bound));
+        end
+        late_high++;
+        if (!far_at_risk(c, far_tags[i])) late_low++;
+      end
+      if (p.life == old_life && p.arrivals == 0 && have_old && seq_diff(p.seq, last_old) < 0) lost++;
+    end
+    if (c == 0) lost++;
+    for (int k = 0; k < SLOTS; k++) moved[k] = int'(after[SLOTS * c + k] - start_count[SLOTS * c + k]);
+    $display("far-end power cycle: ctx %0d counted %0d late (expected %0d to %0d) and %0d lost (expected %0d)", c,
+             moved[C_LATE], late_low, late_high, moved[C_LOST], lost);
+    if (moved[C_LATE] < late_low || moved[C_LATE] > late_high || moved[C_LOST] != lost || moved[C_DUPLICATE] != 0 ||
+        moved[C_RANGE] != 0 || moved[C_NO_CELL] != 0 || moved[C_RESTART] != 0) begin
+      scoreboard.error($sformatf("ctx %0d drops over a far-end power cycle: late %0d (expected %0d to %0d), lost %0d (expected %0d), duplicate %0d, range %0d, no cell %0d, restart %0d",
+                                 c, moved[C_LATE], late_low, late_high, moved[C_LOST], lost, moved[C_DUPLICATE],
+                                 moved[C_RANGE], moved[C_NO_CELL], moved[C_RESTART]));
+    end
+  endtask
+
+  function automatic bit far_at_risk(int c, int unsigned tag);
+    foreach (scoreboard.arrival_log[c][i]) begin
+      if (scoreboard.arrival_log[c][i].tag == tag && scoreboard.arrival_log[c][i].risk) return 1;
+    end
+    return 0;
+  endfunction
 
   // RANDOM
   task automatic test_random();
@@ -2683,6 +2911,7 @@ module bnd_tests;
       "backlog": test_backlog();
       "link": test_link();
       "restart": test_restart();
+      "far_power_cycle": test_far_power_cycle();
       "random": test_random();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
