@@ -2780,6 +2780,8 @@ module bnd_tests;
     int late_low;
     int late_high;
     int lost;
+    int missed;
+    int first_missed;
     int last_old;
     bit have_old;
     int moved[SLOTS];
@@ -2796,14 +2798,16 @@ module bnd_tests;
     late_low = 0;
     late_high = 0;
     lost = 0;
+    missed = 0;
+    first_missed = 0;
     foreach (far_tags[i]) begin
       bnd_model::packet_t p;
       p = scoreboard.packets[far_tags[i]];
       if (p.ctx != c) continue;
       if (p.life != old_life && p.arrivals > 0 && !p.delivered) begin
         if (p.last_arrival > bound) begin
-          scoreboard.error($sformatf("ctx %0d seq %0d of the far end's new numbering arrived %0.1f ns after the resumption bound and was not delivered",
-                                     c, p.seq, p.last_arrival - bound));
+          if (missed == 0) first_missed = p.seq;
+          missed++;
         end
         late_high++;
         if (!far_at_risk(c, far_tags[i])) late_low++;
@@ -2811,6 +2815,10 @@ module bnd_tests;
       if (p.life == old_life && p.arrivals == 0 && have_old && seq_diff(p.seq, last_old) < 0) lost++;
     end
     if (c == 0) lost++;
+    if (missed > 0) begin
+      scoreboard.error($sformatf("ctx %0d left %0d of the far end's new packets undelivered that arrived after the resumption bound, from seq %0d",
+                                 c, missed, first_missed));
+    end
     for (int k = 0; k < SLOTS; k++) moved[k] = int'(after[SLOTS * c + k] - start_count[SLOTS * c + k]);
     $display("far-end power cycle: ctx %0d counted %0d late (expected %0d to %0d) and %0d lost (expected %0d)", c,
              moved[C_LATE], late_low, late_high, moved[C_LOST], lost);
