@@ -44,11 +44,13 @@ estimate_parasitics -placement
 repair_clock_tree -max_skew $env(CTS_MAX_SKEW)
 
 # TRANSMIT OUTPUT CELLS
-# A laser lane's launch flop changes on the edge at which its output cell selects it, and an E-band lane's on
-# the edge that its cell ignores, so a lane would trail its forwarded clock by the flop's clock-to-output.
-# The select pins of every output cell of a port, the forwarded clock's included, are fed through a chain of
-# buffers behind their leaf buffers. Lane and forwarded clock then change with the select, in one cell type.
-foreach unit {u_laser_tx u_eb_tx} {
+# An E-band lane's launch flop changes on the edge that its output cell ignores, so the lane would trail its
+# forwarded clock by the flop's clock-to-output. The select pins of every E-band output cell, the forwarded
+# clock's included, are fed through a chain of buffers behind their leaf buffers. Lane and forwarded clock
+# then change with the select, in one cell type. A laser lane bit is launched half a cycle before its phase
+# opens and changes on its data pin as the select leaves it, so the laser selects get no delay: a later
+# select would let the bit change while it is still selected.
+foreach unit {u_eb_tx} {
   set loads {}
   foreach pin [get_pins -quiet "$unit.*u_out.u_mux/A1 $unit.*u_out.u_inv/A $unit.u_clock_out.u_mux/A1 $unit.u_clock_out.u_inv/A"] {
     dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
