@@ -98,14 +98,38 @@ final: $(BUILD)/8_final.odb
 handoff: $(BUILD)/8_final.def
 
 # HAND-OFF VIEWS
-# Abstract, Liberty at SS and FF, netlist, parasitics and the functional constraints as the layout reads them.
+# Abstract, Liberty at SS and FF, and the constraints of both modes, each written in a session of its own,
+# beside the merged and filled GDS, the netlists and the parasitics that sign-off reads. The large files
+# are links to the layout's own.
 VIEW_DIR = $(BUILD)/views
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD)/8_final.odb flow/views.tcl
+VIEW_INPUTS = $(BUILD)/8_final.odb flow/views.tcl flow/setup.tcl $(CONSTRAINTS)
+LAYOUT_VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .pwr.v _slow.spef _fast.spef)
+TIMING_VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),_slow.lib _fast.lib .lef .func.sdc .shift.sdc)
+
+# $(1) corner, $(2) mode, $(3) outputs
+define view_session
+	@mkdir -p $(VIEW_DIR) $(BUILD)/logs
+	@echo "views $(1) $(2): $(BUILD)/logs/views_$(1)_$(2).log"
+	@STAGE=views STAGE_INPUT=$< VIEW_CORNER=$(1) VIEW_SDC=constraints/$(2).sdc $(3) $(PIN) $(LAYOUT) flow/views.tcl \
+	  > $(BUILD)/logs/views_$(1)_$(2).log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/logs/views_$(1)_$(2).log | tail -5; exit 1; }
+endef
+
+$(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).func.sdc &: $(VIEW_INPUTS)
+	$(call view_session,slow,func,VIEW_LIB=$(VIEW_DIR)/$(DESIGN_TOP)_slow.lib VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef \
+	  VIEW_SDC_OUT=$(VIEW_DIR)/$(DESIGN_TOP).func.sdc)
+$(VIEW_DIR)/$(DESIGN_TOP)_fast.lib: $(VIEW_INPUTS)
+	$(call view_session,fast,func,VIEW_LIB=$@)
+$(VIEW_DIR)/$(DESIGN_TOP).shift.sdc: $(VIEW_INPUTS)
+	$(call view_session,slow,shift,VIEW_SDC_OUT=$@)
+
+$(LAYOUT_VIEWS) &: $(BUILD)/8_final.def
 	@mkdir -p $(VIEW_DIR)
-	STAGE=views STAGE_INPUT=$< VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PIN) $(LAYOUT) flow/views.tcl \
-	  > $(BUILD)/logs/views_$*.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/logs/views_$*.log | tail -5; exit 1; }
-views: $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib $(BUILD)/8_final.def
-	cp $(BUILD)/8_final.v $(BUILD)/8_final.gds $(BUILD)/8_final.slow.spef $(BUILD)/8_final.fast.spef $(VIEW_DIR)/
+	ln -f $(BUILD)/8_final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	ln -f $(BUILD)/8_final.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	ln -f $(BUILD)/8_final.pwr.v $(VIEW_DIR)/$(DESIGN_TOP).pwr.v
+	ln -fL $(BUILD)/8_final.slow.spef $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
+	ln -fL $(BUILD)/8_final.fast.spef $(VIEW_DIR)/$(DESIGN_TOP)_fast.spef
+views: $(TIMING_VIEWS) $(LAYOUT_VIEWS)
 
 # REPORTS
 REPORT_DIR = $(BUILD)/reports

@@ -1110,6 +1110,11 @@ module bnd_tests;
         scoreboard.error("a packet arriving after its timeout was delivered");
       end
     end
+    // The last late copy was dropped with the window and the release queue empty, which starts the
+    // fallen-behind timer (specification, Arrival rules). A kept arrival stops it, so that the context
+    // keeps its pointer for the timeout race below instead of taking the next arrival as a new one.
+    tag = far_send(0, 1);
+    wait_delivered(tag, 500.0, "in-range arrival after the late copies");
 
     // a duplicate whose second copy arrives after the first was released
     say("late duplicate copies");
