@@ -27,7 +27,7 @@ proc receive_lanes {title lanes clock limit} {
   record ""
   record $title
   record [format "%-18s %-4s %8s %8s %8s %8s %7s %6s  %s" lane edge "lane min" "lane max" "clk min" "clk max" skew limit "capture flop"]
-  set worst -Inf
+  set worst {-Inf none}
   foreach {lane edges} $lanes {
     set captures [dict create]
     foreach delay {max min} {
@@ -68,7 +68,7 @@ proc receive_lanes {title lanes clock limit} {
         continue
       }
       set skew [expr {max($data_max - $clock_min, $clock_max - $data_min)}]
-      set worst [expr {max($worst, $skew)}]
+      if {$skew > [lindex $worst 0]} { set worst [list $skew "$lane $edge"] }
       set mark [expr {$skew > $limit ? "FAIL" : ""}]
       record [format "%-18s %-4s %8.1f %8.1f %8.1f %8.1f %7.1f %6.0f  %s %s" $lane [expr {$edge eq "^" ? "rise" : "fall"}] \
         $data_min $data_max $clock_min $clock_max $skew $limit $flop $mark]
@@ -90,7 +90,7 @@ proc transmit_lanes {title lanes forwarded edges limit} {
   record ""
   record $title
   record [format "%-18s %-4s %8s %8s %8s %8s %6s %7s %6s" lane edge "lane min" "lane max" "clk min" "clk max" crpr skew limit]
-  set worst -Inf
+  set worst {-Inf none}
   foreach lane $lanes {
     set figures [dict create]
     foreach end [find_timing_paths -to [get_ports $lane] -path_delay min_max -group_path_count 64 -endpoint_path_count 32] {
@@ -128,7 +128,7 @@ proc transmit_lanes {title lanes forwarded edges limit} {
         continue
       }
       set skew [expr {max($late, $early)}]
-      set worst [expr {max($worst, $skew)}]
+      if {$skew > [lindex $worst 0]} { set worst [list $skew "$lane $edge"] }
       set mark [expr {$skew > $limit ? "FAIL" : ""}]
       record [format "%-18s %-4s %8.1f %8.1f %8.1f %8.1f %6.1f %7.1f %6.0f  %s" $lane [expr {$edge eq "^" ? "rise" : "fall"}] \
         $lane_min $lane_max $clock_min $clock_max $credit $skew $limit $mark]
@@ -164,7 +164,7 @@ set worst(eb_tx) [transmit_lanes "E-band transmit: eb_txc to the lane pin agains
 say ""
 say "Worst skew per port at $corner:"
 foreach {port limit} {laser_rx 50 eb_rx 80 laser_tx 90 eb_tx 150} {
-  say [format "  %-9s %7.1f ps (limit %d)" $port $worst($port) $limit]
+  say [format "  %-9s %7.1f ps (limit %d), lane %s" $port [lindex $worst($port) 0] $limit [lindex $worst($port) 1]]
 }
 # Lanes that were not found come first, then the largest misses.
 foreach failure [lrange $failures 0 9] { say "failed: $failure" }
