@@ -41,7 +41,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route eco final handoff views signoff reports images equiv early check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final handoff views handoff-files check-views signoff reports images equiv early check-floorplan clean FORCE
 all: place reports images
 
 # SYNTHESIS
@@ -129,7 +129,38 @@ $(LAYOUT_VIEWS) &: $(BUILD)/8_final.def
 	ln -f $(BUILD)/8_final.pwr.v $(VIEW_DIR)/$(DESIGN_TOP).pwr.v
 	ln -fL $(BUILD)/8_final.slow.spef $(VIEW_DIR)/$(DESIGN_TOP)_slow.spef
 	ln -fL $(BUILD)/8_final.fast.spef $(VIEW_DIR)/$(DESIGN_TOP)_fast.spef
-views: $(TIMING_VIEWS) $(LAYOUT_VIEWS)
+
+# The east-edge pin order and the per-lane skew at SS and FF, from the final database. The lane report is
+# written whether or not every lane meets its limit (make lane-skew judges that), but only when both corners
+# ran to their verdict.
+HANDOFF_REPORTS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),_east_pins.txt _lane_skew.txt)
+$(VIEW_DIR)/$(DESIGN_TOP)_east_pins.txt: $(BUILD)/8_final.odb checks/pin_order.tcl
+	@mkdir -p $(VIEW_DIR)
+	@$(MAKE) --no-print-directory east-pins DB=$< EAST_PINS=$@ LAYOUT_CHECK_DIR=$(VIEW_DIR)/checks
+$(VIEW_DIR)/$(DESIGN_TOP)_lane_skew.txt: $(BUILD)/8_final.odb checks/lane_skew.tcl
+	@mkdir -p $(VIEW_DIR)
+	@rm -f $(VIEW_DIR)/checks/lane_skew_SS.rpt $(VIEW_DIR)/checks/lane_skew_FF.rpt
+	@-$(MAKE) --no-print-directory lane-skew DB=$< LAYOUT_CHECK_DIR=$(VIEW_DIR)/checks > /dev/null
+	@for corner in SS FF; do tail -1 $(VIEW_DIR)/checks/lane_skew_$$corner.rpt 2>/dev/null | grep -q -E "^(PASS|FAIL)" \
+	  || { echo "lane skew at $$corner did not reach a verdict: $(VIEW_DIR)/checks/lane_skew_$$corner.log"; exit 1; }; done
+	@{ echo "# Per-lane skew of the four modem ports against their clocks at SS and FF. Generated from the final layout"; \
+	  echo "# database by make views (checks/lane_skew.tcl), and copied to handoff/ by make handoff-files. Do not edit."; \
+	  echo; cat $(VIEW_DIR)/checks/lane_skew_SS.rpt; echo; cat $(VIEW_DIR)/checks/lane_skew_FF.rpt; } > $@
+
+views: $(TIMING_VIEWS) $(LAYOUT_VIEWS) $(HANDOFF_REPORTS)
+
+# The committed hand-off files, which sign-off compares with a rebuild ([[rebuilt]] in signoff/bnd.toml)
+HANDOFF_FILES = $(addprefix $(DESIGN_TOP),.lef _slow.lib _fast.lib _east_pins.txt _lane_skew.txt)
+handoff-files: views
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_FILES)) handoff/
+
+# The views against the layout and each other: outline, pins and obstructions of the abstract, every port's
+# arcs in both Liberty files, FF faster than SS, and constraints fit for the chip
+check-views: views
+	python3 checks/views.py --top $(DESIGN_TOP) --lef $(VIEW_DIR)/$(DESIGN_TOP).lef --def $(BUILD)/8_final.def \
+	  --slow-lib $(VIEW_DIR)/$(DESIGN_TOP)_slow.lib --fast-lib $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib \
+	  --sdc func $(VIEW_DIR)/$(DESIGN_TOP).func.sdc --sdc shift $(VIEW_DIR)/$(DESIGN_TOP).shift.sdc \
+	  --config signoff/bnd.toml --chains constraints/scan_chains.tcl
 
 # REPORTS
 REPORT_DIR = $(BUILD)/reports
