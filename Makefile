@@ -6,8 +6,8 @@ include checks/layout_checks.mk
 
 DESIGN_TOP = bnd
 BUILD ?= build/bnd
-THREADS ?= 8
-CPUS ?= 0-7
+THREADS ?= 4
+CPUS ?= 0-3
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_PARAMS ?= CONTEXTS=$(CONTEXTS)
 CLOCK_PORTS = core_clk hclk laser_rxc laser_txc eb_rxc eb_txc
@@ -17,7 +17,8 @@ FUNC_SDC = constraints/func.sdc
 SIGNOFF_SDC_DIR = /opt/signoff
 EQUIV_WALL ?= 1800
 
-# Jobs run on a fixed set of cores so that runs repeat.
+# Jobs run on a fixed set of cores so that runs repeat. The layout tools give the same result only at the
+# same thread count: the layout of record was built at 4.
 PIN = taskset -c $(CPUS)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS FAST_LIBS RC_SCRIPT TRACKS_SCRIPT SITE TAP_CELL

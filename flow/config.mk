@@ -73,10 +73,11 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
-# The placer's seed moves the placed core clock by up to 144 ps on one netlist. Seeds 1 to 8 on the netlist and
-# floorplan of record at 8 threads gave -58.8, -41.9, -32.9, -29.1, -173.5, -40.6, -34.2 and -63.7 ps (runs X1
-# and Y1 to Y8), and the best of them is kept.
-PLACE_SEED = 4
+# The placer's seed moves the placed core clock by tens of ps. At the 63% outline, on the netlist of record
+# at 4 threads, seeds 1 to 4 placed core_clk at -37.9, -45.7, -66.6 and -44.4 ps (runs N1 to N4); seeds 3
+# and 4 routed with no marker and seeds 1 and 2 did not, and seed 3 is kept as the clean route with the
+# better routed slack.
+PLACE_SEED = 3
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL

@@ -111,3 +111,25 @@ what = "unread_input"
 names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
   "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable register field lies above bit 15 (CTRL 3:0, TIMEOUT 15:0, THRESH 7:0); writes to those bits are ignored"
+
+# HAND-OFF VIEWS
+# Written by make views from the final database, and copied to handoff/ by make handoff-files
+[[rebuilt]]
+committed = "handoff/bnd.lef"
+built = "build/bnd/views/bnd.lef"
+
+[[rebuilt]]
+committed = "handoff/bnd_slow.lib"
+built = "build/bnd/views/bnd_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/bnd_fast.lib"
+built = "build/bnd/views/bnd_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/bnd_east_pins.txt"
+built = "build/bnd/views/bnd_east_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/bnd_lane_skew.txt"
+built = "build/bnd/views/bnd_lane_skew.txt"
