@@ -19,3 +19,9 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 # Small picture for the README
 save_image -resolution 0.84 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $out/layout_small.png
+
+# Small picture of the floorplan and clock structure for the README: macros, cells and the clock nets'
+# wires, without signal and supply wiring
+save_image -resolution 0.84 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock true} \
+  -display_option {Misc/Instances/Names false} $out/clock_small.png
