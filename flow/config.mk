@@ -126,10 +126,6 @@ ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 3000
 # Rounds of the ECO route that reroutes the nets with markers
 ECO_ROUNDS = 3
-# Once those rounds stall, one more round also reroutes every net of the cells within this distance (um) of
-# a remaining marker: seeds 1 and 2 of run N stalled at 102 and 54 markers gathered in a few spots, whose
-# neighbouring wires the named nets alone could not get round.
-ECO_WIDEN = 4
 
 # FINISH
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -14,64 +14,21 @@ file mkdir $reports
 # NETS WITH MARKERS
 # The route leaves a few hundred markers where its last rounds stalled. In each round the signal nets that
 # the check names lose their wires and are routed again around the wires that stand, until the count stops
-# falling. If markers are then left, one last round also clears every signal net of the cells within
-# ECO_WIDEN um of each marker on a signal net, so that the neighbours' wires can move too. Markers that
-# name only a supply net and a macro are the macro's own pin edges, and are left out.
+# falling.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-
-proc marker_report {path} {
+set markers -1
+for {set round 1} {$round <= $env(ECO_ROUNDS)} {incr round} {
+  detailed_route -check_only -output_drc $reports/eco_markers.rpt
   set nets {}
-  set boxes {}
-  set signal 0
-  set report [open $path]
+  set report [open $reports/eco_markers.rpt]
   while {[gets $report line] >= 0} {
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-      set signal 0
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        set name [string map {\\ {}} $name]
-        if {$name ni {VDD VSS}} {
-          dict set nets $name 1
-          set signal 1
-        }
-      }
-    } elseif {$signal && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list $x0 $y0 $x1 $y1]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets [string map {\\ {}} $name] 1
     }
   }
   close $report
-  return [list [dict keys $nets] $boxes]
-}
-
-# Signal nets of the cells that lie within the distance of any of the boxes (um)
-proc nets_near {boxes distance} {
-  global block units
-  set grown [lmap box $boxes {
-    lassign $box x0 y0 x1 y1
-    list [expr {round(($x0 - $distance) * $units)}] [expr {round(($y0 - $distance) * $units)}] \
-      [expr {round(($x1 + $distance) * $units)}] [expr {round(($y1 + $distance) * $units)}]
-  }]
-  set nets {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getBBox]
-    set cx0 [$cell xMin]; set cy0 [$cell yMin]; set cx1 [$cell xMax]; set cy1 [$cell yMax]
-    foreach box $grown {
-      lassign $box x0 y0 x1 y1
-      if {$cx1 < $x0 || $cx0 > $x1 || $cy1 < $y0 || $cy0 > $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
-      }
-      break
-    }
-  }
-  return [dict keys $nets]
-}
-
-proc clear_wires {names} {
-  global block
   set cleared 0
-  foreach name $names {
+  foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -80,29 +37,14 @@ proc clear_wires {names} {
       incr cleared
     }
   }
-  return $cleared
-}
-
-set markers -1
-set widened 0
-for {set round 1} {$round <= $env(ECO_ROUNDS) + 1} {incr round} {
-  detailed_route -check_only -output_drc $reports/eco_markers.rpt
-  lassign [marker_report $reports/eco_markers.rpt] nets boxes
-  if {$round > $env(ECO_ROUNDS)} {
-    if {![llength $boxes]} break
-    set nets [lsort -unique [concat $nets [nets_near $boxes $env(ECO_WIDEN)]]]
-    set widened 1
-  }
-  set cleared [clear_wires $nets]
   if {$cleared == 0} break
 
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $env(ROUTE_ITERATIONS) \
     -droute_time_limit $env(ROUTE_TIME_LIMIT)
   set before $markers
   set markers [finish_route]
-  puts "eco round $round[expr {$widened ? " (widened)" : ""}]: wires of $cleared nets cleared, $markers markers left"
-  if {$markers == 0 || $widened} break
-  if {$before >= 0 && $markers >= $before} { set round $env(ECO_ROUNDS) }
+  puts "eco round $round: wires of $cleared nets cleared, $markers markers left"
+  if {$markers == 0 || ($before >= 0 && $markers >= $before)} break
 }
 if {$markers < 0} { set markers [finish_route] }
 puts "router violations left: $markers"
