@@ -229,7 +229,7 @@ routed setup report of run F11 at SS.
        so the integration notes require the first core reset from hresetn on
        to outlast the longest frame transit plus TIMEOUT, in place of limiting
        hresetn to whole-chip resets.
-     - model link_protocol; no bench test yet
+     - model link_protocol; restart run (far-end power cycle in mid-traffic)
    * - 8
      - The specification and the interface said that sw_in_ready rises on the
        first configuration transfer after a core reset. The RTL raises it on

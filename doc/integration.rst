@@ -5,8 +5,8 @@ The bonding engine is one flat hard block, ``bnd``, placed once on the backhaul
 link terminal chip. It sits between the packet switch on its west edge and the
 laser and E-band modems on its east edge, with the link monitor's fade
 predictions, the AHB-Lite fabric and the test controller on its south edge. The
-outline is about 256 by 409 µm with the long edges east and west. It is fixed at
-RTL freeze from the measured cell area, so the figure is an estimate until then.
+die is 265.14 by 422.82 µm (112,106 µm²) with the long edges east and west, a
+core of 262.98 by 420.66 µm inside a margin of 1.08 µm.
 
 Clocks
 ------
@@ -52,9 +52,12 @@ clocks leave the block beside the lanes that they time.
      - as the source
      - in the transmit group, east
 
-Inside the block, core_clk has at most 380 ps of insertion from its pin to its
-registers and 60 ps of skew, and each modem clock has at most 380 ps of
-insertion. The switch, fade and AHB-Lite budgets count from the mean clock
+The specification allows core_clk at most 380 ps of insertion from its pin to
+its registers and 60 ps of skew, and each modem clock at most 380 ps of
+insertion. The layout of record (run N3) has 415.0 ps and 66.9 ps at SS for
+core_clk, above both, and 286.4 ps and 47.1 ps at FF; the modem clocks have
+100.6 to 180.0 ps at SS. The Liberty views carry the measured insertion of each
+clock pin, and the chip's tree must be balanced to those figures. The switch, fade and AHB-Lite budgets count from the mean clock
 arrival at the block's port registers, so the chip's clock tree must reach the
 block's core_clk and hclk pins earlier than the switch's and the fabric's
 registers by the block's insertion, which its Liberty view gives. The modem ports
@@ -161,23 +164,58 @@ ports have 40% of their clock's period for input and output delay, which is
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed block into
-``build/bnd/views``:
+``make views`` builds the views from the final layout database into
+``build/bnd/views``. The timing views and constraints are each written in a
+layout tool session of their own, one corner and one mode a session, because with
+several corners loaded the fast view takes slow clock-to-output delays.
 
-- GDS of the block, merged with the cells (the kit's SRAM macros have no
-  layout and stay empty cells)
-- LEF abstract, with pins and blockages
-- Liberty timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
-  corner (FF), each written in a session of its own and without the input
-  drivers, which the chip times itself
-- gate-level netlist after routing, scan chains stitched
-- SPEF of the routed block (one extraction serves both corners, since the kit
-  has one set of rules)
-- the functional SDC as the layout reads it; ``constraints/`` holds both modes
+.. list-table::
+   :header-rows: 1
 
-The east-edge pin order is committed as ``handoff/bnd_east_pins.txt``, and
-``make lane-skew`` writes the per-lane skew report for the four modem ports
-(``build/chk_lay/lane_skew_SS.rpt`` and ``lane_skew_FF.rpt``).
+   * - File
+     - What it is, and how to read it
+   * - ``bnd.gds``
+     - the merged layout with fill, as sign-off reads it. The kit's SRAM and
+       register-file macros have no layout and stay empty cells, to be replaced
+       by the chip's own macro views.
+   * - ``bnd.lef``
+     - the abstract: the outline, every pin on its edge and layer as placed,
+       VDD and VSS on M9, and obstructions on M1 to M9 over the whole block.
+       The chip routes nothing over the block.
+   * - ``bnd_slow.lib``, ``bnd_fast.lib``
+     - timing models at SS (0.63 V, 100 C) and FF, from the extracted layout
+       in the functional mode. Inputs carry setup and hold checks against
+       their clock pin, outputs clock-to-output arcs, the clock pins their
+       insertion (max_clock_tree_path), and the forwarded clocks and transmit
+       lanes combinational arcs from laser_txc and eb_txc. They are written
+       without the input drivers of the block's own constraints, so the chip's
+       drivers are counted once. scan_en and scan_mode are held at 0 and have
+       no arcs.
+   * - ``bnd.v``, ``bnd.pwr.v``
+     - the final netlist with the scan chains stitched, without and with the
+       supply connections.
+   * - ``bnd_slow.spef``, ``bnd_fast.spef``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so both corners read the same extraction.
+   * - ``bnd.func.sdc``, ``bnd.shift.sdc``
+     - the constraints of each mode as the block was signed off with, written
+       out flat by pin, without set_driving_cell and set_load, for timing the
+       block flat inside the chip.
+   * - ``bnd_east_pins.txt``
+     - every east-edge pin, north to south, with its direction, layer and
+       rectangle in µm from the die's lower left corner.
+   * - ``bnd_lane_skew.txt``
+     - the lane-skew check of the four modem ports at SS and FF: every lane's
+       delay range against its clock's, the skew, the limit, and the worst lane
+       of each port.
+
+``make handoff-files`` copies the abstract, both Liberty views, the pin order
+and the lane-skew report into ``handoff/``, where they are committed, and
+sign-off compares them with a rebuild. ``make check-views`` reads the views
+against the layout and each other: the abstract's outline, pins and
+obstructions against the DEF, every port's checks and arcs in both Liberty files
+against its interface, FF faster than SS on every clock-to-output arc, and the
+chip-level constraints free of drivers and loads.
 
 The kit's SRAM models are typical only, so the SRAM paths in the block's timing
 views carry a 10% derate and are estimates, as are the macro powers.

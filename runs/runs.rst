@@ -590,3 +590,168 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 0
      - 
      - 2026-12-24-outline-63
+   * - B22
+     - ee613ad
+     - bench FAIL, 19 of 20 items (loss run: lost counter 19, expected 20, under the new arrival rule)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - B23
+     - 08cf294
+     - bench PASS, 20 of 20 items, the restart run's far-end power cycle among them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N1
+     - ee613ad, seed 1, 4 threads
+     - routed and extracted
+     - -102.0 (SS), -16.9 (FF)
+     - -37.9 placed
+     - 
+     - +14.1 (SS), +7.2 (FF)
+     - 0 at placement
+     - 102
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N2
+     - ee613ad, seed 2, 4 threads
+     - routed and extracted
+     - -53.4 (SS), +2.8 (FF)
+     - -45.7 placed
+     - 
+     - +8.1 (SS), +7.1 (FF)
+     - 0 at placement
+     - 54
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N3
+     - ee613ad, seed 3, 4 threads
+     - routed and extracted; layout of record
+     - -117.0 (SS), +3.9 (FF)
+     - -66.6 placed
+     - 
+     - -18.4 (SS), +5.3 (FF)
+     - 0 at placement
+     - 0
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N4
+     - ee613ad, seed 4, 4 threads
+     - routed and extracted
+     - -122.5 (SS), +7.7 (FF)
+     - -44.4 placed
+     - 
+     - -18.8 (SS), +3.0 (FF)
+     - 0 at placement
+     - 0
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N1b
+     - c8f1458
+     - ECO of N1 with the widened last round (taken back in bc3f645)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 158
+     - 
+     - 2026-12-24-seeds-and-views
+   * - N2b
+     - c8f1458
+     - ECO of N2 with the widened last round (taken back in bc3f645)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 145
+     - 
+     - 2026-12-24-seeds-and-views
+   * - T1
+     - ee613ad with a trial change, seed 3
+     - placement and global route, repairs at 20 area per period, closing reachable ends
+     - -106.0 at global route
+     - -48.0 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - T2
+     - ee613ad with two trial changes, seed 3
+     - placement, T1 and setup repair within reach
+     - 
+     - -64.5 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - T3
+     - N3 database
+     - the layout tool's repair on the routed database, three rounds
+     - -117.3 (SS)
+     - 
+     - 
+     - -18.4 (SS)
+     - 
+     - 0
+     - 
+     - 2026-12-24-seeds-and-views
+   * - V1
+     - 8fc2ba4 on A3
+     - make views check-views: one fault of the check's DEF reader, then PASS; two bad inputs fail it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - V2
+     - d033de9 on N3
+     - make views check-views PASS; hand-off files copied
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - K1
+     - c5ad18b on N3
+     - own checks: scan-shift, reset-x, idle-power (10.8%), release-bound (worst 11), pin-order, slvt (7.45%), outline (62.51%) PASS; lane-skew and clock-tree FAIL at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
+   * - Q1
+     - c5ad18b on N3
+     - equivalence check EQUIVALENT
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-seeds-and-views
