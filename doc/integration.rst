@@ -135,6 +135,13 @@ fakeram7_256x256, 3 mW for each FIFO macro and 2 mW for each other macro, which
 is 146 mW for the 36 macros at three contexts. These macro powers are assumed, not measured, so
 the drop figure is an estimate.
 
+Power of layout N3 (run K1: the bench's workload and idle windows simulated on
+the final netlist, with the extracted parasitics, at the 680 ps period): the
+standard cells take 35.41 mW under full load (sequential 12.44, combinational
+11.50, clock 11.47 mW) and 3.83 mW idle, 10.8% of full load. The kit's macro
+models add 167.2 mW under full load and 25.7 mW idle; those are the models'
+figures, not measurements.
+
 Test
 ----
 

@@ -755,3 +755,25 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-24-seeds-and-views
+   * - S12
+     - c5ad18b on N3
+     - whole sign-off --record: 16 checks pass, crossings fails only on a stale pending row; timing, ir and routing still running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-24-signoff-s12
+   * - C14
+     - fb6c45b
+     - CI from an empty clone and home folder: CI PASS; rebuilt N3 to the same final netlist
+     - -117.0 (SS), +3.9 (FF)
+     - 
+     - -6.4
+     - -18.4 (SS), +5.3 (FF)
+     - 0 at placement
+     - 0
+     - 
+     - 2026-12-24-signoff-s12
