@@ -757,7 +757,7 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 2026-12-24-seeds-and-views
    * - S12
      - c5ad18b on N3
-     - whole sign-off --record: 16 checks pass, crossings fails only on a stale pending row; timing, ir and routing still running when recorded
+     - whole sign-off --record: 17 checks pass, crossings fails only on a stale pending row, slack open (setup -107.0 ps at SS); clocks, electrical, ir, routing and the rest still running when recorded
      - 
      - 
      - 
