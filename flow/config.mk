@@ -126,6 +126,19 @@ ROUTE_ITERATIONS = 64
 ROUTE_TIME_LIMIT = 3000
 # Rounds of the ECO route that reroutes the nets with markers
 ECO_ROUNDS = 3
+# Threshold ECO on the routed database (flow/vt_eco.tcl): rounds of swaps, the SLVT share it may reach
+# (the requirements allow 25%), the setup margin at SS that the core clock's paths are swapped to, and the
+# hold margin at FF that the swaps to slower flavours aim at, where setup keeps ECO_SETUP_KEEP at SS. The
+# flow's extraction read setup 10 ps worse and hold at FF 6.7 ps better than sign-off on layout N3 (runs
+# N3 and S12), so the hold margin covers that difference with some room.
+ECO_VT_ROUNDS = 4
+ECO_SLVT_PCT = 20
+ECO_SETUP_MARGIN = 5
+ECO_HOLD_MARGIN = 10
+ECO_SETUP_KEEP = 40
+# The slew limit of the specification, and how far under it the ECO takes pins' drivers to SLVT
+ECO_SLEW_LIMIT = 320
+ECO_SLEW_MARGIN = 20
 
 # FINISH
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
