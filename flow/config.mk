@@ -65,6 +65,11 @@ STRAP6_PITCH = 5.4
 MESH_WIDTH = 1.6
 MESH_PITCH = 27.0
 STRAP7_WIDTH = 0.544
+# M7 straps stand at half the mesh pitch, so that a VDD and a VSS strap lie within 7 um of any point. At the
+# mesh pitch the VDD straps passed 10 to 14 um either side of the east FIFO column, and the drop at the laser
+# receive FIFO macros was 3.12% on VDD (limit 3%), 14 mV of it between the nearby cells and the macro's pins,
+# while the VSS strap over the column held VSS within its limit (sign-off run S12).
+STRAP7_PITCH = 13.5
 V6_CUT_PITCH = 0.34 0.08
 UPPER_CUT_PITCH = 0.114
 FIFO_MACRO = fakeregfile_128x64
@@ -83,7 +88,7 @@ PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
 PLACE_SLVT_REPAIR = 1
 PORT_BUFFER = BUFx4_ASAP7_75t_R
-PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|rst_)
+PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|sw_out_ready|rst_)
 # scan_en tree: the most loads of a buffer and the buffer cell, at each level from the SE pins up, the last
 # value serving every level above. Upper levels that took 16 buffers each left nets of up to 450 um, with
 # slews of 1.4 ns on a global route of the placed layout, and fanouts of 4 and 2 there kept them under 230 ps.
@@ -107,7 +112,10 @@ CTS_CLUSTER_DIAMETER = 40
 CTS_MAX_SKEW = 30
 # The core clock's root line, from its pin to the first branch, is routed at double width and spacing.
 TRUNK_CLOCK = core_clk
-HOLD_MARGIN = 5
+# Hold margin of the repairs at the tree and on global routes. The flow's extraction read hold at FF 6.7 ps
+# better than sign-off on layout N3 (runs N3 and S12: +5.3 against -1.35 ps in the packet store, whose
+# flop-to-flop paths have no cell that a threshold swap could slow).
+HOLD_MARGIN = 12
 # Hold windows of the receive lanes in the layout, narrower than the pins' 180 and 350 ps, so that hold repair
 # pads a lane towards its capture clock. Set from lane skew with SLVT lane buffers (runs L1 to L3, F4c to F4f).
 LASER_RX_AIM = 100

@@ -8,6 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps are the block's pins.
+# M7 straps join M6 to the mesh at half its pitch.
 # M6 and M8 run the same way, so M6 reaches the mesh through narrow M7 straps under the M9 straps. Stacked
 # vias from M6 straight to M9 left an M7 pad as wide as the M9 strap, over the deck's 0.64 um limit on M7
 # width (M7.W.2), and bar cuts 34 nm apart on V6 (V6.S.1-2-3, limit 45 nm): sign-off run S3.
@@ -16,7 +17,7 @@ add_pdn_stripe -grid core -layer M1 -width $env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M2 -width $env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid core -layer M5 -width $env(STRAP5_WIDTH) -pitch $env(STRAP5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $env(STRAP6_WIDTH) -pitch $env(STRAP6_PITCH) -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width $env(STRAP7_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $env(STRAP7_WIDTH) -pitch $env(STRAP7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $env(MESH_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $env(MESH_WIDTH) -pitch $env(MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -24,7 +24,8 @@ global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY)
 # Those keep the registers and inverters that stand at their pins. The transmit lanes and their forwarded
 # clocks get the same cell, so that they stay matched by structure, and the receive lanes' buffers join
 # their hold padding. Every port buffer is kept from repair, and the switch data inputs and the resets get
-# one too, since sign-off found 97 of them meeting logic at the pin (run S4). The buffers go in after
+# one too, since sign-off found 97 of them meeting logic at the pin (run S4), and so does sw_out_ready,
+# which meets the release unit's select logic at its pin (run S12). The buffers go in after
 # global placement, since with them in the netlist the placer put the windows in the east strip.
 set block [ord::get_db_block]
 set buffered 0
