@@ -28,7 +28,7 @@ export LANE_STRIP PIN_KEEPOUT MACRO_HALO_X MACRO_HALO_Y MACRO_STACK_GAP
 export RAIL_WIDTH STRAP5_WIDTH STRAP5_PITCH STRAP6_WIDTH STRAP6_PITCH STRAP7_WIDTH STRAP7_PITCH MESH_WIDTH MESH_PITCH V6_CUT_PITCH UPPER_CUT_PITCH FIFO_MACRO FIFO_STRAP5_PITCH
 export PLACE_DENSITY PLACE_SEED PLACE_DONT_USE PLACE_SLVT_REPAIR PORT_BUFFER PORT_BUFFER_PATTERN SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS CLOCK_PORTS SIGNAL_LAYERS CLOCK_LAYERS PLACE_PAD_PATTERN PLACE_PAD_SITES
 export TREE_CORNERS CLOCK_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TRUNK_CLOCK HOLD_MARGIN MAX_WIRE_LENGTH ROUTE_ITERATIONS ROUTE_TIME_LIMIT ECO_ROUNDS FILL_CELLS \
-  ECO_VT_ROUNDS ECO_SLVT_PCT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_SLEW_LIMIT ECO_SLEW_MARGIN \
+  ECO_VT_ROUNDS ECO_SLVT_PCT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_SLEW_LIMIT ECO_SLEW_MARGIN ECO_SIZE_ROUNDS ECO_SIZE_SLEW ECO_SKEW_BUFFER ECO_SKEW_STEPS ECO_SKEW_STEP_PS \
   LASER_RX_AIM EB_RX_AIM TX_SELECT_BUFFER TX_SELECT_STAGES
 export CONSTRAINTS_DIR = constraints
 export STORE_MACRO WINDOW_PATTERN
@@ -43,7 +43,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route eco vt_eco final handoff views handoff-files check-views signoff reports images equiv early check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco vt_eco size_eco final handoff views handoff-files check-views signoff reports images equiv early check-floorplan clean FORCE
 all: place reports images
 
 # SYNTHESIS
@@ -87,7 +87,8 @@ $(eval $(call layout_stage,cts,cts.tcl,$(BUILD)/5_place.odb,$(BUILD)/6_cts.odb,$
 $(eval $(call layout_stage,route,route.tcl,$(BUILD)/6_cts.odb,$(BUILD)/7_route.odb,$(ROUTE_SETTINGS),flow/lane_windows.tcl flow/lane_vt.tcl))
 $(eval $(call layout_stage,eco,eco.tcl,$(BUILD)/7_route.odb,$(BUILD)/7_eco.odb,$(ROUTE_SETTINGS) ECO_ROUNDS,flow/lane_windows.tcl))
 $(eval $(call layout_stage,vt_eco,vt_eco.tcl,$(BUILD)/7_eco.odb,$(BUILD)/7_vt_eco.odb,$(ROUTE_SETTINGS) ECO_VT_ROUNDS ECO_SLVT_PCT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_SLEW_LIMIT ECO_SLEW_MARGIN))
-$(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_vt_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
+$(eval $(call layout_stage,size_eco,size_eco.tcl,$(BUILD)/7_vt_eco.odb,$(BUILD)/7_size_eco.odb,$(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_SETUP_KEEP ECO_HOLD_MARGIN ECO_SIZE_ROUNDS ECO_SIZE_SLEW ECO_SKEW_BUFFER ECO_SKEW_STEPS ECO_SKEW_STEP_PS))
+$(eval $(call layout_stage,final,final.tcl,$(BUILD)/7_size_eco.odb,$(BUILD)/8_final.odb,$(FINAL_SETTINGS)))
 $(eval $(call layout_stage,handoff,handoff.tcl,$(BUILD)/8_final.odb,$(BUILD)/8_final.def,FILL_CELLS PLATFORM_DIR))
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -98,6 +99,7 @@ cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 vt_eco: $(BUILD)/7_vt_eco.odb
+size_eco: $(BUILD)/7_size_eco.odb
 final: $(BUILD)/8_final.odb
 handoff: $(BUILD)/8_final.def
 
