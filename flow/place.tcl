@@ -48,6 +48,47 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $buffered"
 
+# TRANSMIT OUTPUT CELLS AT THEIR PINS
+# A transmit lane and its forwarded clock are matched by structure: one output cell and one port buffer
+# each. In layout N3 the global placement left some laser output cells and the forwarded clock's port
+# buffer away from their pins: laser_tx_clk's buffer drove 27.7 fF where the pin's load is 10 fF, and the
+# repairs put chains of up to four inverters behind 68 of the 133 laser output cells, so that lanes
+# spread over 120 ps at the pins and missed output setup and hold (sign-off run S12). Each port buffer of
+# the transmit ports now stands at its pin and its output cell (with its select inverter) beside it, all
+# kept from repair with the wire between cell and buffer, so that no repair lengthens one lane against the others. Legalisation moves them
+# to the nearest free sites.
+set tx_moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp $env(TX_PORT_PATTERN) [$bterm getName]]} continue
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set lane_net [[$buffer findITerm A] getNet]
+  set cell [[$lane_net getFirstOutput] getInst]
+  if {![regexp {u_(out|clock_out)\.u_mux$} [$cell getName]]} {
+    error "[$bterm getName]: the port buffer's driver [$cell getName] is no output cell"
+  }
+  set core [$block getCoreArea]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+  set x_buffer [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set x_cell [expr {$x_buffer - [[$cell getMaster] getWidth]}]
+  if {[$pin_box xMin] < [$core xMin] + 1000} {
+    set x_buffer [$core xMin]
+    set x_cell [expr {$x_buffer + [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $x_buffer $y
+  $cell setLocation $x_cell $y
+  $cell setDoNotTouch 1
+  # The output cell's select inverter, where it has one, stands beside it too
+  set inverter [$block findInst [regsub {u_mux$} [$cell getName] u_inv]]
+  if {$inverter ne "NULL"} {
+    $inverter setLocation [expr {$x_cell - [[$inverter getMaster] getWidth]}] $y
+    $inverter setDoNotTouch 1
+  }
+  $lane_net setDoNotTouch 1
+  incr tx_moved
+}
+puts "transmit output cells at their pins: $tx_moved"
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
