@@ -55,8 +55,8 @@ puts "port buffers: $buffered"
 # repairs put chains of up to four inverters behind 68 of the 133 laser output cells, so that lanes
 # spread over 120 ps at the pins and missed output setup and hold (sign-off run S12). Each port buffer of
 # the transmit ports now stands at its pin and its output cell (with its select inverter) beside it, all
-# kept from repair with the wire between cell and buffer, so that no repair lengthens one lane against the others. Legalisation moves them
-# to the nearest free sites.
+# kept from repair with the wire between cell and buffer, so that no repair lengthens one lane against
+# the others. Legalisation moves them to the nearest free sites.
 set tx_moved 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp $env(TX_PORT_PATTERN) [$bterm getName]]} continue
