@@ -58,14 +58,38 @@ puts "port buffers: $buffered"
 # kept from repair with the wire between cell and buffer, so that no repair lengthens one lane against
 # the others. Legalisation moves them to the nearest free sites.
 set tx_moved 0
+set tx_unchained 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || ![regexp $env(TX_PORT_PATTERN) [$bterm getName]]} continue
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  # The timing-driven placement may already have put buffers or inverter pairs between the output cell and
+  # the port buffer. They are taken out, so that the output cell drives the port buffer alone.
+  set chain {}
+  set inverters 0
   set lane_net [[$buffer findITerm A] getNet]
   set cell [[$lane_net getFirstOutput] getInst]
-  if {![regexp {u_(out|clock_out)\.u_mux$} [$cell getName]]} {
-    error "[$bterm getName]: the port buffer's driver [$cell getName] is no output cell"
+  while {![regexp {u_(out|clock_out)\.u_mux$} [$cell getName]]} {
+    set master [[$cell getMaster] getName]
+    if {[llength [$lane_net getITerms]] != 2 || ![regexp {^(BUF|INV)} $master]} {
+      error "[$bterm getName]: [$cell getName] ($master) stands between the output cell and the port buffer"
+    }
+    if {[string match INV* $master]} { incr inverters }
+    lappend chain $cell
+    set lane_net [[$cell findITerm A] getNet]
+    set cell [[$lane_net getFirstOutput] getInst]
+  }
+  if {$inverters % 2} { error "[$bterm getName]: an odd number of inverters behind the output cell" }
+  if {[llength $chain]} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    foreach link $chain {
+      set out [[$link findITerm Y] getNet]
+      odb::dbInst_destroy $link
+      odb::dbNet_destroy $out
+    }
+    $input connect $lane_net
+    incr tx_unchained [llength $chain]
   }
   set core [$block getCoreArea]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
@@ -87,7 +111,7 @@ foreach bterm [$block getBTerms] {
   $lane_net setDoNotTouch 1
   incr tx_moved
 }
-puts "transmit output cells at their pins: $tx_moved"
+puts "transmit output cells at their pins: $tx_moved, with $tx_unchained buffers and inverters taken from between cell and port buffer"
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
