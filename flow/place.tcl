@@ -82,6 +82,7 @@ foreach bterm [$block getBTerms] {
   if {$inverters % 2} { error "[$bterm getName]: an odd number of inverters behind the output cell" }
   if {[llength $chain]} {
     set input [$buffer findITerm A]
+    $buffer setDoNotTouch 0
     $input disconnect
     foreach link $chain {
       set out [[$link findITerm Y] getNet]
@@ -89,6 +90,7 @@ foreach bterm [$block getBTerms] {
       odb::dbNet_destroy $out
     }
     $input connect $lane_net
+    $buffer setDoNotTouch 1
     incr tx_unchained [llength $chain]
   }
   set core [$block getCoreArea]
