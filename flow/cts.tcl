@@ -56,6 +56,16 @@ foreach unit {u_eb_tx} {
     dict lappend loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }
   if {![dict size $loads]} { error "no output cell selects found in $unit" }
+  # The output cells are kept from repair since placement; the buffers in front of their selects are the
+  # structure's own, so the cells are freed while they go in.
+  set kept {}
+  foreach pin [concat {*}[dict values $loads]] {
+    set inst [sta::sta_to_db_inst [get_property [get_pins $pin] instance]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
   set stage 0
   dict for {net pins} $loads {
     for {set delay 0} {$delay < $env(TX_SELECT_STAGES)} {incr delay} {
@@ -64,6 +74,7 @@ foreach unit {u_eb_tx} {
       incr stage
     }
   }
+  foreach inst $kept { $inst setDoNotTouch 1 }
   puts "$unit: [llength [concat {*}[dict values $loads]]] select pins behind [dict size $loads] leaf nets, $env(TX_SELECT_STAGES) buffers each"
 }
 
