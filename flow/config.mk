@@ -158,6 +158,8 @@ ECO_SIZE_SLEW = 80
 ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_SL
 ECO_SKEW_STEPS = 3
 ECO_SKEW_STEP_PS = 25
+# The sizing ECO is taken back where the core clock's worst slack after its route is this much worse (ps)
+ECO_SIZE_KEEP = 1
 
 # FINISH
 FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -98,6 +98,7 @@ proc summary {label} {
 
 extract_corners $stem
 summary "before"
+set before_worst [worst_core]
 set log [open $reports/size_eco.rpt w]
 puts $log "# Cells resized by the sizing ECO, written by flow/size_eco.tcl: round, cell, from, to, output slew (ps)"
 
@@ -231,6 +232,16 @@ if {[dict size $resized]} {
   global_connect
   extract_corners $stem
   summary "after the route"
+  # A round that ends worse than it began is taken back: the route around the changed nets can detour a
+  # long net (on layout N6 one such net cost a window's state flop 62 ps, and the core clock went from
+  # -13.1 to -36.9 ps). The stage then hands on its input unchanged.
+  set after [worst_core]
+  if {$after < $before_worst - $env(ECO_SIZE_KEEP)} {
+    puts [format "sizing ECO taken back: core_clk %.1f ps after the route against %.1f ps before" $after $before_worst]
+    file delete $stem.eco.spef
+    file copy -force $env(STAGE_INPUT) $env(STAGE_OUTPUT)
+    exit 0
+  }
 } else {
   global_route -end_incremental
 }
