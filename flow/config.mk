@@ -78,11 +78,11 @@ FIFO_STRAP5_PITCH = 1.8
 # PLACEMENT
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
-# The placer's seed moves the placed core clock by tens of ps. At the 63% outline, on the netlist of record
-# at 4 threads, seeds 1 to 4 placed core_clk at -37.9, -45.7, -66.6 and -44.4 ps (runs N1 to N4); seeds 3
-# and 4 routed with no marker and seeds 1 and 2 did not, and seed 3 is kept as the clean route with the
-# better routed slack.
-PLACE_SEED = 3
+# The placer's seed moves the layout by tens of ps. On this flow (transmit cells at their pins, M7 at half
+# the mesh pitch, both ECO stages) seeds 1, 2 and 3 routed with no marker left and reached -36.9, -33.9
+# and -62.8 ps of setup at SS after the ECO stages (runs N6a to N6c); seed 1 is kept for its laser transmit
+# lanes (78.2 ps, limit 90) and core clock tree (skew 48.2 ps), where seed 2's lanes missed.
+PLACE_SEED = 1
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
