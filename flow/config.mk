@@ -79,10 +79,11 @@ FIFO_STRAP5_PITCH = 1.8
 # The density is low on purpose: the windows' wiring, not their cells, sets the room that they need.
 PLACE_DENSITY = 0.30
 # The placer's seed moves the layout by tens of ps. On this flow (transmit cells at their pins, M7 at half
-# the mesh pitch, both ECO stages) seeds 1, 2 and 3 routed with no marker left and reached -36.9, -33.9
-# and -62.8 ps of setup at SS after the ECO stages (runs N6a to N6c); seed 1 is kept for its laser transmit
-# lanes (78.2 ps, limit 90) and core clock tree (skew 48.2 ps), where seed 2's lanes missed.
-PLACE_SEED = 1
+# the mesh pitch, both ECO stages) seeds 2, 3 and 4 placed core_clk at -51.0, -121.0 and -27.2 ps (seed
+# 1's placed report was not kept); all four routed with no marker left, and after the ECO stages they
+# reached -36.9, -33.9, -62.8 and -15.1 ps of setup at SS (runs N6a to N6d). Seed 4 is kept: the best setup, the only placed core clock within the target, and
+# laser lanes of 65.1 ps (receive) and 70.8 ps (transmit) at SS.
+PLACE_SEED = 4
 PLACE_PAD_PATTERN = ^(u_rx_path|u_laser_rx|u_eb_rx)\.
 PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
