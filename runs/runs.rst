@@ -777,3 +777,124 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 0
      - 
      - 2026-12-24-signoff-s12
+   * - S13
+     - 33f851a on N3
+     - whole sign-off --record on N3: see its record for the checks that had reported when it was recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N3e
+     - 75fe044 and 13a6dd3 on N3
+     - threshold and sizing ECO stages on N3's routed database
+     - -43.5 (SS), +3.9 (FF)
+     - -43.5
+     - -1.2
+     - -18.4 (SS), +5.5 (FF)
+     - 
+     - 0
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N5
+     - 0797f1c, seed 3
+     - M7 at half pitch, sw_out_ready buffer, hold margin 12 ps, threshold ECO
+     - -65.3 (SS), -8.7 (FF)
+     - -85.6 placed; -58.5 routed
+     - -4.3
+     - -3.7 (SS), +1.7 (FF)
+     - 
+     - 0 after ECO route
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N6a
+     - n6 flow, seed 1
+     - transmit cells at their pins, both ECO stages
+     - -36.9 (SS), +16.4 (FF)
+     - -36.9
+     - -1.5
+     - +3.8 (SS), +10.0 (FF)
+     - 
+     - 0 after three ECO rounds
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N6b
+     - n6 flow, seed 2
+     - as N6a
+     - -33.9 (SS), +14.1 (FF)
+     - -51.0 placed; -13.3 routed
+     - -3.6
+     - +2.7 (SS), +10.1 (FF)
+     - 
+     - 0
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N6c
+     - n6 flow, seed 3
+     - as N6a
+     - -62.8 (SS), +15.5 (FF)
+     - -121.0 placed; -62.8 routed
+     - -3.0
+     - +15.1 (SS), +4.2 (FF)
+     - 
+     - 0 after one ECO round
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N6d
+     - n6 flow, seed 4 (layout of record)
+     - as N6a
+     - -15.1 (SS), +25.5 (FF)
+     - -27.2 placed; -15.1 routed
+     - -0.52
+     - +13.1 (SS), +6.3 (FF)
+     - 
+     - 0
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N6t
+     - N6c placement
+     - tree clusters of 40 sinks within 60 um
+     - -68.0 (SS), +20.9 (FF)
+     - -68.0
+     - -2.8
+     - +16.1 (SS), +7.3 (FF)
+     - 
+     - 0 after one ECO round
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - N7
+     - n6 flow with M7 at the mesh pitch, seed 3
+     - N3's grid and global placement with the other changes
+     - -29.6 (SS)
+     - -55.9 placed; -16.7 routed
+     - 
+     - +19.4 (SS), +3.3 (FF)
+     - 
+     - 0
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - K2
+     - N6d
+     - own checks: see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-eco-and-transmit-pins
+   * - S14
+     - N6d
+     - signoff run --only slack,electrical: see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-eco-and-transmit-pins
