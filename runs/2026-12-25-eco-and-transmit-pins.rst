@@ -210,3 +210,5 @@ On the final database and netlist of N6d:
 - check-views: PASS; ``make handoff-files`` copied N6d's views to ``handoff/``.
 - equivalence (``make equiv``): EQUIVALENT with scan_en held at 0.
 - release-bound reads the RTL, which is unchanged since K1 (worst 11, 10 and 10 cycles); not rerun.
+
+Run S15 (``signoff run --only rebuilt`` on N6d): PASS, 5 of 5 hand-off files equal to those just built.

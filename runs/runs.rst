@@ -898,3 +898,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-25-eco-and-transmit-pins
+   * - S15
+     - N6d
+     - signoff run --only rebuilt: 5 of 5 hand-off files equal to a rebuild
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-eco-and-transmit-pins
