@@ -212,3 +212,57 @@ On the final database and netlist of N6d:
 - release-bound reads the RTL, which is unchanged since K1 (worst 11, 10 and 10 cycles); not rerun.
 
 Run S15 (``signoff run --only rebuilt`` on N6d): PASS, 5 of 5 hand-off files equal to those just built.
+
+Sign-off run S13 on N3
+----------------------
+
+``signoff run signoff/bnd.toml --record -j 8`` on layout N3 at commit 33f851a, the whole sign-off that
+S12 had not finished. Lines of its report, as far as it had come when this record was written:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock, rebuilt (5 of 5), size, design, structure, equiv, bench (20 of 20), coverage, crossings
+         (11 of 11), placement, grid, gatesim (24 of 24), mutants, rtl, drc, lvs, parasitics, corners,
+         macros, power, exceptions (3 of 3), clocks (40 of 40), constrained (19 of 19), sdc (25 of 25)
+   N/A   antenna      the kit has no antenna rules
+   OPEN  electrical   10 of 13 items passed
+         fail slew/func/SS: 20 pins over; worst _110444_/A1 0.3752 ns (at most 0.32)
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: sw_out_ready
+   OPEN  slack        36 of 42 items passed
+         fail setup/func/SS: -0.10703 ns, u_rx_path.u_arrival.b_same_ctx to
+           u_rx_path.g_window[2].u_window.empty; 281 of 43410 endpoints miss
+         fail output_setup/func/SS: -0.02946 ns, laser_txc to laser_tx_ctl[3]
+         fail output_hold/func/SS: -0.015475 ns, laser_txc to laser_tx_data[27]
+         fail hold/func/FF and hold/shift/FF: -0.00135 ns, u_pkt_store.u_ch2.rd_q[52] to spine_q[52]
+
+crossings now passes, without the stale row that failed it in S12. Electrical and slack read what S12
+read on the same layout. clocks, sdc, constrained and exceptions pass on N3 for the first
+time in a whole run (the exceptions check notes the multicycle and false paths inside one clock that
+need the project's proof or assertion, as in earlier runs). The run was stopped after 5 h 20 min,
+before ir, routing, levels, goals, faults and record had reported, so runs/signoff.csv was not
+written; the layout of record had moved on to N6d by then.
+
+Sign-off run S14 on N6d
+-----------------------
+
+``signoff run signoff/bnd.toml --only slack,electrical -j 3`` on N6d (every mode and corner of those two
+checks):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: sw_in_valid
+   OPEN  slack        38 of 42 items passed
+         fail setup/func/SS: -0.025376 ns, u_rx_path.read_slot[0] to u_rx_path.g_window[0].u_window.empty;
+           12 of 43410 endpoints miss, by 0.07722 ns in all
+         fail output_setup/func/SS: -0.004421 ns, laser_txc to laser_tx_data[44]; 47 of 520 endpoints miss
+         fail hold/func/FF and hold/shift/FF: -8.5e-05 ns, u_rx_path.g_window[1].u_window.hits[35] to
+           u_rx_path.u_arrival.b_arrived_block[13]/SI; 1 endpoint
+   SIGNOFF PARTIAL
+
+Against S12 and S13 on N3: setup at SS from -107.0 ps on 281 endpoints to -25.4 ps on 12, laser transmit
+output setup from -29.5 to -4.4 ps, output hold at SS (-15.5 ps on N3) and slew (20 pins up to 375 ps on
+N3) now met, hold at FF from -1.35 ps on 3 endpoints to -0.085 ps on one scan input, and the missing
+port buffer moved from sw_out_ready (now buffered) to sw_in_valid. Sign-off read setup at SS 10 ps worse
+than the flow's extraction here (-25.4 against -15.1 ps), where on N3 it read 10 ps better.
