@@ -266,3 +266,14 @@ output setup from -29.5 to -4.4 ps, output hold at SS (-15.5 ps on N3) and slew 
 N3) now met, hold at FF from -1.35 ps on 3 endpoints to -0.085 ps on one scan input, and the missing
 port buffer moved from sw_out_ready (now buffered) to sw_in_valid. Sign-off read setup at SS 10 ps worse
 than the flow's extraction here (-25.4 against -15.1 ps), where on N3 it read 10 ps better.
+
+CI
+--
+
+Run C15 (``.ci/run`` on commit a45cc55, in a fresh clone) was started under ``env -i`` with only PATH
+and HOME, which also cleared the machine's path of the flow installation: its signoff step passed
+(design, bench, mutants and coverage) and every flow step failed at synthesis, unable to read the kit's
+Liberty. It was not repeated for lack of time. On N6d's own build, ``make check-floorplan`` (PASS),
+``make early`` (5 checks pass) and ``make equiv`` (EQUIVALENT) were run by hand; the slack and router
+steps of CI read place.rpt, final.rpt and the ECO logs, whose negative figures stand in
+``signoff/pending``.

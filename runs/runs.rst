@@ -909,3 +909,14 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-25-eco-and-transmit-pins
+   * - C15
+     - a45cc55
+     - .ci/run from a fresh clone with the whole environment cleared: the signoff step passed; the flow steps failed on the missing path of the flow installation (the harness, not repeated)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-eco-and-transmit-pins
