@@ -24,8 +24,11 @@ estimate_parasitics -placement
 set report [open $out/place.rpt w]
 puts $report [format "cells %d (scan flops %d, clock gates %d), LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells $scan $gates \
   [expr {100.0 * $vt(L) / $cells}] [expr {100.0 * $vt(R) / $cells}] [expr {100.0 * $vt(SL) / $cells}]]
-puts $report [format "setup wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-puts $report [format "hold wns %.1f ps" [sta::worst_slack -min]]
+# The stage reads one corner, which labels the figures
+foreach {kind bound} {setup -max hold -min} {
+  puts $report [format "%s %s wns %.1f ps tns %.1f ps" $corners $kind [sta::worst_slack $bound] \
+    [sta::total_negative_slack $bound]]
+}
 with_output_to_variable worst {report_checks -path_delay max -group_path_count 1 -format end}
 puts $report $worst
 close $report

@@ -228,7 +228,7 @@ if {[dict size $resized]} {
   detailed_route -output_drc $reports/size_eco_drc.rpt -droute_end_iter $env(ROUTE_ITERATIONS) \
     -droute_time_limit $env(ROUTE_TIME_LIMIT)
   set markers [finish_route]
-  puts "router violations left: $markers"
+  puts "sizing ECO route: $markers markers"
   global_connect
   extract_corners $stem
   summary "after the route"
@@ -242,6 +242,7 @@ if {[dict size $resized]} {
     file copy -force $env(STAGE_INPUT) $env(STAGE_OUTPUT)
     exit 0
   }
+  puts "router violations left: $markers"
 } else {
   global_route -end_incremental
 }
