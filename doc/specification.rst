@@ -636,7 +636,10 @@ At full laser rate, 5 µs of path skew keeps 3,472 packets waiting for their
 slower E-band neighbours, against 4096 cells, which leaves 624. The store holds
 5.9 µs of laser traffic, or 4.7 µs of both links together. A single context
 holds 512 packets, 0.74 µs at full laser rate, so 5 µs of skew needs the
-traffic spread over at least seven contexts.
+traffic spread over at least seven contexts. The block as built has three (see
+Sizing). With both links at full rate (0.590 packets per core cycle) spread
+evenly over them, a window spans 2,603 cycles, so the block holds about 1.77 µs
+of path skew, and misses the 5 µs of the requirements.
 
 TIMEOUT must be longer than the largest path skew, or the slower copy arrives
 after its entry was skipped, and after a fallen-behind expiry a late copy could
