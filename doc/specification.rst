@@ -162,9 +162,9 @@ The receiver writes only valid words into its FIFO, with group start, a parity
 flag and the toggle in a flop column beside the FIFO macro. The deframer works
 on the following rules:
 
-- A word with group start and good parity begins a new group. Partial bits
-  left from the previous group are dropped without a count, because after a
-  flush they are padding.
+- A word with group start and good parity begins a new group, whatever its
+  toggle. Partial bits left from the previous group are dropped without a
+  count, because after a flush they are padding.
 - A word with a parity error, or whose toggle equals the previous word's (a
   lost or repeated word), puts the deframer into hunt. In hunt it discards every
   word until one with group start, which ends the hunt and begins a group. A
@@ -186,7 +186,9 @@ Transmit
 
 sw_in_ready is a flop that is high when the holding register has a free entry,
 so no input reaches it in the same cycle (R4). A packet with a context of
-CONTEXTS or more is accepted, dropped and counted.
+CONTEXTS or more is accepted, dropped and counted. It is dropped when it reaches
+the head of the holding register, even while no path is usable, and takes no
+scheduling decision, so the deficits do not move.
 
 A path is usable while its transmit enable (CTRL) is set, its transmit side is
 out of reset and its weight is not 0. The scheduler uses smooth weighted round
@@ -236,7 +238,8 @@ Each context has a window of 512 entries, indexed by seq mod 512, with an
 arrived bit (A) and a duplicate bit (D) per entry in flops. A is set when the
 first copy is kept and cleared when the pointer passes the entry. D is set when
 the first copy carried dup, and cleared by its second copy or when the entry is
-skipped. Each entry also has a descriptor in SRAM.
+skipped, and in every entry when a re-base sweep ends or the fallen-behind
+timer expires. Each entry also has a descriptor in SRAM.
 
 .. list-table:: Descriptor (34 bits)
    :header-rows: 1
@@ -483,7 +486,8 @@ A re-base must neither leak the old window's cells nor deliver old packets
 under new numbers (case 4). The context first sweeps its old window as if every
 gap had timed out at once, releasing every stored entry in order and counting
 the gaps as lost. Its arrivals are dropped and counted as restart drops
-meanwhile, including the one that started the sweep. When the window and the
+meanwhile, including the one that started the sweep. A re-base sweep stops a
+running fallen-behind timer. When the window and the
 release queue are empty the context becomes unsynchronised with the new epoch,
 and its next arrival that is not older becomes the pointer. Every cell of the
 old window is freed by its read, so the free count returns to 4096 when the
