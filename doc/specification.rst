@@ -936,17 +936,15 @@ cycle of a transfer between clocks.
 Floorplan
 ---------
 
-The synthesized netlist has 14,000 µm² of standard cells (scan flops counted)
-and 51,152 µm² of macros. The outline is sized at 45% of that area, a 1.6 to 1
-rectangle of 303 by 484 µm with the long edges east and west. Placement
-repair, the clock trees and hold buffers add about four points, so the routed
-block sits near 49%. We first sized the outline at 63%, as the requirements
-ask, but global routing then overflowed by 180,000 to 320,000 tracks in the
-arrival region (runs V1 to V12). At 52% global routing passed, but the detailed
-router could not close: the placer kept the three reorder windows along the
-east strip, whose vertical tracks their wiring filled. At 45% with a placement
-density of 0.30 the windows go to the south band and the route converges (runs
-V13 to V37 and F2). The 63% target stays open until the windows need less wire.
+The core is a 1.6 to 1 rectangle of 262.98 by 420.66 µm with the long edges
+east and west, inside a margin of 1.08 µm. It was sized for the frozen
+netlist's standard cells (scan flops counted) and 51,152 µm² of macros at the
+63% that the requirements ask, and the flow holds it fixed, so that the modem
+FIFO column does not move with every synthesis. With its clock trees and hold
+buffers, layout N6d fills 62.51% of the core (run K2). Earlier netlists
+overflowed global routing at 63% in the arrival region (runs V3 to V12). At
+this outline the global route after placement has no overflow (run A1), and
+layout N6d routes with no router marker.
 
 ::
 
@@ -962,8 +960,9 @@ V13 to V37 and F2). The 63% target stays open until the windows need less wire.
           west              south pins: fade, AHB, test           east
 
 The north band is 336 µm tall, four banks or ten FIFO macros high, and leaves
-a south band of 145 µm under the store for the transmit path, the registers,
-the link macros and the reorder windows. Its width budget, west to east:
+a south band of 83.16 µm under the store (41.11 µm below the link macros) for
+the transmit path, the registers, the link macros and the reorder windows. Its
+width budget, west to east:
 
 .. list-table::
    :header-rows: 1
@@ -971,17 +970,17 @@ the link macros and the reorder windows. Its width budget, west to east:
    * - Strip
      - Width (µm)
    * - release and sw_out
-     - 14.1
-   * - store: four bank columns of 33.25 and two channels of 14.1
-     - 161.2
+     - 14.11
+   * - store: four bank columns of 33.25 and two channels of 14.11
+     - 161.22
    * - descriptors: one column of 8.93, pins east
-     - 8.9
+     - 8.93
    * - deframers, arrival and allocator
-     - 94.1
-   * - FIFO column of 8.36 and lane strip of 14.1
-     - 22.5
+     - 56.14
+   * - FIFO column of 8.36 and lane strip of 14.22
+     - 22.58
    * - Total
-     - 300.9
+     - 262.98
 
 - Every macro has its pins on one long edge. Columns A and C are mirrored, so
   that A and B face channel 1 and C and D face channel 2. Banks in a column
@@ -1002,8 +1001,8 @@ the link macros and the reorder windows. Its width budget, west to east:
   store, because small changes to the netlist can move the windows back into
   the east strip, which then does not route. The port buffers are inserted
   after global placement for that reason.
-- The west edge carries 526 pins over 450 µm and the east edge about 410, so
-  pins are 0.8 µm or more apart, many times the 48 nm M4 track pitch.
+- The west edge carries 526 pins over 421 µm and the east edge 410, so pins
+  are 0.78 µm or more apart, many times the 48 nm M4 track pitch.
 - The scripts find the macros by query and place them at computed coordinates.
 
 Clock trees, power and Vt
@@ -1015,8 +1014,8 @@ Clock trees, power and Vt
   the gates, and skew at most 60 ps, at SS and FF, over every core_clk sink.
 - Each receive lane's pin-to-flop delay must match its clock's within 50 ps
   (laser) or 80 ps (E-band) at SS and FF. The layout aims at this with input
-  windows narrower than the pins' (35 ps and 90 ps of hold in place of 180 and
-  350), so that hold repair pads a lane that leads its clock. Sign-off reads
+  windows narrower than the pins' (100 ps of hold on both links in place of 180
+  and 350), so that hold repair pads a lane that leads its clock. Sign-off reads
   the specification's windows.
 - A transmit lane and its forwarded clock pass through the same output cell
   type. An E-band lane's launch flop changes on the edge that its cell
@@ -1026,12 +1025,14 @@ Clock trees, power and Vt
   it and needs no such delay. A delay at the laser selects comes out of the
   hold margin of the cells' data checks (section on port budgets). Every modem
   tree has at most 380 ps of insertion.
-- Rails are on M1 and M2, straps on M5 and M6, the mesh on M8 and M9, and a grid
-  on M4 reaches the SRAM pins. Signals stay on M1 to M7. Static IR drop is at
-  most 3% on each rail with the macro powers that the requirements assume
-  (166 mW for the macros, an estimate).
+- Rails are on M1 and M2, straps on M5, M6 and M7, the mesh on M8 and M9, and
+  a grid on M4 reaches the SRAM pins. Signals stay on M1 to M7. Static IR drop
+  is at most 3% on each rail with the macro powers that the requirements assume
+  (146 mW for the 36 macros, an estimate).
 - Cells are RVT, LVT and SLVT, with SLVT at most 25% of cells. Flops are LVT,
-  clock buffers SLVT, and data cells LVT and RVT.
+  clock buffers SLVT, and data cells LVT and RVT, except the receive lanes'
+  buffers and the cells that setup repair and the threshold ECO take to SLVT.
+  Layout N6d has 7.67% SLVT cells (run K2).
 - Clock gates on every pipeline register by its valid, and on each 64-entry
   window group by its write enables, keep idle power within 15% of full load.
   Idle links send no valid words and hold their lanes, so nothing behind them
