@@ -19,7 +19,10 @@ Conventions
   of that domain in which its synchronised reset is low.
 - Where a reset is taken into another domain (the other side of a modem FIFO,
   the configuration and counter handshakes), that domain sees it, and its
-  release, two or three of its own edges later (three or four into core_clk).
+  release, two or three of its own edges after the reset changes in its own
+  domain (three or four into core_clk). For rst_core_n that is the core's
+  synchronised reset, which is released two or three core_clk edges after the
+  pin.
 - Budgets are at the pins. Input and output delays count from the mean arrival
   of the port's clock at its port registers, except on the modem ports, which
   are timed against their own clock pin. Every input is driven by a
@@ -219,9 +222,10 @@ AHB-Lite (south edge)
 
 A transfer starts at an edge with hsel, hready and htrans[1] high. Every access
 acts on the whole 32-bit word at haddr[11:2], and haddr[1:0] and hsize are not
-decoded. A read or write of ID, PARAMS, CTRL, TIMEOUT, EPOCH or THRESH ends
-with no wait state, except that a write waits while a configuration transfer is
-in flight. A read of COUNT or SKEW waits for its snapshot. The request crosses
+decoded. A read of ID, PARAMS, CTRL, TIMEOUT, EPOCH or THRESH ends with no
+wait state. A write of CTRL, TIMEOUT or THRESH waits while a configuration
+transfer is owed or in flight and starts a transfer. Other writes never wait.
+A read of COUNT or SKEW waits for its snapshot. The request crosses
 into core_clk, the counter is selected in one core_clk cycle and captured in
 the next, and the acknowledge crosses back. Every wait ends within 8 hclk
 cycles. An ERROR response takes two cycles, the first with hreadyout low and
@@ -376,8 +380,9 @@ the same on both links:
 
 On the laser, ctl[0], ctl[1] and ctl[3] are equal in both phases of a word. The
 receiver uses the rising-edge copies and checks the parity of both phases. The
-word toggle is 0 on the first valid word after a transmit reset and flips on
-every later valid word. An idle transmitter sends ctl[0] low and holds every
+word toggle is 0 on the first valid word after a transmit reset or a core
+reset, which also carries group start, and flips on every later valid word. An
+idle transmitter sends ctl[0] low and holds every
 other lane at its last value. The receiver takes only words with ctl[0] high.
 
 Test (south edge)
@@ -473,8 +478,10 @@ with an OKAY response, except while the core is in reset (below).
      - COUNT[c, k]
      - RO
      - 0
-     - [31:0] event counter k of context c, c < 9, k < 7 (0 for
-       c >= CONTEXTS)
+     - [31:0] event counter k of context c, c < 9, k < 7. Every word from
+       0x100 to 0x248 is read as a counter (a snapshot wait, or ERROR while
+       the core is in reset), and reads 0 where no counter is listed (k = 7,
+       or c >= CONTEXTS).
    * - 0x220 + 4k
      - COUNT[k]
      - RO
@@ -485,13 +492,13 @@ with an OKAY response, except while the core is in reset (below).
      - RO
      - 0
      - [15:0] path skew of context c at its last second copy, in core_clk
-       cycles
+       cycles, c < CONTEXTS. The address is unmapped for c >= CONTEXTS.
 
 CTRL, TIMEOUT and THRESH are reset by hresetn alone. EPOCH is cleared by
 hresetn alone and counts every release of the core's reset that hclk sees. The
 counters and SKEW live in core_clk and are cleared by rst_core_n alone. A
-counter wraps at 2^32. SKEW[c] is the difference of the two copies' arrival
-cycles, modulo 2^16.
+counter wraps at 2^32. SKEW[c] is the second copy's arrival cycle less the
+first copy's, modulo 2^16.
 
 .. list-table:: Counters of context c
    :header-rows: 1
@@ -532,19 +539,19 @@ cycles, modulo 2^16.
    * - 5
      - packet on sw_in with a context of CONTEXTS or more
    * - 6
-     - frame sent on the laser
+     - frame handed to the laser gearbox
    * - 7
-     - frame sent on E-band
+     - frame handed to the E-band gearbox
    * - 8
-     - packet sent on both paths
+     - packet handed to both gearboxes
    * - 9
      - laser word lost to a full receive FIFO
    * - 10
      - E-band word lost to a full receive FIFO
 
 Configuration reaches the core by a handshake that carries CTRL, TIMEOUT, every
-THRESH and EPOCH together. A transfer starts after every register write and when
-either side of the handshake leaves reset. After its own reset the core requests
+THRESH and EPOCH together. A transfer starts after every write of CTRL, TIMEOUT
+or THRESH and when either side of the handshake leaves reset. After its own reset the core requests
 a transfer, and the first transfer that starts once hclk has seen the request
 is the answer. The answer carries EPOCH plus one, and EPOCH reads the new value
 from the hclk edge at which the answer starts. The core applies each transfer
@@ -604,7 +611,7 @@ Where requests meet
        packets to that path, and frames already in its gearbox and FIFO are
        still sent. Frames of a link whose receive enable is 0 are taken by the
        arrival stage and ignored. Only the link's frame counters count them.
-   * - Two writes in a row
+   * - Two writes of CTRL, TIMEOUT or THRESH in a row
      - The second waits (hreadyout low) until the first one's transfer has
        reached the core, so each value takes effect in write order.
    * - A fade update during a scheduling decision
@@ -644,20 +651,21 @@ First access after each reset
        sw_in_ready, and the answer starts once it has reached the core. Until
        hclk sees the release, an AHB write or a read of COUNT or SKEW gets an
        ERROR response and changes nothing, and a write or a read still waiting
-       when hclk sees the assertion also ends with ERROR. A write after hclk
-       sees the release waits (hreadyout low) while the answer or another
-       transfer is owed or in flight. Its value reaches the core with the
-       answer or with a later transfer. sw_out_ready has no effect until a
-       packet is delivered. A fade_valid in the first cycle is taken. The first
+       when hclk sees the assertion also ends with ERROR. A write of CTRL,
+       TIMEOUT or THRESH after hclk sees the release waits (hreadyout low)
+       while the answer or another transfer is owed or in flight. Its value
+       reaches the core with the answer or with a later transfer.
+       sw_out_ready has no effect until a packet is delivered. A fade_valid in the first cycle is taken. The first
        COUNT read after hclk sees the release returns the events since the
        release. The modem sides of all four FIFOs leave reset
        after the core, so receive words are ignored and transmit lanes stay at
        0 until then. The receive deframers start by hunting for a group start.
    * - hresetn
      - hreadyout rises in the first cycle after the reset. A read in that
-       cycle returns the reset value. A write in that cycle waits until the
-       transfer of the reset values that starts at the release has reached the
-       core, then completes and is applied after it.
+       cycle returns the reset value. A write of CTRL, TIMEOUT or THRESH in
+       that cycle waits until the transfer of the reset values that starts at
+       the release has reached the core, then completes and is applied after
+       it.
    * - rst_laser_rx_n, rst_eb_rx_n
      - The first valid word that the write side samples once both sides of
        the FIFO are out of reset is written. The deframer discards words until
