@@ -89,7 +89,7 @@ PLACE_PAD_SITES = 6
 PLACE_DONT_USE = *_ASAP7_75t_SL
 PLACE_SLVT_REPAIR = 1
 PORT_BUFFER = BUFx4_ASAP7_75t_R
-PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_in_data|sw_out_ready|rst_)
+PORT_BUFFER_PATTERN = ^(fade_|h|laser_|eb_|sw_|rst_)
 # Transmit ports whose output cell and port buffer stand at the pin, kept from repair (flow/place.tcl)
 TX_PORT_PATTERN = ^(laser|eb)_tx_(data|ctl|clk)
 # scan_en tree: the most loads of a buffer and the buffer cell, at each level from the SE pins up, the last

@@ -20,13 +20,12 @@ set_placement_padding -instances $padded -left $env(PLACE_PAD_SITES) -right $env
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
 # PORT BUFFERS
-# Every port but the clocks, the scan ports and the switch outputs and controls meets one buffer at its pin.
-# Those keep the registers and inverters that stand at their pins. The transmit lanes and their forwarded
-# clocks get the same cell, so that they stay matched by structure, and the receive lanes' buffers join
-# their hold padding. Every port buffer is kept from repair, and the switch data inputs and the resets get
-# one too, since sign-off found 97 of them meeting logic at the pin (run S4), and so does sw_out_ready,
-# which meets the release unit's select logic at its pin (run S12). The buffers go in after
-# global placement, since with them in the netlist the placer put the windows in the east strip.
+# Every port but the clocks and the scan ports meets one buffer at its pin. The transmit lanes and their
+# forwarded clocks get the same cell, so that they stay matched by structure, and the receive lanes'
+# buffers join their hold padding. Every port buffer is kept from repair. Sign-off found ports meeting
+# logic at the pin where they had none: 97 switch data inputs and resets (run S4), sw_out_ready (run S12)
+# and sw_in_valid (run S14). The buffers go in after global placement, since with them in the netlist the
+# placer put the windows in the east strip.
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
