@@ -16,6 +16,7 @@ module cdc_fifo #(
   output logic                   w_rst,
   output logic                   w_full,
   output logic                   w_room,     // three free entries a cycle ago
+  output logic                   w_low,      // under half full a cycle ago
   input  logic                   w_en,
   input  logic [64*MACROS-1:0]   w_data,
   input  logic [SIDE_BITS-1:0]   w_side,     // with w_en, or a cycle later under SIDE_LATE
@@ -168,8 +169,10 @@ module cdc_fifo #(
   always_ff @(posedge wclk_gated) begin
     if (w_rst) begin
       w_room <= 1'b0;
+      w_low <= 1'b0;
     end else begin
       w_room <= used <= 8'(DEPTH - 3);
+      w_low <= used < 8'(DEPTH / 2);
     end
   end
 

@@ -11,6 +11,7 @@ module eb_gearbox (
 
   // WORDS
   input  logic         fifo_room,
+  input  logic         fifo_low,
   output logic         word_valid,
   output logic [63:0]  word,
   output logic         word_group,
@@ -27,6 +28,7 @@ module eb_gearbox (
   logic [31:0]  residue;
   logic         space;
   logic         last;
+  logic         flush;
   logic         emit;
   logic         consume;
   logic         load;
@@ -36,7 +38,10 @@ module eb_gearbox (
   // The room flag is a cycle old and the word register writes a cycle late; the FIFO allows for both
   assign space = fifo_room;
   assign last = offset ? (index == 3'd4) : (index == 3'd3);
-  assign emit = space & (held_valid | offset);
+
+  // The residue is flushed alone only while the FIFO is under half full. Above that the next frame takes it.
+  assign flush = fifo_low & offset;
+  assign emit = space & (held_valid | flush);
   assign consume = space & held_valid & last;
   assign frame_ready = ~rst & (~held_valid | consume);
   assign load = frame_valid & frame_ready;
@@ -76,7 +81,7 @@ module eb_gearbox (
         if (held_valid) begin
           index <= last ? 3'd0 : index + 3'd1;
           offset <= last ? ~offset : offset;
-        end else begin
+        end else if (flush) begin
           offset <= 1'b0;
         end
       end

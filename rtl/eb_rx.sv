@@ -74,6 +74,7 @@ module eb_rx (
   logic [1:0]  fifo_side;
   logic        core_side_rst;
   logic        unused_room;
+  logic        unused_low;
   logic        unused_write_busy;
   logic        read_busy;
   logic        deframer_busy;
@@ -92,6 +93,7 @@ module eb_rx (
     .w_rst       (modem_rst),
     .w_full      (fifo_full),
     .w_room      (unused_room),
+    .w_low       (unused_low),
     .w_en        (valid),
     .w_data      (capture[63:0]),
     .w_side      ({word_ok, group}),

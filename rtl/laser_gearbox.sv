@@ -11,6 +11,7 @@ module laser_gearbox (
 
   // WORDS
   input  logic         fifo_room,
+  input  logic         fifo_low,
   output logic         word_valid,
   output logic [255:0] word,
   output logic         word_group,
@@ -26,6 +27,7 @@ module laser_gearbox (
   logic [2:0]   offset;
   logic [31:0]  residue [7];
   logic         space;
+  logic         flush;
   logic         emit;
   logic         consume;
   logic         load;
@@ -36,7 +38,11 @@ module laser_gearbox (
   // FIFO ROOM
   // The room flag is a cycle old and the word register writes a cycle late; the FIFO allows for both
   assign space = fifo_room;
-  assign emit = space & (second | held_valid | (offset != 3'd0));
+
+  // A partial word with no frame behind it is flushed only while the FIFO is under half full. Above that
+  // the link is busy for a while yet, and the next frame fills the word instead of padding.
+  assign flush = fifo_low & (offset != 3'd0);
+  assign emit = space & (second | held_valid | flush);
   assign consume = space & (second | (held_valid & (offset != 3'd7)));
   assign residue_load = space & ~second & held_valid & (offset != 3'd7);
   assign frame_ready = ~rst & (~held_valid | consume);
@@ -91,7 +97,7 @@ module laser_gearbox (
         end else if (held_valid) begin
           second <= offset == 3'd7;
           offset <= (offset == 3'd7) ? 3'd7 : offset + 3'd1;
-        end else begin
+        end else if (flush) begin
           offset <= '0;
         end
       end

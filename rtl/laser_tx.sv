@@ -22,6 +22,7 @@ module laser_tx (
 
   // GEARBOX
   logic         fifo_room;
+  logic         fifo_low;
   logic         unused_full;
   logic         gearbox_busy;
   logic         word_valid;
@@ -36,6 +37,7 @@ module laser_tx (
     .frame       (frame),
     .frame_ready (frame_ready),
     .fifo_room   (fifo_room),
+    .fifo_low    (fifo_low),
     .word_valid  (word_valid),
     .word        (word),
     .word_group  (word_group),
@@ -67,6 +69,7 @@ module laser_tx (
     .w_rst       (path_reset),
     .w_full      (unused_full),
     .w_room      (fifo_room),
+    .w_low       (fifo_low),
     .w_en        (word_valid),
     .w_data      (word),
     .w_side      ({^word[127:0], word_group}),
