@@ -44,8 +44,9 @@ First review
        light load a packet waits for its successor and the last packet before
        a silence never leaves.
      - serious
-     - The gearbox sends a partial word at once, padded, and the next frame
-       starts a new group. The receiver discards partial bits at a group start.
+     - The gearbox sends a partial word, padded, while its FIFO is under half
+       full, and the next frame starts a new group. The receiver discards
+       partial bits at a group start.
      - idle
    * - R4
      - With the E-band FIFO full and the laser FIFO not full, a packet that must

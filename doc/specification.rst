@@ -115,6 +115,10 @@ and 89% of it. The clear-sky weights (204 and 51, 80% laser) give that. The
 modems drain 0.531 words per core cycle, so a FIFO fills at up to 0.47 words per
 cycle during a full-rate burst.
 
+Under sustained load with clear-sky weights the design reaches the table's
+rates. Once both transmit FIFOs have filled, we measure 8 frames in 9 laser
+words, 2 in 9 E-band words and 0.590 packets accepted per core cycle.
+
 Link frame and words
 --------------------
 
@@ -152,11 +156,15 @@ occupies group bits 288k to 288k + 287. Group bit g is bit g mod W of word
 g div W, where W is the word width. A group holds at most nine words, and the
 word after a full group starts a new one.
 
-When the gearbox holds a partial word and no further frame reaches it in that
-cycle, it sends the partial word at once, padded with zeros, and the next frame
-starts a new group (R3). A flush happens only when no frame waits, so padding
-costs link capacity only while the link has capacity to spare. Under sustained
-load the FIFO fills, frames wait, and packing is complete.
+When the gearbox holds a partial word, no further frame reaches it in that
+cycle and its FIFO was under half full (64 words) a cycle earlier, it sends the
+partial word padded with zeros, and the next frame starts a new group (R3).
+Above half full the modem has about 120 core cycles of words queued, so the
+partial word waits for the next frame and padding costs no link capacity. Under
+sustained load the FIFO stays above half full and packing is complete. The
+partial word after the last frame before a silence is sent once the FIFO
+drains below half full, and it leaves the modem as soon as an immediate flush
+would have.
 
 The receiver writes only valid words into its FIFO, with group start, a parity
 flag and the toggle in a flop column beside the FIFO macro. The deframer works
@@ -219,12 +227,13 @@ before the output cell selects it, and laser_tx_clk passes through the same
 cell type with constant inputs. E-band is launched on the rising edge of
 eb_txc, and eb_tx_clk passes through the same output cell type as its lanes.
 
-With clear-sky weights the gearboxes keep up with a burst at one beat per cycle.
-The laser gets four packets in five and writes one word per cycle, three words
-for each pair of frames, the last one a flush in the E-band cycle. E-band gets
-one packet in five and writes five words for it, the last one a flush. During
-the 64-beat burst of accept_pct each transmit FIFO therefore reaches about 31 of
-its 128 words.
+With clear-sky weights the gearboxes keep up with a burst at one beat per cycle
+while their FIFOs are under half full. The laser gets four packets in five and
+writes one word per cycle, five words for each run of four frames, the last one
+a flush in the E-band cycle. E-band gets one packet in five and writes five
+words for it, the last one a flush. During the 64-beat burst of accept_pct each
+transmit FIFO therefore reaches about 31 of its 128 words, and the burst passes
+with no stall.
 
 Receive and reorder
 -------------------
@@ -655,8 +664,11 @@ Path skew is held in the packet store, not in the modem FIFOs, whose 128 words
 are 164 ns of link time. A receive FIFO is read at up to one word per core cycle
 against 0.531 written, and the arrival stage never stalls, so it needs only the
 pointer round trip of about 6.5 ns, five words. A transmit FIFO absorbs bursts.
-A full-rate burst fills it at 0.37 to 0.47 words per cycle, so an empty FIFO
-takes at least 270 core cycles of burst before the switch sees backpressure.
+A full-rate burst with clear-sky weights fills it at 0.47 words per cycle up to
+half full, where flushing stops, and at 0.37 above. Counting the 7 to 10
+cycles from the first accepted packet to the modem's first read (scheduler,
+gearbox and pointer synchroniser), the switch sees backpressure after 297 to
+302 core cycles of burst into empty FIFOs.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
