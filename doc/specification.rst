@@ -344,7 +344,10 @@ cycle, so no 512-entry selection lies in the loop. The entry flag rotates by
 zero to four, and the block flag moves on by one when the passes cross a block
 boundary, so the loop has no adder either. Lost entries are passed only at the
 head of a cycle and only while the release queue is empty. An arrived entry
-passed by the pointer joins the release queue.
+passed by the pointer joins the release queue. The pointer passes an entry only
+while the queue then holds at most 511 entries, because at 512 the pointer's
+slot would be that of rd_seq. An arrival 511 past rd_seq therefore waits in the
+window until the next read.
 
 The release unit fetches cell numbers from the descriptors for one context per
 cycle, round robin, up to two entries a cycle and eight ahead of the reads. It

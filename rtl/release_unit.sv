@@ -809,8 +809,8 @@ module release_unit #(
       assert (!fast_valid || fast_clash == ((|wr_offer) && fast_cell[3:0] == wr_bank))
         else $error("release: early bank clash of the fast path is wrong");
       for (int c = 0; c < CONTEXTS; c++) begin
-        assert (passed[c] <= 10'd512)
-          else $error("release: context %0d has more than 512 entries unread", c);
+        assert (passed[c] <= 10'd511)
+          else $error("release: context %0d has more than 511 entries unread", c);
         assert (!(fast_valid && fast_ctx == 4'(c)
                   && ((rd_seq[c][8:0] == fast_seq[8:0]) != (rd_seq[c] == fast_seq)
                       || (ptr_seq[c][8:0] == fast_seq[8:0]) != (ptr_seq[c] == fast_seq))))

@@ -192,7 +192,9 @@ module reorder_window (
     end
   end
 
-  // An entry may pass only while it is less than 512 ahead of the oldest unread entry.
+  // An entry may pass only while it is less than 511 ahead of the oldest unread entry. At 512 the
+  // pointer's slot would be that of rd_seq, whose arrived bit stays set for a cycle after its read,
+  // and window_q would show it as an arrived entry at the pointer.
   // The room and empty flags are registered: every count that the pass and the read can leave
   // is compared in advance, and the loop selects the result.
   logic [3:0]  room_q;
@@ -220,7 +222,7 @@ module reorder_window (
       for (int r = 0; r < 2; r++) begin
         empty_after[k][r] = (queued == 10'(r - k));
         for (int j = 0; j < 4; j++) begin
-          room_after[k][r][j] = ((k >= r) || (queued >= 10'(r - k))) && (queued <= 10'(511 - j - k + r));
+          room_after[k][r][j] = ((k >= r) || (queued >= 10'(r - k))) && (queued <= 10'(510 - j - k + r));
         end
       end
     end
@@ -929,15 +931,19 @@ module reorder_window (
     if (!rst) begin
       assert (!(mode != UNSYNC && $countones(ptr) != 1))
         else $error("reorder_window: pointer is not one-hot");
-      assert (10'(ptr_seq - rd_seq) <= 10'd512)
-        else $error("reorder_window: more than 512 entries unread");
+      assert (10'(ptr_seq - rd_seq) <= 10'd511)
+        else $error("reorder_window: more than 511 entries unread");
       assert (queued == 10'(ptr_seq - rd_seq))
         else $error("reorder_window: registered unread count is wrong");
       assert (queue_empty_q == (queued == 10'd0))
         else $error("reorder_window: registered queue empty flag is wrong");
       for (int j = 0; j < 4; j++) begin
-        assert (room_q[j] == (queued <= 10'(511 - j)))
+        assert (room_q[j] == (queued <= 10'(510 - j)))
           else $error("reorder_window: registered room flag is wrong");
+      end
+      for (int j = 0; j < 4; j++) begin
+        assert (!(pass[j] && read_clear && 9'(ptr_seq[8:0] + 9'(j)) == cleared_slot))
+          else $error("reorder_window: pointer passed the slot whose read clears now");
       end
       assert (!(read_issue && queue_empty && !pass[0]))
         else $error("reorder_window: read issued with an empty queue");
