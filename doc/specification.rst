@@ -342,12 +342,14 @@ corrected for the bits set and cleared in that cycle. The loop picks the four
 entries at the pointer from this register by the number passed in the previous
 cycle, so no 512-entry selection lies in the loop. The entry flag rotates by
 zero to four, and the block flag moves on by one when the passes cross a block
-boundary, so the loop has no adder either. Lost entries are passed only at the
-head of a cycle and only while the release queue is empty. An arrived entry
-passed by the pointer joins the release queue. The pointer passes an entry only
-while the queue then holds at most 511 entries, because at 512 the pointer's
-slot would be that of rd_seq. An arrival 511 past rd_seq therefore waits in the
-window until the next read.
+boundary, so the loop has no adder either. Within a cycle the entries passed
+as lost come before any arrived entry, and they are passed only while the
+release queue is empty. Lost entries therefore never join the queue, and rd_seq
+moves past them with the pointer. An arrived entry passed by the pointer joins
+the release queue, so a missing entry after it is passed only once the queue
+has emptied again. The pointer passes an entry only while the queue then holds at most 511
+entries, because at 512 the pointer's slot would be that of rd_seq. An arrival
+511 past rd_seq therefore waits in the window until the next read.
 
 The release unit fetches cell numbers from the descriptors for one context per
 cycle, round robin, up to two entries a cycle and eight ahead of the reads. It

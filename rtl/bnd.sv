@@ -380,7 +380,7 @@ module bnd #(
   logic [DATA_BITS-1:0]  rd_data;
   logic [7:0]            rd_data_tag;
   logic [CONTEXTS-1:0]   count_delivered;
-  logic [CONTEXTS-1:0]   count_lost;
+  logic [CONTEXTS-1:0][2:0] count_lost;
   logic [CONTEXTS-1:0]   count_dup;
   logic [CONTEXTS-1:0]   count_late;
   logic [CONTEXTS-1:0]   count_range;
@@ -455,7 +455,7 @@ module bnd #(
     count_inc = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       count_inc[COUNT_PER_CTX*c + CNT_DELIVERED] = {2'b00, count_delivered[c]};
-      count_inc[COUNT_PER_CTX*c + CNT_LOST] = {2'b00, count_lost[c]};
+      count_inc[COUNT_PER_CTX*c + CNT_LOST] = count_lost[c];
       count_inc[COUNT_PER_CTX*c + CNT_DUP_DROP] = {2'b00, count_dup[c]};
       count_inc[COUNT_PER_CTX*c + CNT_LATE_DROP] = {2'b00, count_late[c]};
       count_inc[COUNT_PER_CTX*c + CNT_RANGE_DROP] = {2'b00, count_range[c]};

@@ -50,6 +50,7 @@ module reorder_window (
 
   // EVENTS AND LOOKAHEAD
   output logic         lost,
+  output logic [2:0]   lost_count,
   output logic [1:0]   lookahead,
 
   // CLOCK GATE
@@ -148,7 +149,10 @@ module reorder_window (
     remaining_less[0] = skip_remaining;
   end
   logic [3:0]  pass;
-  logic        lost_pass;
+  logic [3:0]  joined;           // passed arrived entries, which join the queue
+  logic [3:0]  usable;           // arrived, or to be passed as lost
+  logic [3:0]  lost_at;
+  logic [3:0]  lost_now;
   logic [9:0]  queued;
 
   // The arrived bits at the pointer are read one cycle ahead. window_q holds the eight entries from
@@ -228,13 +232,44 @@ module reorder_window (
     end
   end
 
-  assign lost_ok = (skip_state == SKIP_ACTIVE) & (skip_remaining != 10'd0) & queue_empty;
-  assign lost_pass = lost_ok & ~ahead[0];
-  assign pass[0] = (ahead[0] & room[0]) | lost_pass;
-  assign pass[1] = pass[0] & ahead[1] & room[1];
-  assign pass[2] = pass[1] & ahead[2] & room[2];
-  assign pass[3] = pass[2] & ahead[3] & room[3];
-  assign lost = lost_pass;
+  // Missing entries are passed as lost from the pointer up to the first arrived entry, and only
+  // with an empty queue, so that no lost entry enters the queue and rd_seq moves over them all.
+  // The lost runs are formed from the registers for every count that the last cycle can have
+  // passed, and selected beside the arrived bits, so the pass chain is as deep as for arrived
+  // entries alone. An empty queue has all room flags set.
+  assign lost_ok = (skip_state == SKIP_ACTIVE) & queue_empty;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lost_now[j] = lost_ok & (skip_remaining > 10'(j));
+    end
+    usable = '0;
+    lost_at = '0;
+    for (int s = 0; s < 5; s++) begin
+      logic       run;
+      logic [3:0] run_lost;
+      run = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        run = run & ~window_q[s + j];
+        run_lost[j] = run & lost_now[j];
+      end
+      if (passed_q == 3'(s)) begin
+        lost_at = run_lost;
+        usable = window_q[s +: 4] | run_lost;
+      end
+    end
+  end
+
+  assign pass[0] = usable[0] & room[0];
+  assign pass[1] = pass[0] & usable[1] & room[1];
+  assign pass[2] = pass[1] & usable[2] & room[2];
+  assign pass[3] = pass[2] & usable[3] & room[3];
+  assign joined[0] = ahead[0] & room[0];
+  assign joined[1] = pass[0] & ahead[1] & room[1];
+  assign joined[2] = pass[1] & ahead[2] & room[2];
+  assign joined[3] = pass[2] & ahead[3] & room[3];
+  assign lost = lost_at[0];
+  assign lost_count = {lost_at[3], lost_at[1] & ~lost_at[3], (lost_at[0] & ~lost_at[1]) | (lost_at[2] & ~lost_at[3])};
 
   // Arrived entries just past a missing pointer entry, for the release to fetch early
   assign lookahead = {ahead[2] & room[2], ahead[1] & room[1]} & {2{~ahead[0] & (mode != UNSYNC)}};
@@ -242,14 +277,14 @@ module reorder_window (
   logic [15:0]  ptr_seq_next;
   logic         moved;
   logic [15:0]  ptr_plus [4];
-  logic [15:0]  rd_plus;
+  logic [15:0]  rd_plus [4];
 
   // Sums are formed from the registers alone; the loop only selects among them
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       ptr_plus[j] = ptr_seq + 16'(j + 1);
+      rd_plus[j] = rd_seq + 16'(j + 1);
     end
-    rd_plus = rd_seq + 16'd1;
   end
 
   always_comb begin
@@ -270,6 +305,34 @@ module reorder_window (
   logic         clear_all_dup;
   logic [7:0]   ptr_group;
   logic         bit_write;
+  logic [511:0] lost_slot;
+  logic [7:0]   lost_bits;       // lost entries within the pointer's block
+  logic [2:0]   lost_spill;      // and within the next block
+
+  // Lost entries as entry flags of the pointer's block and the next, so that each slot takes one
+  // AND-OR with the block flags
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      lost_bits[e] = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (e >= j) begin
+          lost_bits[e] = lost_bits[e] | (ptr_bits[e - j] & lost_at[j]);
+        end
+      end
+    end
+    for (int e = 0; e < 3; e++) begin
+      lost_spill[e] = 1'b0;
+      for (int j = e + 1; j < 4; j++) begin
+        lost_spill[e] = lost_spill[e] | (ptr_bits[e - j + 8] & lost_at[j]);
+      end
+    end
+    for (int i = 0; i < 512; i++) begin
+      lost_slot[i] = ptr_block[i / 8] & lost_bits[i % 8];
+      if (i % 8 < 3) begin
+        lost_slot[i] = lost_slot[i] | (ptr_block[(i / 8 + 63) % 64] & lost_spill[i % 8]);
+      end
+    end
+  end
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -289,7 +352,8 @@ module reorder_window (
     assign dup[64*g +: 64] = dup_bits;
 
     assign group_enable = (update_group[g] & bit_write) | (read_group[g] & read_clear)
-                          | (ptr_group[g] & lost_pass) | clear_all_dup;
+                          | (ptr_group[g] & lost_at[0]) | (ptr_block[(8 * g + 63) % 64] & lost_at[1])
+                          | clear_all_dup;
 
     bnd_icg u_bits_icg (
       .clk     (clk),
@@ -312,7 +376,7 @@ module reorder_window (
           end
           if (update_select[64*g+i] && (update_set || update_take)) begin
             dup_bits[i] <= update_dup;
-          end else if ((update_select[64*g+i] && update_clear_dup) || (ptr[64*g+i] && lost_pass) || clear_all_dup) begin
+          end else if ((update_select[64*g+i] && update_clear_dup) || lost_slot[64*g+i] || clear_all_dup) begin
             dup_bits[i] <= 1'b0;
           end
         end
@@ -614,7 +678,16 @@ module reorder_window (
   logic [1:0]  new_epoch;
   logic [15:0] rd_seq_next;
 
-  assign rd_seq_next = (read_issue | lost_pass) ? rd_plus : rd_seq;
+  always_comb begin
+    case ({read_issue, lost_at})
+      5'b10000: rd_seq_next = rd_plus[0];
+      5'b00001: rd_seq_next = rd_plus[0];
+      5'b00011: rd_seq_next = rd_plus[1];
+      5'b00111: rd_seq_next = rd_plus[2];
+      5'b01111: rd_seq_next = rd_plus[3];
+      default: rd_seq_next = rd_seq;
+    endcase
+  end
 
   // A taken pointer sits on the only arrived entry of the window
   always_ff @(posedge clk) begin
@@ -684,8 +757,8 @@ module reorder_window (
     end else begin
       logic [2:0] k;
       logic       r;
-      k = 3'(pass[0]) + 3'(pass[1]) + 3'(pass[2]) + 3'(pass[3]);
-      r = read_issue | lost_pass;
+      k = 3'(joined[0]) + 3'(joined[1]) + 3'(joined[2]) + 3'(joined[3]);
+      r = read_issue;
       room_q <= room_after[k][r];
       queue_empty_q <= empty_after[k][r];
       queued <= queued_after[k][r];
@@ -945,6 +1018,14 @@ module reorder_window (
         assert (!(pass[j] && read_clear && 9'(ptr_seq[8:0] + 9'(j)) == cleared_slot))
           else $error("reorder_window: pointer passed the slot whose read clears now");
       end
+      assert ($countones(lost_slot) == $countones(lost_at))
+        else $error("reorder_window: lost slot flags are wrong");
+      for (int j = 0; j < 4; j++) begin
+        assert (!lost_at[j] || lost_slot[9'(ptr_seq[8:0] + 9'(j))])
+          else $error("reorder_window: lost entry %0d has no slot flag", j);
+      end
+      assert (!(read_issue && lost_at[0]))
+        else $error("reorder_window: read issued in a cycle that passes lost entries");
       assert (!(read_issue && queue_empty && !pass[0]))
         else $error("reorder_window: read issued with an empty queue");
       assert (ptr == '0 || ptr == (512'd1 << ptr_seq[8:0]))

@@ -44,7 +44,7 @@ module rx_path #(
 
   // EVENTS
   output logic [CONTEXTS-1:0]        count_delivered,
-  output logic [CONTEXTS-1:0]        count_lost,
+  output logic [CONTEXTS-1:0][2:0]   count_lost,
   output logic [CONTEXTS-1:0]        count_dup,
   output logic [CONTEXTS-1:0]        count_late,
   output logic [CONTEXTS-1:0]        count_range,
@@ -91,6 +91,7 @@ module rx_path #(
   logic [CONTEXTS-1:0]        timer_response;
   logic [15:0]                timer_time;
   logic [CONTEXTS-1:0][1:0]   lookahead;
+  logic [CONTEXTS-1:0]        lost;
 
   // ALLOCATION AND DESCRIPTOR SIGNALS
   logic [3:0]       offer_valid;
@@ -243,7 +244,8 @@ module rx_path #(
       .timer_grant      (timer_grant[c]),
       .timer_response   (timer_response[c]),
       .timer_time       (timer_time),
-      .lost             (count_lost[c]),
+      .lost             (lost[c]),
+      .lost_count       (count_lost[c]),
       .lookahead        (lookahead[c]),
       .busy             (window_busy[c])
     );
@@ -409,7 +411,7 @@ module rx_path #(
     .ptr_seq             (win_ptr_seq),
     .rd_seq              (win_rd_seq),
     .read_issue          (read_issue),
-    .lost                (count_lost),
+    .lost                (lost),
     .lookahead           (lookahead),
     .fast_valid          (fast_valid),
     .fast_ctx            (fast_ctx),
