@@ -101,6 +101,21 @@ module bnd #(
   bnd_reset_sync u_gate_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(gate_rst));
   bnd_reset_sync u_rx_gate_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(rx_gate_rst));
 
+  // SWITCH PORT GATES
+  // sw_in_ready and sw_out_valid are flops with a synchronous reset, so each is also ANDed with a
+  // synchroniser of its own, asserted with the pin, to fall at the assertion and not at the next edge.
+  // The core reset tree would arrive too late for the output budget.
+  logic sw_in_rst;
+  logic sw_out_rst;
+  logic sched_ready;
+  logic release_valid;
+
+  bnd_reset_sync u_sw_in_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(sw_in_rst));
+  bnd_reset_sync u_sw_out_rst (.clk(core_clk), .rst_n(rst_core_n), .scan_mode(scan_mode), .rst(sw_out_rst));
+
+  assign sw_in_ready = sched_ready & ~sw_in_rst;
+  assign sw_out_valid = release_valid & ~sw_out_rst;
+
   // CONFIGURATION AND COUNTERS
   logic                       core_rst_h;
   logic                       core_need_h;
@@ -242,7 +257,7 @@ module bnd #(
     .rst               (tx_rst),
     .test_en           (test_en),
     .sw_in_valid       (sw_in_valid),
-    .sw_in_ready       (sw_in_ready),
+    .sw_in_ready       (sched_ready),
     .sw_in_ctx         (sw_in_ctx),
     .sw_in_data        (sw_in_data),
     .laser_weight      (laser_weight),
@@ -418,7 +433,7 @@ module bnd #(
     .rd_data_valid     (rd_data_valid),
     .rd_data           (rd_data),
     .rd_data_tag       (rd_data_tag),
-    .sw_out_valid      (sw_out_valid),
+    .sw_out_valid      (release_valid),
     .sw_out_ready      (sw_out_ready),
     .sw_out_ctx        (sw_out_ctx),
     .sw_out_data       (sw_out_data),
