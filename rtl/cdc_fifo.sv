@@ -26,6 +26,7 @@ module cdc_fifo #(
   input  logic                   rclk_gated, // rclk behind the reader's coarse gate
   input  logic                   rrst_own,
   output logic                   r_rst,
+  output logic                   r_rst_next, // r_rst of the next cycle
   output logic                   r_empty,
   input  logic                   r_en,
   output logic [64*MACROS-1:0]   r_data,     // the cycle after r_en
@@ -63,8 +64,10 @@ module cdc_fifo #(
     w_rst <= wrst_own | rrst_at_write;
   end
 
+  assign r_rst_next = rrst_own | wrst_at_read;
+
   always_ff @(posedge rclk) begin
-    r_rst <= rrst_own | wrst_at_read;
+    r_rst <= r_rst_next;
   end
 
   // POINTERS

@@ -74,6 +74,7 @@ module eb_rx (
   logic [1:0]  fifo_side;
   logic        core_side_rst;
   logic        unused_room;
+  logic        unused_rst_next;
   logic        unused_write_busy;
   logic        read_busy;
   logic        deframer_busy;
@@ -99,6 +100,7 @@ module eb_rx (
     .rclk_gated  (core_clk_gated),
     .rrst_own    (core_rst),
     .r_rst       (core_side_rst),
+    .r_rst_next  (unused_rst_next),
     .r_empty     (fifo_empty),
     .r_en        (fifo_read),
     .r_data      (fifo_data),

@@ -44,6 +44,7 @@ module eb_tx (
 
   // FIFO
   logic        modem_rst;
+  logic        modem_rst_next;
   logic        fifo_empty;
   logic [63:0] read_data;
   logic        read_group;
@@ -71,8 +72,9 @@ module eb_tx (
     .rclk_gated  (eb_txc),
     .rrst_own    (txc_rst),
     .r_rst       (modem_rst),
+    .r_rst_next  (modem_rst_next),
     .r_empty     (fifo_empty),
-    .r_en        (1'b1),
+    .r_en        (~modem_rst_next),
     .r_data      (read_data),
     .r_side      (read_group),
     .w_busy      (fifo_busy),
@@ -83,11 +85,17 @@ module eb_tx (
   assign busy = gearbox_busy | fifo_busy;
 
   // READ PIPELINE
+  // The read side and the launch registers take the FIFO's read reset a cycle early, straight from the
+  // synchronisers, because the read reset itself is a flop that follows them by one edge. No word is then
+  // read or launched once the read side is in reset.
+  logic lane_rst;
   logic read_pending;
   logic toggle;
 
+  assign lane_rst = modem_rst_next | modem_rst;
+
   always_ff @(posedge eb_txc) begin
-    if (modem_rst) begin
+    if (lane_rst) begin
       read_pending <= 1'b0;
       toggle <= 1'b0;
     end else begin
@@ -105,7 +113,7 @@ module eb_tx (
   bnd_icg u_launch_icg (
     .clk     (eb_txc),
     .en      (read_pending | launch[64 + bnd_pkg::CTL_VALID]),
-    .rst     (modem_rst),
+    .rst     (lane_rst),
     .test_en (test_en),
     .gclk    (launch_clk)
   );
@@ -113,7 +121,7 @@ module eb_tx (
   // The register holds the complement of the lanes, because the flops in use have only an inverted output.
   // That output then drives the output cell with no gate between.
   always_ff @(posedge launch_clk) begin
-    if (modem_rst) begin
+    if (lane_rst) begin
       launch_n <= '1;
     end else if (read_pending) begin
       launch_n <= ~{toggle, ^read_data, read_group, 1'b1, read_data};

@@ -44,6 +44,7 @@ module laser_tx (
 
   // FIFO
   logic         modem_rst;
+  logic         modem_rst_next;
   logic         fifo_empty;
   logic [255:0] read_data;
   logic         read_group;
@@ -74,8 +75,9 @@ module laser_tx (
     .rclk_gated  (laser_txc),
     .rrst_own    (txc_rst),
     .r_rst       (modem_rst),
+    .r_rst_next  (modem_rst_next),
     .r_empty     (fifo_empty),
-    .r_en        (1'b1),
+    .r_en        (~modem_rst_next),
     .r_data      (read_data),
     .r_side      ({read_parity, read_group}),
     .w_busy      (fifo_busy),
@@ -86,11 +88,17 @@ module laser_tx (
   assign busy = gearbox_busy | fifo_busy;
 
   // READ PIPELINE
+  // The read side and the launch registers take the FIFO's read reset a cycle early, straight from the
+  // synchronisers, because the read reset itself is a flop that follows them by one edge. No word is then
+  // read or launched once the read side is in reset.
+  logic lane_rst;
   logic read_pending;
   logic toggle;
 
+  assign lane_rst = modem_rst_next | modem_rst;
+
   always_ff @(posedge laser_txc) begin
-    if (modem_rst) begin
+    if (lane_rst) begin
       read_pending <= 1'b0;
       toggle <= 1'b0;
     end else begin
@@ -119,7 +127,7 @@ module laser_tx (
   bnd_icg u_high_icg (
     .clk     (txc_n),
     .en      (read_pending | high[128 + bnd_pkg::CTL_VALID]),
-    .rst     (modem_rst),
+    .rst     (lane_rst),
     .test_en (test_en),
     .gclk    (high_clk)
   );
@@ -127,7 +135,7 @@ module laser_tx (
   bnd_icg u_low_icg (
     .clk     (laser_txc),
     .en      (read_pending | low[128 + bnd_pkg::CTL_VALID]),
-    .rst     (modem_rst),
+    .rst     (lane_rst),
     .test_en (test_en),
     .gclk    (low_clk)
   );
@@ -136,7 +144,7 @@ module laser_tx (
   // output. That output then drives the output cell with no gate between.
   // Lane order: ctl[3:0] above data[127:0]
   always_ff @(posedge high_clk) begin
-    if (modem_rst) begin
+    if (lane_rst) begin
       high_n <= '1;
     end else if (read_pending) begin
       high_n <= ~{toggle, read_parity, read_group, 1'b1, read_data[127:0]};
@@ -146,7 +154,7 @@ module laser_tx (
   end
 
   always_ff @(posedge low_clk) begin
-    if (modem_rst) begin
+    if (lane_rst) begin
       low_n <= '1;
     end else if (read_pending) begin
       low_n <= ~{toggle, ^read_data[255:128], read_group, 1'b1, read_data[255:128]};
