@@ -76,14 +76,14 @@ Switch and fade predictions (west and south edges)
      - 1
      - core_clk
      - output delay 310 ps
-     - 0, and 0 after reset until the core has applied the configuration
-       transfer that answers its request
+     - 0 from the assertion of rst_core_n, and after reset until the core
+       has applied the configuration transfer that answers its request
    * - sw_out_valid
      - out
      - 1
      - core_clk
      - output delay 310 ps
-     - 0
+     - 0 from the assertion of rst_core_n
    * - sw_out_ctx
      - out
      - 4
@@ -215,7 +215,7 @@ AHB-Lite (south edge)
      - 1
      - hclk
      - output delay 1,250 ps
-     - 0
+     - 0 from the assertion of hresetn
 
 A transfer starts at an edge with hsel, hready and htrans[1] high. Every access
 acts on the whole 32-bit word at haddr[11:2], and haddr[1:0] and hsize are not
@@ -288,7 +288,9 @@ Laser and E-band modems (east edge)
      - 128
      - laser_tx_clk, both edges
      - every transition within 90 ps of a laser_tx_clk edge
-     - 0 while either side of the laser transmit FIFO is in reset
+     - 0 from the second laser_txc edge, rising or falling, after
+       rst_laser_tx_n falls, and from the third rising laser_txc edge after
+       rst_core_n falls, until the first frame after the reset
    * - laser_tx_ctl
      - out
      - 4
@@ -342,13 +344,20 @@ Laser and E-band modems (east edge)
      - 64
      - eb_tx_clk, rising edge
      - every transition within 150 ps of a rising eb_tx_clk edge
-     - 0 while either side of the E-band transmit FIFO is in reset
+     - 0 from the first rising eb_txc edge after rst_eb_tx_n falls, and from
+       the third after rst_core_n falls, until the first frame after the
+       reset
    * - eb_tx_ctl
      - out
      - 4
      - eb_tx_clk, rising edge
      - as eb_tx_data
      - as eb_tx_data
+
+Until its transmit lanes reach 0, a port sends what it had launched before
+the reset, and a laser word can end there after its first phase. The edge
+counts after rst_core_n hold in a simulation without delays, and in silicon
+the synchroniser can add one edge.
 
 Inside the block, each receive lane's delay from its pin to its capture flop
 matches its clock's within 50 ps (laser) or 80 ps (E-band), at SS and FF. A
