@@ -80,9 +80,9 @@ reason = "each reset pin is asserted asynchronously and released through the two
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_rx_gate_rst.chain", "u_gate_rst.chain"]
+to = ["u_rx_gate_rst.chain", "u_gate_rst.chain", "u_sw_in_rst.chain", "u_sw_out_rst.chain"]
 modes = ["func"]
-reason = "the top clock gates take rst_core_n through two synchronisers of their own, since the core reset tree reaches them too late"
+reason = "the top clock gates and the gates of sw_in_ready and sw_out_valid take rst_core_n through synchronisers of their own, since the core reset tree reaches them too late"
 
 [[crossing]]
 scheme = "reset"
