@@ -13,6 +13,8 @@ Conventions
 
 - A valid/ready transfer takes place at a rising clock edge at which both are
   high. A ready output never depends on an input in the same cycle.
+  sw_in_ready and sw_out_valid change only at rising core_clk edges, except
+  that both fall at the assertion of rst_core_n.
 - A domain is in reset from the assertion of its reset pin until its reset
   synchroniser releases, which is at the second or third rising edge of its
   clock after the pin rises. The first cycle after a reset is the first cycle
