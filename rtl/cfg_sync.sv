@@ -25,7 +25,7 @@ module cfg_sync
   // CORE SIDE
   input  logic                       core_clk,
   input  logic                       core_rst,
-  output logic [3:0]                 cfg_ctrl,
+  output logic [3:0]                 cfg_ctrl,       // a cycle after the rest is loaded
   output logic [15:0]                cfg_timeout_less, // max(TIMEOUT, 1) - 1
   output logic [CONTEXTS-1:0][7:0]   cfg_thresh,
   output logic [EPOCH_BITS-1:0]      cfg_epoch,
@@ -115,6 +115,7 @@ module cfg_sync
   logic                     cfg_clk;
   logic                     answered_c;
   logic                     need_c;
+  logic [3:0]               ctrl_q;
 
   bnd_sync #(.WIDTH(1), .STAGES(3)) u_cfg_req_sync (
     .clk (core_clk),
@@ -144,11 +145,22 @@ module cfg_sync
   // Until the first transfer the core runs on the register reset values
   always_ff @(posedge cfg_clk) begin
     if (core_rst) begin
-      cfg_ctrl <= CTRL_RESET[3:0];
+      ctrl_q <= CTRL_RESET[3:0];
       cfg_thresh <= {CONTEXTS{THRESH_RESET}};
     end else begin
-      cfg_ctrl <= hold_ctrl;
+      ctrl_q <= hold_ctrl;
       cfg_thresh <= hold_thresh;
+    end
+  end
+
+  // THRESH and TIMEOUT reach decisions through registers that judge them a cycle ahead (the duplicate
+  // flags and the windows' aged flags), so they act from the edge after the load. The enables go out
+  // through a copy, so that they act from that same edge.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      cfg_ctrl <= CTRL_RESET[3:0];
+    end else begin
+      cfg_ctrl <= ctrl_q;
     end
   end
 

@@ -561,8 +561,8 @@ module reorder_window (
   logic        sweep_done;
 
   // Age is judged one cycle ahead for every age that the reference can take, and registered with it,
-  // so a new TIMEOUT takes effect one cycle late. The next age (now + 1 - t) reaches
-  // max(TIMEOUT, 1) when now - t reaches one less, unless now - t is 0xFFFF.
+  // so a new TIMEOUT acts from the edge after the one that loads it, as every other field does. The
+  // next age (now + 1 - t) reaches max(TIMEOUT, 1) when now - t reaches one less, unless now - t is 0xFFFF.
   logic        aged_hold;
   logic        aged_update;
   logic        aged_near;
