@@ -559,9 +559,10 @@ either side of the handshake leaves reset. After its own reset the core requests
 a transfer, and the first transfer that starts once hclk has seen the request
 is the answer. The answer carries EPOCH plus one, and EPOCH reads the new value
 from the hclk edge at which the answer starts. The core applies each transfer
-at the fourth rising core_clk edge after the hclk edge at which it starts. It
-takes CTRL, TIMEOUT and THRESH from every transfer, and EPOCH only from the
-answer. From its reset until its first transfer the core uses the register
+at the fourth rising core_clk edge after the hclk edge at which it starts, and
+all its fields are in use together from the next edge. It takes CTRL, TIMEOUT
+and THRESH from every transfer, and EPOCH only from the answer. From its reset
+until its first transfer the core uses the register
 reset values for CTRL, TIMEOUT and THRESH, and until the answer it sends
 nothing. The edge counts hold in a simulation without delays in which no
 core_clk edge coincides with the hclk edge. In silicon the synchroniser can add
