@@ -193,7 +193,8 @@ Transmit
 --------
 
 sw_in_ready is a flop that is high when the holding register has a free entry,
-so no input reaches it in the same cycle (R4). A packet with a context of
+ANDed with a synchroniser of rst_core_n so that it falls at the reset's
+assertion. No input reaches it in the same cycle (R4). A packet with a context of
 CONTEXTS or more is accepted, dropped and counted. It is dropped when it reaches
 the head of the holding register, even while no path is usable, and takes no
 scheduling decision, so the deficits do not move.
