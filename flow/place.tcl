@@ -20,7 +20,8 @@ set_placement_padding -instances $padded -left $env(PLACE_PAD_SITES) -right $env
 global_placement -timing_driven -routability_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 
 # PORT BUFFERS
-# Every port but the clocks and the scan ports meets one buffer at its pin. The transmit lanes and their
+# Every port but the clocks and the scan ports meets one buffer at its pin (scan_out gets its own when the
+# chains are stitched). The transmit lanes and their
 # forwarded clocks get the same cell, so that they stay matched by structure, and the receive lanes'
 # buffers join their hold padding. Every port buffer is kept from repair. Sign-off found ports meeting
 # logic at the pin where they had none: 97 switch data inputs and resets (run S4), sw_out_ready (run S12)

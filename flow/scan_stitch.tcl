@@ -77,10 +77,21 @@ foreach group [lsort -unique $scan_chains] {
       odb::dbInst_destroy [[lindex $drivers 0] getInst]
     }
     if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
-    $port connect [output_net [lindex $chain end]]
+
+    # The last flop's output also drives its logic, so the port gets a buffer of its own at its pin, kept
+    # from repair as the other port buffers are (sign-off run S16 found two chains' ports on logic nets).
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $env(PORT_BUFFER)] "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
+    [$buffer findITerm A] connect [output_net [lindex $chain end]]
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     # The flop that now drives the port must be no synchroniser's first stage
-    set end [[[$port getNet] getFirstOutput] getInst]
+    set end [lindex $chain end]
     if {[first_stage $end [lindex $group 0]]} { error "scan chain $bit ends on synchroniser [$end getName]" }
     puts "scan chain $bit: [llength $chain] flops on $group, last [$end getName]"
   }
