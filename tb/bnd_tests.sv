@@ -2875,6 +2875,467 @@ module bnd_tests;
     checkpoint("end of random run", 0);
   endtask
 
+  // OUTPUTS AT A RESET ASSERTION
+  // A domain is in reset from the assertion of its pin, so sw_in_ready and sw_out_valid are 0 from then on
+  // and no transfer happens at the next edge. E-band launches its lanes at each rising eb_txc edge. A laser
+  // phase is launched at the edge before the one that opens it, so the phase that the first edge after the
+  // assertion opens was launched before it, and every later one must be 0. The modem sides see a core
+  // reset by their third rising edge.
+  localparam int CORE_TO_MODEM_EDGES = 3;
+
+  // One link's lanes a quarter period into every phase from the given edge counts on, until `until_ns`.
+  // Edges count from the call, both edges on the laser and rising edges on E-band.
+  task automatic lanes_zero_after(int link, int first_edge, int first_rise, real until_ns, string what);
+    int edges;
+    int rises;
+    bit lanes_zero;
+    edges = 0;
+    rises = 0;
+    while ($realtime < until_ns) begin
+      if (link == LASER) begin
+        @(bnd_tb.laser_txc);
+        if (bnd_tb.laser_txc) rises++;
+      end else begin
+        @(posedge bnd_tb.eb_txc);
+        rises++;
+      end
+      edges++;
+      if (edges < first_edge || rises < first_rise) continue;
+      #(bnd_tb.MODEM_NS / 4.0);
+      if ($realtime >= until_ns) break;
+      if (link == LASER) begin
+        lanes_zero = bnd_tb.laser_tx_data === '0 && bnd_tb.laser_tx_ctl === '0;
+      end else begin
+        lanes_zero = bnd_tb.eb_tx_data === '0 && bnd_tb.eb_tx_ctl === '0;
+      end
+      if (!lanes_zero) begin
+        scoreboard.now_ns = $realtime;
+        scoreboard.error($sformatf("%s: %s lanes not 0 in the phase after edge %0d (rising edge %0d), ctl %b",
+                                   what, link == LASER ? "laser" : "E-band", edges, rises,
+                                   link == LASER ? bnd_tb.laser_tx_ctl : bnd_tb.eb_tx_ctl));
+        break;
+      end
+    end
+    // the caller releases the reset on return, so a failed check still waits out the length
+    if ($realtime < until_ns) wait_ns(until_ns - $realtime);
+  endtask
+
+  task automatic switch_outputs_zero(string what);
+    if (bnd_tb.sw_in_ready !== 1'b0 || bnd_tb.sw_out_valid !== 1'b0) begin
+      scoreboard.now_ns = $realtime;
+      scoreboard.error($sformatf("%s: sw_in_ready %b, sw_out_valid %b", what, bnd_tb.sw_in_ready, bnd_tb.sw_out_valid));
+    end
+  endtask
+
+  // rst_core_n falls between two edges while sw_in and sw_out both offer a transfer.
+  task automatic core_reset_outputs(int trial);
+    real asserted;
+    real length;
+    real phase;
+    bit found;
+    bit in_transfer;
+    bit out_transfer;
+    found = 0;
+    for (int i = 0; i < 4000 && !found; i++) begin
+      @(posedge bnd_tb.core_clk);
+      #(0.3 * core_ns());
+      found = bnd_tb.sw_in_valid && bnd_tb.sw_in_ready && bnd_tb.sw_out_valid && bnd_tb.sw_out_ready;
+    end
+    if (!found) begin
+      scoreboard.error("no cycle with transfers offered on both sw_in and sw_out");
+      return;
+    end
+    #(core_ns() * real'(random_range(0, 60)) / 100.0);
+    phase = ($realtime - bnd_tb.sink.last_edge) / core_ns();
+    length = bnd_tb.reset_min_ns(bnd_tb.R_CORE);
+    asserted = $realtime;
+    bnd_tb.assert_reset(bnd_tb.R_CORE);
+    fork
+      lanes_zero_after(LASER, 0, CORE_TO_MODEM_EDGES + 1, asserted + length, "rst_core_n");
+      lanes_zero_after(EBAND, 0, CORE_TO_MODEM_EDGES + 1, asserted + length, "rst_core_n");
+      begin
+        #0.01;
+        switch_outputs_zero($sformatf("trial %0d, rst_core_n fell at %0.2f of the cycle", trial, phase));
+        @(posedge bnd_tb.core_clk);
+        in_transfer = bnd_tb.sw_in_valid && bnd_tb.sw_in_ready;
+        out_transfer = bnd_tb.sw_out_valid && bnd_tb.sw_out_ready;
+        if (in_transfer || out_transfer) begin
+          scoreboard.now_ns = $realtime;
+          scoreboard.error($sformatf("trial %0d: transfer on%s%s at the first core_clk edge after rst_core_n fell",
+                                     trial, in_transfer ? " sw_in" : "", out_transfer ? " sw_out" : ""));
+        end
+        #0.01;
+        switch_outputs_zero($sformatf("trial %0d, just after the first edge in reset", trial));
+        while ($realtime < asserted + length - core_ns()) begin
+          @(posedge bnd_tb.core_clk);
+          #0.01;
+          switch_outputs_zero($sformatf("trial %0d, in reset", trial));
+        end
+      end
+    join
+    bnd_tb.release_reset(bnd_tb.R_CORE);
+    wait_ns(300.0);
+  endtask
+
+  // A transmit reset falls at `phase` ns after a rising edge of its clock, with traffic on the link.
+  task automatic tx_reset_outputs(int link, real phase);
+    int which;
+    int words;
+    real asserted;
+    string what;
+    which = link == LASER ? bnd_tb.R_LASER_TX : bnd_tb.R_EB_TX;
+    what = $sformatf("%s %0.2f ns after a rising edge", bnd_tb.reset_name(which), phase);
+    words = link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen;
+    for (int i = 0; i < 400 && words == (link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen); i++) begin
+      core_cycles(1);
+    end
+    if (words == (link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen)) begin
+      scoreboard.error($sformatf("%s: no traffic on the link", what));
+    end
+    if (link == LASER) @(posedge bnd_tb.laser_txc);
+    else @(posedge bnd_tb.eb_txc);
+    #(phase);
+    asserted = $realtime;
+    bnd_tb.assert_reset(which);
+    lanes_zero_after(link, link == LASER ? 2 : 1, 0, asserted + bnd_tb.reset_min_ns(which), what);
+    bnd_tb.release_reset(which);
+    wait_ns(300.0);
+  endtask
+
+  // hresetn falls between two hclk edges, idle or with a counter read waiting.
+  task automatic ahb_reset_outputs(bit with_read);
+    int id;
+    real asserted;
+    real length;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    if (with_read) begin
+      id = bnd_tb.ahb.post(0, ADDR_COUNT, '0);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+    end
+    @(posedge bnd_tb.hclk);
+    #(bnd_tb.HCLK_NS * real'(random_range(10, 90)) / 100.0);
+    length = bnd_tb.reset_min_ns(bnd_tb.R_AHB);
+    asserted = $realtime;
+    bnd_tb.assert_reset(bnd_tb.R_AHB);
+    #0.01;
+    while (1) begin
+      if (bnd_tb.hreadyout !== 1'b0 || bnd_tb.hresp !== 1'b0) begin
+        scoreboard.now_ns = $realtime;
+        scoreboard.error($sformatf("hresetn %0.2f ns ago: hreadyout %b, hresp %b", $realtime - asserted,
+                                   bnd_tb.hreadyout, bnd_tb.hresp));
+        break;
+      end
+      if ($realtime >= asserted + length - bnd_tb.HCLK_NS) break;
+      @(posedge bnd_tb.hclk);
+      #0.01;
+    end
+    wait_ns(asserted + length - $realtime);
+    bnd_tb.release_reset(bnd_tb.R_AHB);
+    if (with_read) bnd_tb.ahb.collect(id, data, error, aborted);
+    set_timeout(400);
+  endtask
+
+  task automatic test_reset_outputs();
+    power_up();
+    set_timeout(400);
+    loop_traffic(100, 100, 0.0);
+    wait_ns(400.0);
+
+    say("rst_core_n between two edges with sw_in and sw_out offering");
+    for (int trial = 0; trial < 6; trial++) begin
+      core_reset_outputs(trial);
+    end
+
+    say("transmit resets between two edges of their clock");
+    for (int k = 0; k < 8; k++) begin
+      tx_reset_outputs(k[0] ? EBAND : LASER, 0.1 + 0.3 * real'(k / 2));
+    end
+
+    say("hresetn between two hclk edges");
+    ahb_reset_outputs(0);
+    ahb_reset_outputs(1);
+    checkpoint("after resets at each phase", 0);
+  endtask
+
+  // CONFIGURATION APPLY EDGE
+  // Each new configuration takes effect at one core_clk edge for every field. The reload at the release of
+  // hresetn brings CTRL 0xF and THRESH 255 in one transfer where CTRL 0xD and THRESH 10 were in force, and
+  // neither of them duplicates anything at a fade of 200.
+  localparam int RELOAD_ROUNDS = 12;
+  localparam int LOW_THRESH = 10;
+  localparam int HIGH_FADE = 200;
+
+  // A TIMEOUT cut while a timeout runs expires it in the first decision that sees the new value, which is the
+  // first in which a CTRL written the same way ignores a frame of a disabled link. Both are aimed at one
+  // core_clk edge by writing them while core_clk is held, and both judge the frame at its lookup.
+  localparam int LONG_TIMEOUT = 2000;
+  localparam int SHORT_TIMEOUT = 40;
+  localparam int RUNNING_AGE = 120;        // held edges from the successor's send to the TIMEOUT write
+  localparam int EDGE_FIRST = -16;
+  localparam int EDGE_LAST = 8;
+
+  // Holds core_clk after `held_edge` and, while it is stopped, sends a laser frame, writes a register, or both.
+  task automatic held_step(longint held_edge, int ctx, int seq, bit send, bit write, logic [11:0] address,
+                           logic [31:0] value, output int unsigned tag);
+    tag = 0;
+    if (held_edge - bnd_tb.core_cycle > 40) begin
+      wait_ns(real'(held_edge - bnd_tb.core_cycle - 20) * core_ns());
+    end
+    while (bnd_tb.core_cycle < held_edge) begin
+      @(posedge bnd_tb.core_clk);
+      #0.01;
+    end
+    bnd_tb.core_hold = 1;
+    if (bnd_tb.core_cycle != held_edge) begin
+      scoreboard.error($sformatf("core_clk held after edge %0d, aimed at %0d", bnd_tb.core_cycle, held_edge));
+    end
+    wait_ns(2.0);
+    if (write) reg_write(address, value);
+    if (send) tag = far_send_seq(ctx, seq, 1, 0.0, 0.0);
+    while (!bnd_tb.laser_far.idle()) wait_ns(1.0);
+    wait_ns(20.0);
+    bnd_tb.core_hold = 0;
+  endtask
+
+  // A frame `offset` held edges after (or before) a write to `address`, in that order of time.
+  task automatic held_pair(longint write_edge, int offset, int ctx, int seq, logic [11:0] address,
+                           logic [31:0] value, output int unsigned tag);
+    int unsigned unused;
+    if (offset == 0) begin
+      held_step(write_edge, ctx, seq, 1, 1, address, value, tag);
+    end else if (offset < 0) begin
+      held_step(write_edge + offset, ctx, seq, 1, 0, address, value, tag);
+      held_step(write_edge, ctx, seq, 0, 1, address, value, unused);
+    end else begin
+      held_step(write_edge, ctx, seq, 0, 1, address, value, unused);
+      held_step(write_edge + offset, ctx, seq, 1, 0, address, value, tag);
+    end
+  endtask
+
+  task automatic take_context(int ctx);
+    int unsigned tag;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      tag = far_send(ctx, 1);
+      wait_arrived(tag);
+      for (int i = 0; i < 600 && !scoreboard.packets[tag].delivered; i++) core_cycles(1);
+      if (scoreboard.packets[tag].delivered) return;
+    end
+    scoreboard.error($sformatf("ctx %0d does not take the far end's stream", ctx));
+  endtask
+
+  // The next in-order laser frame `offset` held edges from a CTRL write that clears the laser receive
+  // enable: taken tells whether it was delivered.
+  task automatic enable_trial(int ctx, int offset, output bit taken);
+    int unsigned tag;
+    int seq;
+    longint write_edge;
+    seq = far_seq[ctx];
+    scoreboard.link_risk(LASER, $realtime, $realtime + 1.0e9);
+    write_edge = bnd_tb.core_cycle + 8 + (offset < 0 ? -offset : 0);
+    held_pair(write_edge, offset, ctx, seq, ADDR_CTRL, 'hB, tag);
+    far_seq[ctx] = (seq + 1) & 'hFFFF;
+    wait_ns(150.0);
+    taken = scoreboard.packets[tag].delivered;
+    reg_write(ADDR_CTRL, 'hF);
+    wait_ns(20.0);
+    scoreboard.link_spans[LASER][$].b = $realtime;
+    $display("enable trial: frame %0d held edges after the CTRL write, %s", offset, taken ? "taken" : "ignored");
+    if (!taken) begin
+      tag = far_send_seq(ctx, seq, 1, 0.0, 0.0);
+      wait_delivered(tag, 500.0, "frame sent again after the receive enable returned");
+    end
+  endtask
+
+  // A missing packet `offset` held edges from a TIMEOUT write that cuts the timeout of its successor, which
+  // was sent RUNNING_AGE held edges before the write: kept tells whether it was delivered.
+  task automatic timeout_trial(int ctx, int offset, output bit kept);
+    int unsigned tag;
+    int unsigned after_tag;
+    int unsigned gap_tag;
+    int gap_seq;
+    longint first_edge;
+    tag = far_send(ctx, 1);
+    wait_delivered(tag, 500.0, "timeout trial start");
+    wait_ns(50.0);
+    gap_seq = far_seq[ctx];
+    far_seq[ctx] = (gap_seq + 2) & 'hFFFF;
+    first_edge = bnd_tb.core_cycle + 4;
+    held_step(first_edge, ctx, (gap_seq + 1) & 'hFFFF, 1, 0, ADDR_TIMEOUT, 0, after_tag);
+    held_pair(first_edge + RUNNING_AGE, offset, ctx, gap_seq, ADDR_TIMEOUT, SHORT_TIMEOUT, gap_tag);
+    wait_delivered(after_tag, 600.0, "successor of a missing packet");
+    wait_ns(200.0);
+    kept = scoreboard.packets[gap_tag].delivered;
+    set_timeout(LONG_TIMEOUT);
+    wait_ns(50.0);
+    $display("timeout trial: missing packet %0d held edges after the TIMEOUT write, %s", offset,
+             kept ? "kept" : "dropped");
+  endtask
+
+  task automatic test_config_edge();
+    real released[RELOAD_ROUNDS];
+    int dup_mark;
+    int duplicates;
+    int ctx;
+    int low;
+    int high;
+    bit taken;
+    bit kept;
+
+    power_up();
+    set_timeout(400);
+    loop_traffic(0, 100, 0.0);
+
+    say("CTRL and THRESH of one reload, a packet offered every cycle");
+    bnd_tb.fade.send(204, 51, HIGH_FADE, HIGH_FADE);
+    dup_mark = bnd_tb.laser_far.frames_dup_seen + bnd_tb.eb_far.frames_dup_seen;
+    for (int round = 0; round < RELOAD_ROUNDS; round++) begin
+      reg_write(ADDR_CTRL, 'hD);
+      for (int c = 0; c < contexts; c++) begin
+        reg_write(ADDR_THRESH + 12'(4 * c), LOW_THRESH);
+      end
+      bnd_tb.source.load_percent = 100;
+      wait_ns(100.0);
+      bnd_tb.pulse_reset(bnd_tb.R_AHB, bnd_tb.reset_min_ns(bnd_tb.R_AHB) + 5.0 * real'(round) / real'(RELOAD_ROUNDS - 1));
+      released[round] = $realtime;
+      wait_ns(100.0);
+    end
+    stop_traffic();
+    wait_ns(600.0);
+    duplicates = bnd_tb.laser_far.frames_dup_seen + bnd_tb.eb_far.frames_dup_seen - dup_mark;
+    foreach (scoreboard.packets[tag]) begin
+      if (scoreboard.packets[tag].source == 0 && scoreboard.packets[tag].seen == 2'b11 &&
+          scoreboard.packets[tag].accepted > released[0] - 300.0) begin
+        int nearest;
+        nearest = 0;
+        for (int r = 1; r < RELOAD_ROUNDS; r++) begin
+          if (released[r] <= scoreboard.packets[tag].accepted) nearest = r;
+        end
+        $display("reload round %0d: ctx %0d seq %0d sent on both paths, accepted %0.2f ns after hresetn rose", nearest,
+                 scoreboard.packets[tag].ctx, scoreboard.packets[tag].seq, scoreboard.packets[tag].accepted - released[nearest]);
+      end
+    end
+    if (duplicates != 0) begin
+      scoreboard.error($sformatf("%0d frames flagged dup across %0d reloads from CTRL 0xD and THRESH %0d to CTRL 0xF and THRESH 255 at a fade of %0d",
+                                 duplicates, RELOAD_ROUNDS, LOW_THRESH, HIGH_FADE));
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+    set_timeout(LONG_TIMEOUT);
+    wait_ns(600.0);
+
+    say("receive enable and a cut TIMEOUT aimed at one edge");
+    ctx = 1 % contexts;
+    far_mode(1);
+    wait_far_idle();
+    take_context(ctx);
+    low = EDGE_FIRST;
+    high = EDGE_LAST;
+    enable_trial(ctx, low, taken);
+    if (!taken) scoreboard.error($sformatf("a frame %0d held edges before the receive enable was cleared was ignored", -low));
+    enable_trial(ctx, high, taken);
+    if (taken) scoreboard.error($sformatf("a frame %0d held edges after the receive enable was cleared was taken", high));
+    // low is taken and high ignored
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      enable_trial(ctx, middle, taken);
+      if (taken) low = middle;
+      else high = middle;
+    end
+    $display("first frame ignored at %0d held edges after the CTRL write", high);
+    timeout_trial(ctx, high, kept);
+    if (!kept) begin
+      scoreboard.error($sformatf("a missing packet %0d held edges after a TIMEOUT write was dropped, the lookup at which a CTRL written the same way first applies",
+                                 high));
+    end
+    timeout_trial(ctx, high + 1, kept);
+    if (kept) begin
+      scoreboard.error($sformatf("a missing packet %0d held edges after a TIMEOUT write was kept, one lookup after the first one at which a CTRL written the same way applies",
+                                 high + 1));
+    end
+    set_timeout(400);
+    checkpoint("end of apply edge", 0);
+  endtask
+
+  // LINK CAPACITY UNDER LOAD
+  // With clear-sky weights a full-rate burst fills each transmit FIFO at up to 0.47 words per cycle, so an
+  // empty FIFO takes at least this many cycles of it before sw_in_ready falls.
+  localparam int BURST_CYCLES = 270;
+  // The FIFOs have filled long before MEASURE_FROM. Frames per word and packets per cycle are then within
+  // RATE_TOLERANCE of 8/9 (laser), 2/9 (E-band) and the links' 0.590 frames per core cycle.
+  localparam int LOAD_CYCLES = 14000;
+  localparam int MEASURE_FROM = 2000;
+  localparam real RATE_TOLERANCE = 0.01;
+
+  function automatic void check_rate(string what, real measured, real expected);
+    $display("%s: %0.4f, expected %0.4f", what, measured, expected);
+    if (measured < expected * (1.0 - RATE_TOLERANCE) || measured > expected * (1.0 + RATE_TOLERANCE)) begin
+      scoreboard.error($sformatf("%s %0.4f, expected %0.4f within %0.1f%%", what, measured, expected,
+                                 100.0 * RATE_TOLERANCE));
+    end
+  endfunction
+
+  task automatic test_link_capacity();
+    int cycles;
+    int first;
+    int stall;
+    longint accepted_mark;
+    int word_mark[2];
+    int frame_mark[2];
+    int words[2];
+    int frames[2];
+    real time_mark;
+
+    power_up();
+    set_timeout(400);
+    far_mode(1);
+    bnd_tb.sink.ready_percent = 100;
+    bnd_tb.fade.send(204, 51, 0, 0);
+    wait_ns(200.0);
+
+    say("full-rate burst into empty transmit FIFOs");
+    cycles = 0;
+    first = -1;
+    stall = -1;
+    bnd_tb.source.load_percent = 100;
+    while (stall < 0 && cycles < LOAD_CYCLES) begin
+      @(posedge bnd_tb.core_clk);
+      cycles++;
+      if (first < 0 && bnd_tb.sw_in_valid && bnd_tb.sw_in_ready) first = cycles;
+      if (first >= 0 && bnd_tb.sw_in_valid && !bnd_tb.sw_in_ready) stall = cycles;
+    end
+    $display("burst: %0d cycles from the first accepted beat to the first cycle with sw_in_ready low", stall - first);
+    if (stall < 0 || stall - first < BURST_CYCLES) begin
+      scoreboard.error($sformatf("a full-rate burst into empty FIFOs met backpressure after %0d cycles, expected at least %0d",
+                                 stall - first, BURST_CYCLES));
+    end
+
+    say("sustained load with clear-sky weights");
+    core_cycles(MEASURE_FROM - cycles);
+    accepted_mark = bnd_tb.source.accepted;
+    word_mark = '{bnd_tb.laser_far.words_seen, bnd_tb.eb_far.words_seen};
+    frame_mark = '{bnd_tb.laser_far.frames_seen, bnd_tb.eb_far.frames_seen};
+    time_mark = $realtime;
+    core_cycles(LOAD_CYCLES - MEASURE_FROM);
+    words = '{bnd_tb.laser_far.words_seen - word_mark[0], bnd_tb.eb_far.words_seen - word_mark[1]};
+    frames = '{bnd_tb.laser_far.frames_seen - frame_mark[0], bnd_tb.eb_far.frames_seen - frame_mark[1]};
+    $display("sustained: %0d laser words with %0d frames, %0d E-band words with %0d frames, %0d accepted in %0d cycles",
+             words[0], frames[0], words[1], frames[1], bnd_tb.source.accepted - accepted_mark, LOAD_CYCLES - MEASURE_FROM);
+    $display("valid words per modem cycle: laser %0.4f, E-band %0.4f",
+             real'(words[0]) * bnd_tb.MODEM_NS / ($realtime - time_mark),
+             real'(words[1]) * bnd_tb.MODEM_NS / ($realtime - time_mark));
+    if (words[0] == 0 || words[1] == 0) begin
+      scoreboard.error("sustained load: a link sent no words");
+      words = '{1, 1};
+    end
+    check_rate("laser frames per word", real'(frames[0]) / real'(words[0]), 8.0 / 9.0);
+    check_rate("E-band frames per word", real'(frames[1]) / real'(words[1]), 2.0 / 9.0);
+    check_rate("packets accepted per core cycle", real'(bnd_tb.source.accepted - accepted_mark) /
+               real'(LOAD_CYCLES - MEASURE_FROM), 10.0 / 9.0 * core_ns() / bnd_tb.MODEM_NS);
+    checkpoint("end of link capacity", 0);
+  endtask
+
   // DISPATCH
   initial begin
     int seed;
@@ -2926,6 +3387,9 @@ module bnd_tests;
       "restart": test_restart();
       "far_power_cycle": test_far_power_cycle();
       "random": test_random();
+      "reset_outputs": test_reset_outputs();
+      "config_edge": test_config_edge();
+      "link_capacity": test_link_capacity();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
     check_overflow_counters();
