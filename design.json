@@ -132,7 +132,10 @@
       "+test=backlog +seed=8 +verilator+error+limit+1000",
       "+test=link +seed=9 +verilator+error+limit+1000",
       "+test=restart +seed=10 +verilator+error+limit+1000",
-      "+test=random +seed=11 +verilator+error+limit+1000"
+      "+test=random +seed=11 +verilator+error+limit+1000",
+      "+test=reset_outputs +seed=12 +verilator+error+limit+1000",
+      "+test=config_edge +seed=13 +verilator+error+limit+1000",
+      "+test=link_capacity +seed=14 +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",
