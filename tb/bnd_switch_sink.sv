@@ -45,12 +45,21 @@ module bnd_switch_sink (
     last_edge = $realtime;
   end
 
-  // sw_out comes from registers
+  // sw_out comes from registers, and only sw_out_valid falls when rst_core_n is asserted
+  logic seen_valid = 0;
+  logic [3:0] seen_ctx = '0;
+  logic [255:0] seen_data = '0;
+
   always @(sw_out_valid or sw_out_ctx or sw_out_data) begin
-    if ($realtime != last_edge && $realtime > 0.0) begin
+    if ($realtime != last_edge && $realtime > 0.0 &&
+        !(seen_valid === 1'b1 && sw_out_valid === 1'b0 && rst_core_n === 1'b0 &&
+          sw_out_ctx === seen_ctx && sw_out_data === seen_data)) begin
       scoreboard.now_ns = $realtime;
       scoreboard.error("sw_out changed between clock edges");
     end
+    seen_valid = sw_out_valid;
+    seen_ctx = sw_out_ctx;
+    seen_data = sw_out_data;
   end
 
   always @(posedge core_clk) begin

@@ -53,13 +53,13 @@ module bnd_switch_source (
     sw_in_data = '0;
   end
 
-  // sw_in_ready comes from a flop, so it moves only at a clock edge
+  // sw_in_ready moves only at a clock edge, except that it falls when rst_core_n is asserted
   always @(posedge core_clk) begin
     last_edge = $realtime;
   end
 
   always @(sw_in_ready) begin
-    if ($realtime != last_edge && $realtime > 0.0) begin
+    if ($realtime != last_edge && $realtime > 0.0 && !(sw_in_ready === 1'b0 && rst_core_n === 1'b0)) begin
       scoreboard.now_ns = $realtime;
       scoreboard.error("sw_in_ready changed between clock edges");
     end

@@ -210,10 +210,31 @@ module bnd_tb;
   endtask
 
   // PORTS IN RESET
-  // A port behind a domain in reset accepts nothing; the first edge may still show the old value.
+  // sw_in_ready and sw_out_valid are 0 from the assertion of rst_core_n until the synchroniser releases.
+  // The pin is low from time 0 with no assertion, so the power-up reset is judged from its second edge.
   int core_reset_edges = 0;
   int core_run_edges = 100;
   bit core_reset_seen = 0;
+  bit core_reset_fell = 0;
+
+  function automatic void switch_ports_in_reset(string when);
+    scoreboard.now_ns = $realtime;
+    if (sw_in_ready !== 1'b0) begin
+      scoreboard.error($sformatf("sw_in_ready is high %s", when));
+    end
+    if (sw_out_valid !== 1'b0) begin
+      scoreboard.error($sformatf("sw_out_valid is high %s", when));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    if ($realtime > 0.0) begin
+      core_reset_fell = 1;
+      #0.01;
+      if (!rst_core_n) switch_ports_in_reset("just after rst_core_n fell");
+    end
+  end
+
   always @(posedge core_clk) begin
     scoreboard.now_ns = $realtime;
     if (!rst_core_n) begin
@@ -222,15 +243,13 @@ module bnd_tb;
       core_run_edges = 0;
     end else begin
       core_reset_edges = 0;
+      core_reset_fell = 0;
       core_run_edges++;
     end
-    if ((core_reset_edges >= 3 || (rst_core_n && core_reset_seen && core_run_edges <= 2)) && $realtime > 1.0) begin
-      if (sw_in_ready !== 1'b0) begin
-        scoreboard.error("sw_in_ready is high while the core is in reset");
-      end
-      if (sw_out_valid !== 1'b0) begin
-        scoreboard.error("sw_out_valid is high while the core is in reset");
-      end
+    if (!rst_core_n && (core_reset_fell || core_reset_edges >= 2) && $realtime > reset_asserted[R_CORE]) begin
+      switch_ports_in_reset("while the core is in reset");
+    end else if (rst_core_n && core_reset_seen && core_run_edges <= 2) begin
+      switch_ports_in_reset("before the core's reset synchroniser releases");
     end
   end
 
