@@ -186,4 +186,20 @@ module bnd_ahb_master (
     return requests.size() > 0 || address_valid || data_valid;
   endfunction
 
+  // Requests still queued are dropped with their results. The reset edge counts follow hresetn.
+  function automatic void restart();
+    requests.delete();
+    results.delete();
+    next_id = 1;
+    address_valid = 0;
+    data_valid = 0;
+    wait_cycles = 0;
+    error_first = 0;
+    transfers = 0;
+    hsel = 0;
+    htrans = 2'b00;
+    haddr = '0;
+    hwrite = 0;
+  endfunction
+
 endmodule

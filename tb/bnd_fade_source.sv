@@ -56,4 +56,11 @@ module bnd_fade_source (
     fade_valid = 0;
   endtask
 
+  function automatic void restart();
+    noise = 1;
+    updates = 0;
+    fade_valid = 0;
+    fade_data = '0;
+  endfunction
+
 endmodule

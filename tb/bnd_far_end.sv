@@ -546,4 +546,63 @@ module bnd_far_end #(
     return out_queue.size() == 0 && gear_count == 0;
   endfunction
 
+  // Back to the state at time 0, with the random state and the samples of the word in flight kept.
+  function automatic void restart();
+    loop = 1;
+    loop_contexts = 16'hFFFF;
+    delay_ns = 0.0;
+    gap_percent = 0;
+    paused = 0;
+    pause_after = -1;
+    impair_kind = NO_FAULT;
+    impair_position = -1;
+    impair_phase = 0;
+    impair_lane = 0;
+    impair_count = 0;
+    far_reset_cycles = 16;
+    dut_tx_reset = 0;
+    rx_reset = 0;
+    rx_hold_until = 0.0;
+
+    frames_seen = 0;
+    words_seen = 0;
+    words_sent = 0;
+    first_word_ns = -1.0;
+    last_word_ns = 0.0;
+    frames_sent = 0;
+    frames_dup_seen = 0;
+    groups_full = 0;
+    groups_short = 0;
+
+    previous_data = '0;
+    previous_ctl = '0;
+    previous_known = 0;
+    rx_buffer = '0;
+    rx_count = 0;
+    group_words = 0;
+    in_group = 0;
+    truncation_excused = 1;
+    toggle = 0;
+    toggle_known = 0;
+    reset_edges = 0;
+
+    out_queue.delete();
+    gear_words = 0;
+    gear_frames = 0;
+    gearbox_reset();
+
+    held_data = '0;
+    held_ctl = '0;
+    far_toggle = 1;
+    seen_toggle = 0;
+    seen_known = 0;
+    position = 0;
+    risk = 0;
+    reset_left = 0;
+    drive_low_data = '0;
+    drive_low_ctl = '0;
+    rx_data = '0;
+    rx_ctl = '0;
+  endfunction
+
 endmodule

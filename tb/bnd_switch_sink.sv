@@ -97,4 +97,22 @@ module bnd_switch_sink (
     end
   end
 
+  // Back to the state at time 0, the random state aside.
+  function automatic void restart();
+    ready_percent = 100;
+    hold = 0;
+    force_ready = 0;
+    cycle = 0;
+    delivered = 0;
+    record = 0;
+    record_context = 0;
+    record_cycles.delete();
+    reset_edges = 0;
+    armed = 0;
+    stalled = 0;
+    stalled_ctx = '0;
+    stalled_data = '0;
+    sw_out_ready = 0;
+  endfunction
+
 endmodule

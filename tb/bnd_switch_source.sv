@@ -108,4 +108,21 @@ module bnd_switch_source (
     return !pending && queued_contexts.size() == 0;
   endfunction
 
+  // Back to the state at time 0, the random state aside.
+  function automatic void restart();
+    load_percent = 0;
+    contexts = 16'h00FF;
+    bad_context_percent = 0;
+    noise = 1;
+    record = 0;
+    cycle = 0;
+    accepted = 0;
+    accept_cycles.delete();
+    queued_contexts.delete();
+    pending = 0;
+    pending_ctx = 0;
+    pending_tag = 0;
+    sw_in_valid = 0;
+  endfunction
+
 endmodule

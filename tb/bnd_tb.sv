@@ -412,6 +412,17 @@ module bnd_tb;
     $finish;
   end
 
+  // RESTART
+  // For a run of several tests: every reset pin stays low, and the next test asserts them again.
+  function automatic void restart();
+    core_hold = 0;
+    core_cycle = 0;
+    for (int r = 0; r < 6; r++) begin
+      reset_active[r] = 0;
+    end
+    tx_excuse_at = '{0.0, 0.0};
+  endfunction
+
   // VERDICT
   function automatic void finish_run();
     if (scoreboard.errors == 0) begin

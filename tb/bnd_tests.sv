@@ -134,7 +134,7 @@ module bnd_tests;
       if (bnd_tb.reset_min_ns(r) > length) length = bnd_tb.reset_min_ns(r);
     end
     for (int r = 0; r < 6; r++) begin
-      release_at[r] = length + real'(random_range(0, 400)) / 10.0;
+      release_at[r] = $realtime + length + real'(random_range(0, 400)) / 10.0;
     end
     for (int t = 0; t < 6; t++) begin
       int first;
@@ -3337,14 +3337,33 @@ module bnd_tests;
   endtask
 
   // DISPATCH
-  initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("length_ns=%f", run_length_ns));
-    if ($test$plusargs("debug")) scoreboard.debug = 1;
-    void'($value$plusargs("debug_tag=%d", scoreboard.debug_tag));
+  // +test takes one test or several separated by commas, which run in turn in one simulation.
+  int seed = 1;
+  string test_list = "workload";
+  string tests_to_run[$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > start) tests_to_run.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real watchdog_share(string name);
+    case (name)
+      "idle": return 40.0;
+      "reset_cross", "config", "copies": return 80.0;
+      "loss": return 100.0;
+      default: return 50.0;
+    endcase
+  endfunction
+
+  // Every test draws the same random numbers as it would in a run of its own.
+  function automatic void seed_test();
     random_state = 32'hC0FF_EE11 ^ (seed * 32'h85EB_CA6B);
     void'(next_random());
     bnd_tb.source.random_state = next_random() | 1;
@@ -3352,26 +3371,63 @@ module bnd_tests;
     bnd_tb.fade.random_state = next_random() | 1;
     bnd_tb.laser_far.random_state = next_random() | 1;
     bnd_tb.eb_far.random_state = next_random() | 1;
-    bnd_tb.source.core_ns = bnd_tb.core_ns;
-    #0.001;
-    bnd_tb.source.core_ns = bnd_tb.core_ns;
-    bnd_tb.sink.core_ns = bnd_tb.core_ns;
-    bnd_tb.fade.core_ns = bnd_tb.core_ns;
-    scoreboard.core_ns = bnd_tb.core_ns;
-    if (!bnd_model_pkg::crc8_matches_package()) begin
-      scoreboard.error("frame check of the model and of bnd_pkg::frame_crc8 differ");
-    end
     for (int c = 0; c < 16; c++) begin
       far_seq[c] = random_range(0, 65535);
       far_restart_left[c] = 0;
     end
     far_epoch = random_range(0, 3);
-    case (test_name)
-      "idle": bnd_tb.watchdog_us = 40.0;
-      "reset_cross", "config", "copies": bnd_tb.watchdog_us = 80.0;
-      "loss": bnd_tb.watchdog_us = 100.0;
-      default: bnd_tb.watchdog_us = 50.0;
-    endcase
+  endfunction
+
+  function automatic void set_scoreboard_clock();
+    bnd_tb.source.core_ns = bnd_tb.core_ns;
+    bnd_tb.sink.core_ns = bnd_tb.core_ns;
+    bnd_tb.fade.core_ns = bnd_tb.core_ns;
+    scoreboard.core_ns = bnd_tb.core_ns;
+    if ($test$plusargs("debug")) scoreboard.debug = 1;
+    void'($value$plusargs("debug_tag=%d", scoreboard.debug_tag));
+  endfunction
+
+  // Holds every reset and returns the components, the scoreboard and this module to their state at time 0.
+  // The error count carries over to the verdict.
+  task automatic restart_bench();
+    int errors;
+    say("restart for the next test");
+    for (int r = 0; r < 6; r++) begin
+      bnd_tb.assert_reset(r);
+    end
+    wait_ns(20.0);
+    bnd_tb.source.restart();
+    bnd_tb.sink.restart();
+    bnd_tb.fade.restart();
+    bnd_tb.ahb.restart();
+    bnd_tb.laser_far.restart();
+    bnd_tb.eb_far.restart();
+    bnd_tb.restart();
+    errors = scoreboard.errors;
+    bnd_model_pkg::scoreboard = new();
+    scoreboard.errors = errors;
+    set_scoreboard_clock();
+
+    contexts = 8;
+    laser_seen_mark = 0;
+    eb_seen_mark = 0;
+    filler_on = 0;
+    ready_watch = 0;
+    ready_rise_ns = -1.0;
+    ready_written = '{0, 0};
+    ready_refused = '{0, 0};
+    ready_pending = 0;
+    carry_on_delivered = 0;
+    carry_reach = 0;
+    carry_phase = 0;
+    overflow_feed = 0;
+    overflow_link = 0;
+    far_pacer_on = 0;
+    far_pacer_run = 0;
+    far_tags.delete();
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
@@ -3392,10 +3448,40 @@ module bnd_tests;
       "link_capacity": test_link_capacity();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
-    check_overflow_counters();
-    $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent",
-             test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
-             bnd_tb.eb_far.frames_seen);
+  endtask
+
+  initial begin
+    real watchdog;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("length_ns=%f", run_length_ns));
+    split_tests();
+    watchdog = 0.0;
+    foreach (tests_to_run[i]) begin
+      watchdog += watchdog_share(tests_to_run[i]);
+    end
+    bnd_tb.watchdog_us = watchdog;
+    #0.001;
+    set_scoreboard_clock();
+    if (!bnd_model_pkg::crc8_matches_package()) begin
+      scoreboard.error("frame check of the model and of bnd_pkg::frame_crc8 differ");
+    end
+    foreach (tests_to_run[i]) begin
+      int errors_before;
+      test_name = tests_to_run[i];
+      if (i > 0) restart_bench();
+      errors_before = scoreboard.errors;
+      seed_test();
+      // the test's background processes end with it
+      fork
+        run_test();
+      join
+      disable fork;
+      check_overflow_counters();
+      $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent, %0d errors",
+               test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
+               bnd_tb.eb_far.frames_seen, scoreboard.errors - errors_before);
+    end
     bnd_tb.finish_run();
   end
 
