@@ -3167,6 +3167,10 @@ module bnd_tests;
     wait_delivered(after_tag, 600.0, "successor of a missing packet");
     wait_ns(200.0);
     kept = scoreboard.packets[gap_tag].delivered;
+    // The trial judges the missing packet itself. The scoreboard keeps only the last two TIMEOUT values, so
+    // once TIMEOUT is written again it would expect a dropped packet to be delivered.
+    scoreboard.add_context_span(ctx, scoreboard.packets[gap_tag].last_arrival - 1.0,
+                                scoreboard.packets[gap_tag].last_arrival + 1.0);
     set_timeout(LONG_TIMEOUT);
     wait_ns(50.0);
     $display("timeout trial: missing packet %0d held edges after the TIMEOUT write, %s", offset,
