@@ -123,19 +123,16 @@
     "plusargs": [
       "+test=workload +seed=1 +verilator+error+limit+1000",
       "+test=idle +seed=1 +verilator+error+limit+1000",
-      "+test=reset_alone +seed=2 +verilator+error+limit+1000",
+      "+test=reset_alone,reset_outputs +seed=2 +verilator+error+limit+1000",
       "+test=reset_mix +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +verilator+error+limit+1000",
       "+test=reset_cross +seed=4 +verilator+error+limit+1000",
       "+test=loss +seed=31 +verilator+rand+reset+2 +verilator+seed+31 +verilator+error+limit+1000",
-      "+test=config +seed=6 +verilator+error+limit+1000",
+      "+test=config,config_edge +seed=6 +verilator+error+limit+1000",
       "+test=copies +seed=7 +verilator+error+limit+1000",
       "+test=backlog +seed=8 +verilator+error+limit+1000",
-      "+test=link +seed=9 +verilator+error+limit+1000",
+      "+test=link,link_capacity +seed=9 +verilator+error+limit+1000",
       "+test=restart +seed=10 +verilator+error+limit+1000",
-      "+test=random +seed=11 +verilator+error+limit+1000",
-      "+test=reset_outputs +seed=12 +verilator+error+limit+1000",
-      "+test=config_edge +seed=13 +verilator+error+limit+1000",
-      "+test=link_capacity +seed=14 +verilator+error+limit+1000"
+      "+test=random +seed=11 +verilator+error+limit+1000"
     ]
   },
   "spec": "doc/specification.rst",
