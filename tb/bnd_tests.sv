@@ -1344,6 +1344,7 @@ module bnd_tests;
       scoreboard.error("frames with a bad check were not counted");
     end
     scoreboard.check_counters(after, "loss");
+    skip_rate();
   endtask
 
   // EXPIRY CYCLE
@@ -2129,6 +2130,7 @@ module bnd_tests;
       void'(far_send(0, 1));
       wait_ns(150.0);
     end
+    full_queue();
     set_timeout(400);
     checkpoint("end of backlog");
   endtask
@@ -2875,6 +2877,279 @@ module bnd_tests;
     checkpoint("end of random run", 0);
   endtask
 
+  // FULL RELEASE QUEUE
+  // With sw_out_ready held low, seven beats wait in the sw_out registers and the skid buffer and reads
+  // pause, so 519 in-order packets of one context leave its release queue holding 512 entries.
+  localparam int HELD_BEATS = 7;
+
+  // Releases a held sw_out: every packet in the list leaves once, and nothing else leaves.
+  task automatic release_held(int unsigned tags[$], string what);
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int expected[16];
+    int missing;
+    int stable;
+    longint beats;
+    longint last;
+    real released;
+    foreach (tags[i]) begin
+      wait_arrived(tags[i]);
+    end
+    core_cycles(64);
+    read_counters(start);
+    beats = bnd_tb.sink.delivered;
+    bnd_tb.sink.hold = 0;
+    released = $realtime;
+
+    // one read per cycle, after the seven waiting beats
+    missing = tags.size();
+    while (missing > 0 && $realtime - released < (tags.size() + 100) * core_ns()) begin
+      core_cycles(1);
+      missing = 0;
+      foreach (tags[i]) begin
+        if (!scoreboard.packets[tags[i]].delivered) missing++;
+      end
+    end
+    if (missing > 0) begin
+      scoreboard.error($sformatf("%s: %0d of %0d packets not delivered within %0d cycles of sw_out_ready rising",
+                                 what, missing, tags.size(), tags.size() + 100));
+    end
+
+    // second deliveries would follow the first ones
+    stable = 0;
+    last = bnd_tb.sink.delivered;
+    while (stable < 200) begin
+      core_cycles(1);
+      stable = bnd_tb.sink.delivered == last ? stable + 1 : 0;
+      last = bnd_tb.sink.delivered;
+    end
+    beats = bnd_tb.sink.delivered - beats;
+    $display("%s: %0d packets, %0d beats on sw_out", what, tags.size(), beats);
+    if (beats != tags.size()) begin
+      scoreboard.error($sformatf("%s: %0d beats on sw_out for %0d packets", what, beats, tags.size()));
+    end
+
+    read_counters(after);
+    for (int c = 0; c < 16; c++) expected[c] = 0;
+    foreach (tags[i]) expected[scoreboard.packets[tags[i]].ctx]++;
+    for (int c = 0; c < contexts; c++) begin
+      if (after[SLOTS * c + C_DELIVERED] - start[SLOTS * c + C_DELIVERED] != expected[c]) begin
+        scoreboard.error($sformatf("%s: COUNT[%0d, 0] moved by %0d for %0d packets", what, c,
+                                   after[SLOTS * c + C_DELIVERED] - start[SLOTS * c + C_DELIVERED], expected[c]));
+      end
+    end
+  endtask
+
+  // In-order packets of one context sent while sw_out_ready is low
+  task automatic held_in_order(int c, int count);
+    int unsigned tags[$];
+    string what;
+    what = $sformatf("%0d in-order packets behind a held sw_out", count);
+    say(what);
+    bnd_tb.sink.hold = 1;
+    core_cycles(4);
+    for (int i = 0; i < count; i++) begin
+      tags.push_back(far_send(c, 1));
+    end
+    release_held(tags, what);
+  endtask
+
+  // Seven beats of another context wait in sw_out, 511 packets are stored behind one missing packet,
+  // and its late arrival lets the pointer pass all 512 entries.
+  task automatic held_late_packet(int c, int other);
+    int unsigned tags[$];
+    int base;
+    string what;
+    what = "512 entries passed at a late packet behind a held sw_out";
+    say(what);
+    bnd_tb.sink.hold = 1;
+    core_cycles(4);
+    for (int i = 0; i < HELD_BEATS; i++) begin
+      tags.push_back(far_send(other, 1));
+    end
+    foreach (tags[i]) begin
+      wait_arrived(tags[i]);
+    end
+    core_cycles(40);
+    base = far_seq[c];
+    far_seq[c] = (base + 1) & 'hFFFF;
+    for (int i = 1; i < WINDOW; i++) begin
+      tags.push_back(far_send(c, 1));
+    end
+    wait_far_idle();
+    core_cycles(20);
+    tags.push_back(far_send_seq(c, base, 1, 0.0, 0.0));
+    release_held(tags, what);
+  endtask
+
+  // +queue_case=N runs only case N: 1 a queue of 511, 2 a queue of 512, 3 a queue of 512 at a late packet.
+  // TIMEOUT must outlast the 511 packets on the laser, about 1,100 cycles, so that no gap expires.
+  task automatic full_queue();
+    int only;
+    only = 0;
+    void'($value$plusargs("queue_case=%d", only));
+    if (only == 0 || only == 1) held_in_order(contexts - 1, WINDOW + HELD_BEATS - 1);
+    if (only == 0 || only == 2) held_in_order(contexts - 1, WINDOW + HELD_BEATS);
+    if (only == 0 || only == 3) held_late_packet(0, 1);
+    checkpoint("end of full queue");
+  endtask
+
+  task automatic test_full_queue();
+    power_up();
+    set_timeout(3000);
+    far_mode(1);
+    synchronise_contexts();
+    full_queue();
+  endtask
+
+  // SKIP RATE
+  // A skip ends within 16 cycles plus one for every four missing entries after its expiry. The expiry
+  // comes TIMEOUT cycles after the packet past the gap entered the arrival stage, and once the skip ends
+  // that packet leaves as an in-order packet does, so from the lanes it takes at most
+  // TIMEOUT + 16 + ceil(n / 4) + IN_ORDER_BOUND cycles.
+  localparam int SKIP_TIMEOUT = 100;
+  localparam int SKIP_SEARCH = 16;         // search for the first arrived entry and the read of its time
+  int skip_gaps[6] = '{1, 4, 50, 173, 400, 511};
+
+  task automatic gap_skip(int c, int missing);
+    int unsigned first_tag;
+    int unsigned after_tag;
+    int unsigned last_tag;
+    int bound;
+    real taken;
+    first_tag = far_send(c, 1);
+    wait_delivered(first_tag, 500.0, "packet in front of a gap");
+    far_seq[c] = (far_seq[c] + missing) & 'hFFFF;
+    // a few more behind it, as far as the acceptance range reaches
+    after_tag = far_send(c, 1);
+    last_tag = after_tag;
+    for (int i = 0; i < 3 && missing + 1 + i < WINDOW; i++) begin
+      last_tag = far_send(c, 1);
+    end
+    bound = SKIP_TIMEOUT + SKIP_SEARCH + (missing + 3) / 4 + IN_ORDER_BOUND;
+    wait_delivered(last_tag, (SKIP_TIMEOUT + 2 * missing + 300) * core_ns(), $sformatf("packets past a gap of %0d", missing));
+    taken = (scoreboard.packets[after_tag].delivered_at - scoreboard.packets[after_tag].last_arrival) / core_ns();
+    $display("gap of %0d: the packet past it left %0.1f cycles after the lanes, bound %0d", missing, taken, bound);
+    if (!scoreboard.packets[after_tag].delivered || taken > real'(bound)) begin
+      scoreboard.error($sformatf("gap of %0d missing entries: the packet past it left %0.1f cycles after the lanes, bound %0d",
+                                 missing, taken, bound));
+    end
+  endtask
+
+  // The old window holds `runs` gaps of `gap` missing entries, each followed by `stored` entries, and is
+  // swept as if every gap had timed out at once, so each gap is passed within 16 cycles plus one for every
+  // four missing entries. The far end keeps sending at the laser's full rate: every arrival until the
+  // sweep ends is a restart drop, and the first after it becomes the pointer. Both ends of the hold-off
+  // are taken at the lanes, and the margin covers the start of the sweep in stage B, the read of the last
+  // stored entry, one frame spacing on the laser (at most two words) and the spread of the lane to
+  // arrival stage delay.
+  localparam int SWEEP_MARGIN = 12;
+
+  task automatic sweep_skip(int c, int gap, int runs, int stored);
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int unsigned tag;
+    int unsigned old_tags[$];
+    int unsigned new_tags[$];
+    int first;
+    int bound;
+    real held;
+    string what;
+    what = $sformatf("re-base sweep of %0d gaps of %0d missing entries, each before %0d stored", runs, gap, stored);
+    say(what);
+    tag = far_send(c, 1);
+    wait_delivered(tag, 500.0, "packet in front of the old window");
+    for (int r = 0; r < runs; r++) begin
+      far_seq[c] = (far_seq[c] + gap) & 'hFFFF;
+      for (int s = 0; s < stored; s++) begin
+        old_tags.push_back(far_send(c, 1));
+      end
+    end
+    wait_arrived(old_tags[$]);
+    core_cycles(20);
+    read_counters(start);
+    far_restart();
+    for (int i = 0; i < 300; i++) begin
+      new_tags.push_back(far_send(c, 1));
+    end
+    wait_delivered(new_tags[$], 2000.0, $sformatf("%s: last packet of the new epoch", what));
+    core_cycles(40);
+    read_counters(after);
+
+    foreach (old_tags[i]) begin
+      if (!scoreboard.packets[old_tags[i]].delivered) begin
+        scoreboard.error($sformatf("%s: stored entry %0d of the old window not delivered", what, i));
+      end
+    end
+    first = 0;
+    while (first < new_tags.size() && !scoreboard.packets[new_tags[first]].delivered) first++;
+    for (int i = first; i < new_tags.size(); i++) begin
+      if (!scoreboard.packets[new_tags[i]].delivered) begin
+        scoreboard.error($sformatf("%s: packet %0d of the new epoch dropped after the pointer was taken", what, i));
+      end
+    end
+    if (after[SLOTS * c + C_RESTART] - start[SLOTS * c + C_RESTART] != first) begin
+      scoreboard.error($sformatf("%s: COUNT[%0d, 6] moved by %0d for %0d packets held off", what, c,
+                                 after[SLOTS * c + C_RESTART] - start[SLOTS * c + C_RESTART], first));
+    end
+    if (after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST] != gap * runs) begin
+      scoreboard.error($sformatf("%s: COUNT[%0d, 1] moved by %0d for %0d missing entries", what, c,
+                                 after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST], gap * runs));
+    end
+
+    bound = runs * (SKIP_SEARCH + (gap + 3) / 4) + SWEEP_MARGIN;
+    if (first >= new_tags.size()) begin
+      scoreboard.error($sformatf("%s: no packet of the new epoch delivered", what));
+    end else begin
+      held = (scoreboard.packets[new_tags[first]].last_arrival - scoreboard.packets[new_tags[0]].last_arrival) / core_ns();
+      $display("%s: new epoch held off for %0.1f cycles at the lanes, %0d restart drops, bound %0d", what, held,
+               first, bound);
+      if (held > real'(bound)) begin
+        scoreboard.error($sformatf("%s: new epoch held off for %0.1f cycles at the lanes, bound %0d", what, held, bound));
+      end
+    end
+  endtask
+
+  // The TIMEOUT in force before is restored, because the bench judges earlier drops against it.
+  task automatic skip_rate();
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int c;
+    int lost;
+    int previous;
+    c = 1;
+    previous = scoreboard.timeout_cycles;
+    set_timeout(SKIP_TIMEOUT);
+    read_counters(start);
+    lost = 0;
+    foreach (skip_gaps[i]) begin
+      say($sformatf("gap of %0d missing entries", skip_gaps[i]));
+      gap_skip(c, skip_gaps[i]);
+      lost += skip_gaps[i];
+    end
+    read_counters(after);
+    if (after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST] != lost) begin
+      scoreboard.error($sformatf("ctx %0d lost counter moved by %0d for %0d missing entries", c,
+                                 after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST], lost));
+    end
+
+    // no gap may expire before the restart
+    set_timeout(4000);
+    sweep_skip(contexts - 1, 2, 2, 1);
+    sweep_skip(contexts - 1, 450, 1, 3);
+    sweep_skip(contexts - 1, 150, 3, 1);
+    set_timeout(previous);
+    checkpoint("end of skip rate");
+  endtask
+
+  task automatic test_skip_rate();
+    power_up();
+    set_timeout(400);
+    far_mode(1);
+    synchronise_contexts();
+    skip_rate();
+  endtask
+
   // DISPATCH
   initial begin
     int seed;
@@ -2926,6 +3201,8 @@ module bnd_tests;
       "restart": test_restart();
       "far_power_cycle": test_far_power_cycle();
       "random": test_random();
+      "full_queue": test_full_queue();
+      "skip_rate": test_skip_rate();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
     check_overflow_counters();
