@@ -129,9 +129,9 @@
       "+test=loss +seed=31 +verilator+rand+reset+2 +verilator+seed+31 +verilator+error+limit+1000",
       "+test=config,config_edge +seed=6 +verilator+error+limit+1000",
       "+test=copies +seed=7 +verilator+error+limit+1000",
-      "+test=backlog +seed=8 +verilator+error+limit+1000",
+      "+test=backlog,full_queue +seed=8 +verilator+error+limit+1000",
       "+test=link,link_capacity +seed=9 +verilator+error+limit+1000",
-      "+test=restart +seed=10 +verilator+error+limit+1000",
+      "+test=restart,skip_rate +seed=10 +verilator+error+limit+1000",
       "+test=random +seed=11 +verilator+error+limit+1000"
     ]
   },

@@ -1344,7 +1344,6 @@ module bnd_tests;
       scoreboard.error("frames with a bad check were not counted");
     end
     scoreboard.check_counters(after, "loss");
-    skip_rate();
   endtask
 
   // EXPIRY CYCLE
@@ -2130,7 +2129,6 @@ module bnd_tests;
       void'(far_send(0, 1));
       wait_ns(150.0);
     end
-    full_queue();
     set_timeout(400);
     checkpoint("end of backlog");
   endtask
