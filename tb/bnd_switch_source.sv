@@ -53,13 +53,13 @@ module bnd_switch_source (
     sw_in_data = '0;
   end
 
-  // sw_in_ready comes from a flop, so it moves only at a clock edge
+  // sw_in_ready moves only at a clock edge, except that it falls when rst_core_n is asserted
   always @(posedge core_clk) begin
     last_edge = $realtime;
   end
 
   always @(sw_in_ready) begin
-    if ($realtime != last_edge && $realtime > 0.0) begin
+    if ($realtime != last_edge && $realtime > 0.0 && !(sw_in_ready === 1'b0 && rst_core_n === 1'b0)) begin
       scoreboard.now_ns = $realtime;
       scoreboard.error("sw_in_ready changed between clock edges");
     end
@@ -106,6 +106,23 @@ module bnd_switch_source (
 
   function automatic bit idle();
     return !pending && queued_contexts.size() == 0;
+  endfunction
+
+  // Back to the state at time 0, the random state aside.
+  function automatic void restart();
+    load_percent = 0;
+    contexts = 16'h00FF;
+    bad_context_percent = 0;
+    noise = 1;
+    record = 0;
+    cycle = 0;
+    accepted = 0;
+    accept_cycles.delete();
+    queued_contexts.delete();
+    pending = 0;
+    pending_ctx = 0;
+    pending_tag = 0;
+    sw_in_valid = 0;
   endfunction
 
 endmodule
