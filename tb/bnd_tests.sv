@@ -134,7 +134,7 @@ module bnd_tests;
       if (bnd_tb.reset_min_ns(r) > length) length = bnd_tb.reset_min_ns(r);
     end
     for (int r = 0; r < 6; r++) begin
-      release_at[r] = length + real'(random_range(0, 400)) / 10.0;
+      release_at[r] = $realtime + length + real'(random_range(0, 400)) / 10.0;
     end
     for (int t = 0; t < 6; t++) begin
       int first;
@@ -2875,15 +2875,772 @@ module bnd_tests;
     checkpoint("end of random run", 0);
   endtask
 
+  // OUTPUTS AT A RESET ASSERTION
+  // A domain is in reset from the assertion of its pin, so sw_in_ready and sw_out_valid are 0 from then on
+  // and no transfer happens at the next edge. E-band launches its lanes at each rising eb_txc edge. A laser
+  // phase is launched at the edge before the one that opens it, so the phase that the first edge after the
+  // assertion opens was launched before it, and every later one must be 0. The modem sides see a core
+  // reset by their third rising edge.
+  localparam int CORE_TO_MODEM_EDGES = 3;
+
+  // One link's lanes a quarter period into every phase from the given edge counts on, until `until_ns`.
+  // Edges count from the call, both edges on the laser and rising edges on E-band.
+  task automatic lanes_zero_after(int link, int first_edge, int first_rise, real until_ns, string what);
+    int edges;
+    int rises;
+    bit lanes_zero;
+    edges = 0;
+    rises = 0;
+    while ($realtime < until_ns) begin
+      if (link == LASER) begin
+        @(bnd_tb.laser_txc);
+        if (bnd_tb.laser_txc) rises++;
+      end else begin
+        @(posedge bnd_tb.eb_txc);
+        rises++;
+      end
+      edges++;
+      if (edges < first_edge || rises < first_rise) continue;
+      #(bnd_tb.MODEM_NS / 4.0);
+      if ($realtime >= until_ns) break;
+      if (link == LASER) begin
+        lanes_zero = bnd_tb.laser_tx_data === '0 && bnd_tb.laser_tx_ctl === '0;
+      end else begin
+        lanes_zero = bnd_tb.eb_tx_data === '0 && bnd_tb.eb_tx_ctl === '0;
+      end
+      if (!lanes_zero) begin
+        scoreboard.now_ns = $realtime;
+        scoreboard.error($sformatf("%s: %s lanes not 0 in the phase after edge %0d (rising edge %0d), ctl %b",
+                                   what, link == LASER ? "laser" : "E-band", edges, rises,
+                                   link == LASER ? bnd_tb.laser_tx_ctl : bnd_tb.eb_tx_ctl));
+        break;
+      end
+    end
+    // the caller releases the reset on return, so a failed check still waits out the length
+    if ($realtime < until_ns) wait_ns(until_ns - $realtime);
+  endtask
+
+  task automatic switch_outputs_zero(string what);
+    if (bnd_tb.sw_in_ready !== 1'b0 || bnd_tb.sw_out_valid !== 1'b0) begin
+      scoreboard.now_ns = $realtime;
+      scoreboard.error($sformatf("%s: sw_in_ready %b, sw_out_valid %b", what, bnd_tb.sw_in_ready, bnd_tb.sw_out_valid));
+    end
+  endtask
+
+  // rst_core_n falls between two edges while sw_in and sw_out both offer a transfer.
+  task automatic core_reset_outputs(int trial);
+    real asserted;
+    real length;
+    real phase;
+    bit found;
+    bit in_transfer;
+    bit out_transfer;
+    found = 0;
+    for (int i = 0; i < 4000 && !found; i++) begin
+      @(posedge bnd_tb.core_clk);
+      #(0.3 * core_ns());
+      found = bnd_tb.sw_in_valid && bnd_tb.sw_in_ready && bnd_tb.sw_out_valid && bnd_tb.sw_out_ready;
+    end
+    if (!found) begin
+      scoreboard.error("no cycle with transfers offered on both sw_in and sw_out");
+      return;
+    end
+    #(core_ns() * real'(random_range(0, 60)) / 100.0);
+    phase = ($realtime - bnd_tb.sink.last_edge) / core_ns();
+    length = bnd_tb.reset_min_ns(bnd_tb.R_CORE);
+    asserted = $realtime;
+    bnd_tb.assert_reset(bnd_tb.R_CORE);
+    fork
+      lanes_zero_after(LASER, 0, CORE_TO_MODEM_EDGES + 1, asserted + length, "rst_core_n");
+      lanes_zero_after(EBAND, 0, CORE_TO_MODEM_EDGES + 1, asserted + length, "rst_core_n");
+      begin
+        #0.01;
+        switch_outputs_zero($sformatf("trial %0d, rst_core_n fell at %0.2f of the cycle", trial, phase));
+        @(posedge bnd_tb.core_clk);
+        in_transfer = bnd_tb.sw_in_valid && bnd_tb.sw_in_ready;
+        out_transfer = bnd_tb.sw_out_valid && bnd_tb.sw_out_ready;
+        if (in_transfer || out_transfer) begin
+          scoreboard.now_ns = $realtime;
+          scoreboard.error($sformatf("trial %0d: transfer on%s%s at the first core_clk edge after rst_core_n fell",
+                                     trial, in_transfer ? " sw_in" : "", out_transfer ? " sw_out" : ""));
+        end
+        #0.01;
+        switch_outputs_zero($sformatf("trial %0d, just after the first edge in reset", trial));
+        while ($realtime < asserted + length - core_ns()) begin
+          @(posedge bnd_tb.core_clk);
+          #0.01;
+          switch_outputs_zero($sformatf("trial %0d, in reset", trial));
+        end
+      end
+    join
+    bnd_tb.release_reset(bnd_tb.R_CORE);
+    wait_ns(300.0);
+  endtask
+
+  // A transmit reset falls at `phase` ns after a rising edge of its clock, with traffic on the link.
+  task automatic tx_reset_outputs(int link, real phase);
+    int which;
+    int words;
+    real asserted;
+    string what;
+    which = link == LASER ? bnd_tb.R_LASER_TX : bnd_tb.R_EB_TX;
+    what = $sformatf("%s %0.2f ns after a rising edge", bnd_tb.reset_name(which), phase);
+    words = link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen;
+    for (int i = 0; i < 400 && words == (link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen); i++) begin
+      core_cycles(1);
+    end
+    if (words == (link == LASER ? bnd_tb.laser_far.words_seen : bnd_tb.eb_far.words_seen)) begin
+      scoreboard.error($sformatf("%s: no traffic on the link", what));
+    end
+    if (link == LASER) @(posedge bnd_tb.laser_txc);
+    else @(posedge bnd_tb.eb_txc);
+    #(phase);
+    asserted = $realtime;
+    bnd_tb.assert_reset(which);
+    lanes_zero_after(link, link == LASER ? 2 : 1, 0, asserted + bnd_tb.reset_min_ns(which), what);
+    bnd_tb.release_reset(which);
+    wait_ns(300.0);
+  endtask
+
+  // hresetn falls between two hclk edges, idle or with a counter read waiting.
+  task automatic ahb_reset_outputs(bit with_read);
+    int id;
+    real asserted;
+    real length;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    if (with_read) begin
+      id = bnd_tb.ahb.post(0, ADDR_COUNT, '0);
+      while (bnd_tb.ahb.results[id].start == 0.0) #0.1;
+    end
+    @(posedge bnd_tb.hclk);
+    #(bnd_tb.HCLK_NS * real'(random_range(10, 90)) / 100.0);
+    length = bnd_tb.reset_min_ns(bnd_tb.R_AHB);
+    asserted = $realtime;
+    bnd_tb.assert_reset(bnd_tb.R_AHB);
+    #0.01;
+    while (1) begin
+      if (bnd_tb.hreadyout !== 1'b0 || bnd_tb.hresp !== 1'b0) begin
+        scoreboard.now_ns = $realtime;
+        scoreboard.error($sformatf("hresetn %0.2f ns ago: hreadyout %b, hresp %b", $realtime - asserted,
+                                   bnd_tb.hreadyout, bnd_tb.hresp));
+        break;
+      end
+      if ($realtime >= asserted + length - bnd_tb.HCLK_NS) break;
+      @(posedge bnd_tb.hclk);
+      #0.01;
+    end
+    wait_ns(asserted + length - $realtime);
+    bnd_tb.release_reset(bnd_tb.R_AHB);
+    if (with_read) bnd_tb.ahb.collect(id, data, error, aborted);
+    set_timeout(400);
+  endtask
+
+  task automatic test_reset_outputs();
+    power_up();
+    set_timeout(400);
+    loop_traffic(100, 100, 0.0);
+    wait_ns(400.0);
+
+    say("rst_core_n between two edges with sw_in and sw_out offering");
+    for (int trial = 0; trial < 6; trial++) begin
+      core_reset_outputs(trial);
+    end
+
+    say("transmit resets between two edges of their clock");
+    for (int k = 0; k < 8; k++) begin
+      tx_reset_outputs(k[0] ? EBAND : LASER, 0.1 + 0.3 * real'(k / 2));
+    end
+
+    say("hresetn between two hclk edges");
+    ahb_reset_outputs(0);
+    ahb_reset_outputs(1);
+    checkpoint("after resets at each phase", 0);
+  endtask
+
+  // CONFIGURATION APPLY EDGE
+  // Each new configuration takes effect at one core_clk edge for every field. The reload at the release of
+  // hresetn brings CTRL 0xF and THRESH 255 in one transfer where CTRL 0xD and THRESH 10 were in force, and
+  // neither of them duplicates anything at a fade of 200.
+  localparam int RELOAD_ROUNDS = 12;
+  localparam int LOW_THRESH = 10;
+  localparam int HIGH_FADE = 200;
+
+  // A TIMEOUT cut while a timeout runs expires it in the first decision that sees the new value, which is the
+  // first in which a CTRL written the same way ignores a frame of a disabled link. Both are aimed at one
+  // core_clk edge by writing them while core_clk is held, and both judge the frame at its lookup.
+  localparam int LONG_TIMEOUT = 2000;
+  localparam int SHORT_TIMEOUT = 40;
+  localparam int RUNNING_AGE = 120;        // held edges from the successor's send to the TIMEOUT write
+  localparam int EDGE_FIRST = -16;
+  localparam int EDGE_LAST = 8;
+
+  // Holds core_clk after `held_edge` and, while it is stopped, sends a laser frame, writes a register, or both.
+  task automatic held_step(longint held_edge, int ctx, int seq, bit send, bit write, logic [11:0] address,
+                           logic [31:0] value, output int unsigned tag);
+    tag = 0;
+    if (held_edge - bnd_tb.core_cycle > 40) begin
+      wait_ns(real'(held_edge - bnd_tb.core_cycle - 20) * core_ns());
+    end
+    while (bnd_tb.core_cycle < held_edge) begin
+      @(posedge bnd_tb.core_clk);
+      #0.01;
+    end
+    bnd_tb.core_hold = 1;
+    if (bnd_tb.core_cycle != held_edge) begin
+      scoreboard.error($sformatf("core_clk held after edge %0d, aimed at %0d", bnd_tb.core_cycle, held_edge));
+    end
+    wait_ns(2.0);
+    if (write) reg_write(address, value);
+    if (send) tag = far_send_seq(ctx, seq, 1, 0.0, 0.0);
+    while (!bnd_tb.laser_far.idle()) wait_ns(1.0);
+    wait_ns(20.0);
+    bnd_tb.core_hold = 0;
+  endtask
+
+  // A frame `offset` held edges after (or before) a write to `address`, in that order of time.
+  task automatic held_pair(longint write_edge, int offset, int ctx, int seq, logic [11:0] address,
+                           logic [31:0] value, output int unsigned tag);
+    int unsigned unused;
+    if (offset == 0) begin
+      held_step(write_edge, ctx, seq, 1, 1, address, value, tag);
+    end else if (offset < 0) begin
+      held_step(write_edge + offset, ctx, seq, 1, 0, address, value, tag);
+      held_step(write_edge, ctx, seq, 0, 1, address, value, unused);
+    end else begin
+      held_step(write_edge, ctx, seq, 0, 1, address, value, unused);
+      held_step(write_edge + offset, ctx, seq, 1, 0, address, value, tag);
+    end
+  endtask
+
+  task automatic take_context(int ctx);
+    int unsigned tag;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      tag = far_send(ctx, 1);
+      wait_arrived(tag);
+      for (int i = 0; i < 600 && !scoreboard.packets[tag].delivered; i++) core_cycles(1);
+      if (scoreboard.packets[tag].delivered) return;
+    end
+    scoreboard.error($sformatf("ctx %0d does not take the far end's stream", ctx));
+  endtask
+
+  // The next in-order laser frame `offset` held edges from a CTRL write that clears the laser receive
+  // enable: taken tells whether it was delivered.
+  task automatic enable_trial(int ctx, int offset, output bit taken);
+    int unsigned tag;
+    int seq;
+    longint write_edge;
+    seq = far_seq[ctx];
+    scoreboard.link_risk(LASER, $realtime, $realtime + 1.0e9);
+    write_edge = bnd_tb.core_cycle + 8 + (offset < 0 ? -offset : 0);
+    held_pair(write_edge, offset, ctx, seq, ADDR_CTRL, 'hB, tag);
+    far_seq[ctx] = (seq + 1) & 'hFFFF;
+    wait_ns(150.0);
+    taken = scoreboard.packets[tag].delivered;
+    reg_write(ADDR_CTRL, 'hF);
+    wait_ns(20.0);
+    scoreboard.link_spans[LASER][$].b = $realtime;
+    $display("enable trial: frame %0d held edges after the CTRL write, %s", offset, taken ? "taken" : "ignored");
+    if (!taken) begin
+      tag = far_send_seq(ctx, seq, 1, 0.0, 0.0);
+      wait_delivered(tag, 500.0, "frame sent again after the receive enable returned");
+    end
+  endtask
+
+  // A missing packet `offset` held edges from a TIMEOUT write that cuts the timeout of its successor, which
+  // was sent RUNNING_AGE held edges before the write: kept tells whether it was delivered.
+  task automatic timeout_trial(int ctx, int offset, output bit kept);
+    int unsigned tag;
+    int unsigned after_tag;
+    int unsigned gap_tag;
+    int gap_seq;
+    longint first_edge;
+    tag = far_send(ctx, 1);
+    wait_delivered(tag, 500.0, "timeout trial start");
+    wait_ns(50.0);
+    gap_seq = far_seq[ctx];
+    far_seq[ctx] = (gap_seq + 2) & 'hFFFF;
+    first_edge = bnd_tb.core_cycle + 4;
+    held_step(first_edge, ctx, (gap_seq + 1) & 'hFFFF, 1, 0, ADDR_TIMEOUT, 0, after_tag);
+    held_pair(first_edge + RUNNING_AGE, offset, ctx, gap_seq, ADDR_TIMEOUT, SHORT_TIMEOUT, gap_tag);
+    wait_delivered(after_tag, 600.0, "successor of a missing packet");
+    wait_ns(200.0);
+    kept = scoreboard.packets[gap_tag].delivered;
+    // The trial judges the missing packet itself. The scoreboard keeps only the last two TIMEOUT values, so
+    // once TIMEOUT is written again it would expect a dropped packet to be delivered.
+    scoreboard.add_context_span(ctx, scoreboard.packets[gap_tag].last_arrival - 1.0,
+                                scoreboard.packets[gap_tag].last_arrival + 1.0);
+    set_timeout(LONG_TIMEOUT);
+    wait_ns(50.0);
+    $display("timeout trial: missing packet %0d held edges after the TIMEOUT write, %s", offset,
+             kept ? "kept" : "dropped");
+  endtask
+
+  task automatic test_config_edge();
+    real released[RELOAD_ROUNDS];
+    int dup_mark;
+    int duplicates;
+    int ctx;
+    int low;
+    int high;
+    bit taken;
+    bit kept;
+
+    power_up();
+    set_timeout(400);
+    loop_traffic(0, 100, 0.0);
+
+    say("CTRL and THRESH of one reload, a packet offered every cycle");
+    bnd_tb.fade.send(204, 51, HIGH_FADE, HIGH_FADE);
+    dup_mark = bnd_tb.laser_far.frames_dup_seen + bnd_tb.eb_far.frames_dup_seen;
+    for (int round = 0; round < RELOAD_ROUNDS; round++) begin
+      reg_write(ADDR_CTRL, 'hD);
+      for (int c = 0; c < contexts; c++) begin
+        reg_write(ADDR_THRESH + 12'(4 * c), LOW_THRESH);
+      end
+      bnd_tb.source.load_percent = 100;
+      wait_ns(100.0);
+      bnd_tb.pulse_reset(bnd_tb.R_AHB, bnd_tb.reset_min_ns(bnd_tb.R_AHB) + 5.0 * real'(round) / real'(RELOAD_ROUNDS - 1));
+      released[round] = $realtime;
+      wait_ns(100.0);
+    end
+    stop_traffic();
+    wait_ns(600.0);
+    duplicates = bnd_tb.laser_far.frames_dup_seen + bnd_tb.eb_far.frames_dup_seen - dup_mark;
+    foreach (scoreboard.packets[tag]) begin
+      if (scoreboard.packets[tag].source == 0 && scoreboard.packets[tag].seen == 2'b11 &&
+          scoreboard.packets[tag].accepted > released[0] - 300.0) begin
+        int nearest;
+        nearest = 0;
+        for (int r = 1; r < RELOAD_ROUNDS; r++) begin
+          if (released[r] <= scoreboard.packets[tag].accepted) nearest = r;
+        end
+        $display("reload round %0d: ctx %0d seq %0d sent on both paths, accepted %0.2f ns after hresetn rose", nearest,
+                 scoreboard.packets[tag].ctx, scoreboard.packets[tag].seq, scoreboard.packets[tag].accepted - released[nearest]);
+      end
+    end
+    if (duplicates != 0) begin
+      scoreboard.error($sformatf("%0d frames flagged dup across %0d reloads from CTRL 0xD and THRESH %0d to CTRL 0xF and THRESH 255 at a fade of %0d",
+                                 duplicates, RELOAD_ROUNDS, LOW_THRESH, HIGH_FADE));
+    end
+    bnd_tb.fade.send(204, 51, 0, 0);
+    set_timeout(LONG_TIMEOUT);
+    wait_ns(600.0);
+
+    say("receive enable and a cut TIMEOUT aimed at one edge");
+    ctx = 1 % contexts;
+    far_mode(1);
+    wait_far_idle();
+    take_context(ctx);
+    low = EDGE_FIRST;
+    high = EDGE_LAST;
+    enable_trial(ctx, low, taken);
+    if (!taken) scoreboard.error($sformatf("a frame %0d held edges before the receive enable was cleared was ignored", -low));
+    enable_trial(ctx, high, taken);
+    if (taken) scoreboard.error($sformatf("a frame %0d held edges after the receive enable was cleared was taken", high));
+    // low is taken and high ignored
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      enable_trial(ctx, middle, taken);
+      if (taken) low = middle;
+      else high = middle;
+    end
+    $display("first frame ignored at %0d held edges after the CTRL write", high);
+    timeout_trial(ctx, high, kept);
+    if (!kept) begin
+      scoreboard.error($sformatf("a missing packet %0d held edges after a TIMEOUT write was dropped, the lookup at which a CTRL written the same way first applies",
+                                 high));
+    end
+    timeout_trial(ctx, high + 1, kept);
+    if (kept) begin
+      scoreboard.error($sformatf("a missing packet %0d held edges after a TIMEOUT write was kept, one lookup after the first one at which a CTRL written the same way applies",
+                                 high + 1));
+    end
+    set_timeout(400);
+    checkpoint("end of apply edge", 0);
+  endtask
+
+  // LINK CAPACITY UNDER LOAD
+  // With clear-sky weights a full-rate burst fills each transmit FIFO at up to 0.47 words per cycle, so an
+  // empty FIFO takes at least this many cycles of it before sw_in_ready falls.
+  localparam int BURST_CYCLES = 270;
+  // The FIFOs have filled long before MEASURE_FROM. Frames per word and packets per cycle are then within
+  // RATE_TOLERANCE of 8/9 (laser), 2/9 (E-band) and the links' 0.590 frames per core cycle.
+  localparam int LOAD_CYCLES = 14000;
+  localparam int MEASURE_FROM = 2000;
+  localparam real RATE_TOLERANCE = 0.01;
+
+  function automatic void check_rate(string what, real measured, real expected);
+    $display("%s: %0.4f, expected %0.4f", what, measured, expected);
+    if (measured < expected * (1.0 - RATE_TOLERANCE) || measured > expected * (1.0 + RATE_TOLERANCE)) begin
+      scoreboard.error($sformatf("%s %0.4f, expected %0.4f within %0.1f%%", what, measured, expected,
+                                 100.0 * RATE_TOLERANCE));
+    end
+  endfunction
+
+  task automatic test_link_capacity();
+    int cycles;
+    int first;
+    int stall;
+    longint accepted_mark;
+    int word_mark[2];
+    int frame_mark[2];
+    int words[2];
+    int frames[2];
+    real time_mark;
+
+    power_up();
+    set_timeout(400);
+    far_mode(1);
+    bnd_tb.sink.ready_percent = 100;
+    bnd_tb.fade.send(204, 51, 0, 0);
+    wait_ns(200.0);
+
+    say("full-rate burst into empty transmit FIFOs");
+    cycles = 0;
+    first = -1;
+    stall = -1;
+    bnd_tb.source.load_percent = 100;
+    while (stall < 0 && cycles < LOAD_CYCLES) begin
+      @(posedge bnd_tb.core_clk);
+      cycles++;
+      if (first < 0 && bnd_tb.sw_in_valid && bnd_tb.sw_in_ready) first = cycles;
+      if (first >= 0 && bnd_tb.sw_in_valid && !bnd_tb.sw_in_ready) stall = cycles;
+    end
+    $display("burst: %0d cycles from the first accepted beat to the first cycle with sw_in_ready low", stall - first);
+    if (stall < 0 || stall - first < BURST_CYCLES) begin
+      scoreboard.error($sformatf("a full-rate burst into empty FIFOs met backpressure after %0d cycles, expected at least %0d",
+                                 stall - first, BURST_CYCLES));
+    end
+
+    say("sustained load with clear-sky weights");
+    core_cycles(MEASURE_FROM - cycles);
+    accepted_mark = bnd_tb.source.accepted;
+    word_mark = '{bnd_tb.laser_far.words_seen, bnd_tb.eb_far.words_seen};
+    frame_mark = '{bnd_tb.laser_far.frames_seen, bnd_tb.eb_far.frames_seen};
+    time_mark = $realtime;
+    core_cycles(LOAD_CYCLES - MEASURE_FROM);
+    words = '{bnd_tb.laser_far.words_seen - word_mark[0], bnd_tb.eb_far.words_seen - word_mark[1]};
+    frames = '{bnd_tb.laser_far.frames_seen - frame_mark[0], bnd_tb.eb_far.frames_seen - frame_mark[1]};
+    $display("sustained: %0d laser words with %0d frames, %0d E-band words with %0d frames, %0d accepted in %0d cycles",
+             words[0], frames[0], words[1], frames[1], bnd_tb.source.accepted - accepted_mark, LOAD_CYCLES - MEASURE_FROM);
+    $display("valid words per modem cycle: laser %0.4f, E-band %0.4f",
+             real'(words[0]) * bnd_tb.MODEM_NS / ($realtime - time_mark),
+             real'(words[1]) * bnd_tb.MODEM_NS / ($realtime - time_mark));
+    if (words[0] == 0 || words[1] == 0) begin
+      scoreboard.error("sustained load: a link sent no words");
+      words = '{1, 1};
+    end
+    check_rate("laser frames per word", real'(frames[0]) / real'(words[0]), 8.0 / 9.0);
+    check_rate("E-band frames per word", real'(frames[1]) / real'(words[1]), 2.0 / 9.0);
+    check_rate("packets accepted per core cycle", real'(bnd_tb.source.accepted - accepted_mark) /
+               real'(LOAD_CYCLES - MEASURE_FROM), 10.0 / 9.0 * core_ns() / bnd_tb.MODEM_NS);
+    checkpoint("end of link capacity", 0);
+  endtask
+
+  // FULL RELEASE QUEUE
+  // With sw_out_ready held low, seven beats wait in the sw_out registers and the skid buffer and reads
+  // pause, so 519 in-order packets of one context leave its release queue holding 512 entries.
+  localparam int HELD_BEATS = 7;
+
+  // Releases a held sw_out: every packet in the list leaves once, and nothing else leaves.
+  task automatic release_held(int unsigned tags[$], string what);
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int expected[16];
+    int missing;
+    int stable;
+    longint beats;
+    longint last;
+    real released;
+    foreach (tags[i]) begin
+      wait_arrived(tags[i]);
+    end
+    core_cycles(64);
+    read_counters(start);
+    beats = bnd_tb.sink.delivered;
+    bnd_tb.sink.hold = 0;
+    released = $realtime;
+
+    // one read per cycle, after the seven waiting beats
+    missing = tags.size();
+    while (missing > 0 && $realtime - released < (tags.size() + 100) * core_ns()) begin
+      core_cycles(1);
+      missing = 0;
+      foreach (tags[i]) begin
+        if (!scoreboard.packets[tags[i]].delivered) missing++;
+      end
+    end
+    if (missing > 0) begin
+      scoreboard.error($sformatf("%s: %0d of %0d packets not delivered within %0d cycles of sw_out_ready rising",
+                                 what, missing, tags.size(), tags.size() + 100));
+    end
+
+    // second deliveries would follow the first ones
+    stable = 0;
+    last = bnd_tb.sink.delivered;
+    while (stable < 200) begin
+      core_cycles(1);
+      stable = bnd_tb.sink.delivered == last ? stable + 1 : 0;
+      last = bnd_tb.sink.delivered;
+    end
+    beats = bnd_tb.sink.delivered - beats;
+    $display("%s: %0d packets, %0d beats on sw_out", what, tags.size(), beats);
+    if (beats != tags.size()) begin
+      scoreboard.error($sformatf("%s: %0d beats on sw_out for %0d packets", what, beats, tags.size()));
+    end
+
+    read_counters(after);
+    for (int c = 0; c < 16; c++) expected[c] = 0;
+    foreach (tags[i]) expected[scoreboard.packets[tags[i]].ctx]++;
+    for (int c = 0; c < contexts; c++) begin
+      if (after[SLOTS * c + C_DELIVERED] - start[SLOTS * c + C_DELIVERED] != expected[c]) begin
+        scoreboard.error($sformatf("%s: COUNT[%0d, 0] moved by %0d for %0d packets", what, c,
+                                   after[SLOTS * c + C_DELIVERED] - start[SLOTS * c + C_DELIVERED], expected[c]));
+      end
+    end
+  endtask
+
+  // In-order packets of one context sent while sw_out_ready is low
+  task automatic held_in_order(int c, int count);
+    int unsigned tags[$];
+    string what;
+    what = $sformatf("%0d in-order packets behind a held sw_out", count);
+    say(what);
+    bnd_tb.sink.hold = 1;
+    core_cycles(4);
+    for (int i = 0; i < count; i++) begin
+      tags.push_back(far_send(c, 1));
+    end
+    release_held(tags, what);
+  endtask
+
+  // Seven beats of another context wait in sw_out, 511 packets are stored behind one missing packet,
+  // and its late arrival lets the pointer pass all 512 entries.
+  task automatic held_late_packet(int c, int other);
+    int unsigned tags[$];
+    int base;
+    string what;
+    what = "512 entries passed at a late packet behind a held sw_out";
+    say(what);
+    bnd_tb.sink.hold = 1;
+    core_cycles(4);
+    for (int i = 0; i < HELD_BEATS; i++) begin
+      tags.push_back(far_send(other, 1));
+    end
+    foreach (tags[i]) begin
+      wait_arrived(tags[i]);
+    end
+    core_cycles(40);
+    base = far_seq[c];
+    far_seq[c] = (base + 1) & 'hFFFF;
+    for (int i = 1; i < WINDOW; i++) begin
+      tags.push_back(far_send(c, 1));
+    end
+    wait_far_idle();
+    core_cycles(20);
+    tags.push_back(far_send_seq(c, base, 1, 0.0, 0.0));
+    release_held(tags, what);
+  endtask
+
+  // +queue_case=N runs only case N: 1 a queue of 511, 2 a queue of 512, 3 a queue of 512 at a late packet.
+  // TIMEOUT must outlast the 511 packets on the laser, about 1,100 cycles, so that no gap expires.
+  task automatic full_queue();
+    int only;
+    only = 0;
+    void'($value$plusargs("queue_case=%d", only));
+    if (only == 0 || only == 1) held_in_order(contexts - 1, WINDOW + HELD_BEATS - 1);
+    if (only == 0 || only == 2) held_in_order(contexts - 1, WINDOW + HELD_BEATS);
+    if (only == 0 || only == 3) held_late_packet(0, 1);
+    checkpoint("end of full queue");
+  endtask
+
+  task automatic test_full_queue();
+    power_up();
+    set_timeout(3000);
+    far_mode(1);
+    synchronise_contexts();
+    full_queue();
+  endtask
+
+  // SKIP RATE
+  // A skip ends within 16 cycles plus one for every four missing entries after its expiry. The expiry
+  // comes TIMEOUT cycles after the packet past the gap entered the arrival stage, and once the skip ends
+  // that packet leaves as an in-order packet does, so from the lanes it takes at most
+  // TIMEOUT + 16 + ceil(n / 4) + IN_ORDER_BOUND cycles.
+  localparam int SKIP_TIMEOUT = 100;
+  localparam int SKIP_SEARCH = 16;         // search for the first arrived entry and the read of its time
+  int skip_gaps[6] = '{1, 4, 50, 173, 400, 511};
+
+  task automatic gap_skip(int c, int missing);
+    int unsigned first_tag;
+    int unsigned after_tag;
+    int unsigned last_tag;
+    int bound;
+    real taken;
+    first_tag = far_send(c, 1);
+    wait_delivered(first_tag, 500.0, "packet in front of a gap");
+    far_seq[c] = (far_seq[c] + missing) & 'hFFFF;
+    // a few more behind it, as far as the acceptance range reaches
+    after_tag = far_send(c, 1);
+    last_tag = after_tag;
+    for (int i = 0; i < 3 && missing + 1 + i < WINDOW; i++) begin
+      last_tag = far_send(c, 1);
+    end
+    bound = SKIP_TIMEOUT + SKIP_SEARCH + (missing + 3) / 4 + IN_ORDER_BOUND;
+    wait_delivered(last_tag, (SKIP_TIMEOUT + 2 * missing + 300) * core_ns(), $sformatf("packets past a gap of %0d", missing));
+    taken = (scoreboard.packets[after_tag].delivered_at - scoreboard.packets[after_tag].last_arrival) / core_ns();
+    $display("gap of %0d: the packet past it left %0.1f cycles after the lanes, bound %0d", missing, taken, bound);
+    if (!scoreboard.packets[after_tag].delivered || taken > real'(bound)) begin
+      scoreboard.error($sformatf("gap of %0d missing entries: the packet past it left %0.1f cycles after the lanes, bound %0d",
+                                 missing, taken, bound));
+    end
+  endtask
+
+  // The old window holds `runs` gaps of `gap` missing entries, each followed by `stored` entries, and is
+  // swept as if every gap had timed out at once, so each gap is passed within 16 cycles plus one for every
+  // four missing entries. The far end keeps sending at the laser's full rate: every arrival until the
+  // sweep ends is a restart drop, and the first after it becomes the pointer. Both ends of the hold-off
+  // are taken at the lanes, and the margin covers the start of the sweep in stage B, the read of the last
+  // stored entry, one frame spacing on the laser (at most two words) and the spread of the lane to
+  // arrival stage delay.
+  localparam int SWEEP_MARGIN = 12;
+
+  task automatic sweep_skip(int c, int gap, int runs, int stored);
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int unsigned tag;
+    int unsigned old_tags[$];
+    int unsigned new_tags[$];
+    int first;
+    int bound;
+    real held;
+    string what;
+    what = $sformatf("re-base sweep of %0d gaps of %0d missing entries, each before %0d stored", runs, gap, stored);
+    say(what);
+    tag = far_send(c, 1);
+    wait_delivered(tag, 500.0, "packet in front of the old window");
+    for (int r = 0; r < runs; r++) begin
+      far_seq[c] = (far_seq[c] + gap) & 'hFFFF;
+      for (int s = 0; s < stored; s++) begin
+        old_tags.push_back(far_send(c, 1));
+      end
+    end
+    wait_arrived(old_tags[$]);
+    core_cycles(20);
+    read_counters(start);
+    far_restart();
+    for (int i = 0; i < 300; i++) begin
+      new_tags.push_back(far_send(c, 1));
+    end
+    wait_delivered(new_tags[$], 2000.0, $sformatf("%s: last packet of the new epoch", what));
+    core_cycles(40);
+    read_counters(after);
+
+    foreach (old_tags[i]) begin
+      if (!scoreboard.packets[old_tags[i]].delivered) begin
+        scoreboard.error($sformatf("%s: stored entry %0d of the old window not delivered", what, i));
+      end
+    end
+    first = 0;
+    while (first < new_tags.size() && !scoreboard.packets[new_tags[first]].delivered) first++;
+    for (int i = first; i < new_tags.size(); i++) begin
+      if (!scoreboard.packets[new_tags[i]].delivered) begin
+        scoreboard.error($sformatf("%s: packet %0d of the new epoch dropped after the pointer was taken", what, i));
+      end
+    end
+    if (after[SLOTS * c + C_RESTART] - start[SLOTS * c + C_RESTART] != first) begin
+      scoreboard.error($sformatf("%s: COUNT[%0d, 6] moved by %0d for %0d packets held off", what, c,
+                                 after[SLOTS * c + C_RESTART] - start[SLOTS * c + C_RESTART], first));
+    end
+    if (after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST] != gap * runs) begin
+      scoreboard.error($sformatf("%s: COUNT[%0d, 1] moved by %0d for %0d missing entries", what, c,
+                                 after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST], gap * runs));
+    end
+
+    bound = runs * (SKIP_SEARCH + (gap + 3) / 4) + SWEEP_MARGIN;
+    if (first >= new_tags.size()) begin
+      scoreboard.error($sformatf("%s: no packet of the new epoch delivered", what));
+    end else begin
+      held = (scoreboard.packets[new_tags[first]].last_arrival - scoreboard.packets[new_tags[0]].last_arrival) / core_ns();
+      $display("%s: new epoch held off for %0.1f cycles at the lanes, %0d restart drops, bound %0d", what, held,
+               first, bound);
+      if (held > real'(bound)) begin
+        scoreboard.error($sformatf("%s: new epoch held off for %0.1f cycles at the lanes, bound %0d", what, held, bound));
+      end
+    end
+  endtask
+
+  // The TIMEOUT in force before is restored, because the bench judges earlier drops against it.
+  task automatic skip_rate();
+    int unsigned start[COUNTERS];
+    int unsigned after[COUNTERS];
+    int c;
+    int lost;
+    int previous;
+    c = 1;
+    previous = scoreboard.timeout_cycles;
+    set_timeout(SKIP_TIMEOUT);
+    read_counters(start);
+    lost = 0;
+    foreach (skip_gaps[i]) begin
+      say($sformatf("gap of %0d missing entries", skip_gaps[i]));
+      gap_skip(c, skip_gaps[i]);
+      lost += skip_gaps[i];
+    end
+    read_counters(after);
+    if (after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST] != lost) begin
+      scoreboard.error($sformatf("ctx %0d lost counter moved by %0d for %0d missing entries", c,
+                                 after[SLOTS * c + C_LOST] - start[SLOTS * c + C_LOST], lost));
+    end
+
+    // no gap may expire before the restart
+    set_timeout(4000);
+    sweep_skip(contexts - 1, 2, 2, 1);
+    sweep_skip(contexts - 1, 450, 1, 3);
+    sweep_skip(contexts - 1, 150, 3, 1);
+    set_timeout(previous);
+    checkpoint("end of skip rate");
+  endtask
+
+  task automatic test_skip_rate();
+    power_up();
+    set_timeout(400);
+    far_mode(1);
+    synchronise_contexts();
+    skip_rate();
+  endtask
+
   // DISPATCH
-  initial begin
-    int seed;
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("length_ns=%f", run_length_ns));
-    if ($test$plusargs("debug")) scoreboard.debug = 1;
-    void'($value$plusargs("debug_tag=%d", scoreboard.debug_tag));
+  // +test takes one test or several separated by commas, which run in turn in one simulation.
+  int seed = 1;
+  string test_list = "workload";
+  string tests_to_run[$];
+
+  function automatic void split_tests();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i > start) tests_to_run.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real watchdog_share(string name);
+    case (name)
+      "idle": return 40.0;
+      "reset_cross", "config", "copies": return 80.0;
+      "loss": return 100.0;
+      default: return 50.0;
+    endcase
+  endfunction
+
+  // Every test draws the same random numbers as it would in a run of its own.
+  function automatic void seed_test();
     random_state = 32'hC0FF_EE11 ^ (seed * 32'h85EB_CA6B);
     void'(next_random());
     bnd_tb.source.random_state = next_random() | 1;
@@ -2891,26 +3648,63 @@ module bnd_tests;
     bnd_tb.fade.random_state = next_random() | 1;
     bnd_tb.laser_far.random_state = next_random() | 1;
     bnd_tb.eb_far.random_state = next_random() | 1;
-    bnd_tb.source.core_ns = bnd_tb.core_ns;
-    #0.001;
-    bnd_tb.source.core_ns = bnd_tb.core_ns;
-    bnd_tb.sink.core_ns = bnd_tb.core_ns;
-    bnd_tb.fade.core_ns = bnd_tb.core_ns;
-    scoreboard.core_ns = bnd_tb.core_ns;
-    if (!bnd_model_pkg::crc8_matches_package()) begin
-      scoreboard.error("frame check of the model and of bnd_pkg::frame_crc8 differ");
-    end
     for (int c = 0; c < 16; c++) begin
       far_seq[c] = random_range(0, 65535);
       far_restart_left[c] = 0;
     end
     far_epoch = random_range(0, 3);
-    case (test_name)
-      "idle": bnd_tb.watchdog_us = 40.0;
-      "reset_cross", "config", "copies": bnd_tb.watchdog_us = 80.0;
-      "loss": bnd_tb.watchdog_us = 100.0;
-      default: bnd_tb.watchdog_us = 50.0;
-    endcase
+  endfunction
+
+  function automatic void set_scoreboard_clock();
+    bnd_tb.source.core_ns = bnd_tb.core_ns;
+    bnd_tb.sink.core_ns = bnd_tb.core_ns;
+    bnd_tb.fade.core_ns = bnd_tb.core_ns;
+    scoreboard.core_ns = bnd_tb.core_ns;
+    if ($test$plusargs("debug")) scoreboard.debug = 1;
+    void'($value$plusargs("debug_tag=%d", scoreboard.debug_tag));
+  endfunction
+
+  // Holds every reset and returns the components, the scoreboard and this module to their state at time 0.
+  // The error count carries over to the verdict.
+  task automatic restart_bench();
+    int errors;
+    say("restart for the next test");
+    for (int r = 0; r < 6; r++) begin
+      bnd_tb.assert_reset(r);
+    end
+    wait_ns(20.0);
+    bnd_tb.source.restart();
+    bnd_tb.sink.restart();
+    bnd_tb.fade.restart();
+    bnd_tb.ahb.restart();
+    bnd_tb.laser_far.restart();
+    bnd_tb.eb_far.restart();
+    bnd_tb.restart();
+    errors = scoreboard.errors;
+    bnd_model_pkg::scoreboard = new();
+    scoreboard.errors = errors;
+    set_scoreboard_clock();
+
+    contexts = 8;
+    laser_seen_mark = 0;
+    eb_seen_mark = 0;
+    filler_on = 0;
+    ready_watch = 0;
+    ready_rise_ns = -1.0;
+    ready_written = '{0, 0};
+    ready_refused = '{0, 0};
+    ready_pending = 0;
+    carry_on_delivered = 0;
+    carry_reach = 0;
+    carry_phase = 0;
+    overflow_feed = 0;
+    overflow_link = 0;
+    far_pacer_on = 0;
+    far_pacer_run = 0;
+    far_tags.delete();
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
@@ -2926,12 +3720,47 @@ module bnd_tests;
       "restart": test_restart();
       "far_power_cycle": test_far_power_cycle();
       "random": test_random();
+      "reset_outputs": test_reset_outputs();
+      "config_edge": test_config_edge();
+      "link_capacity": test_link_capacity();
+      "full_queue": test_full_queue();
+      "skip_rate": test_skip_rate();
       default: scoreboard.error($sformatf("unknown test '%s'", test_name));
     endcase
-    check_overflow_counters();
-    $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent",
-             test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
-             bnd_tb.eb_far.frames_seen);
+  endtask
+
+  initial begin
+    real watchdog;
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("length_ns=%f", run_length_ns));
+    split_tests();
+    watchdog = 0.0;
+    foreach (tests_to_run[i]) begin
+      watchdog += watchdog_share(tests_to_run[i]);
+    end
+    bnd_tb.watchdog_us = watchdog;
+    #0.001;
+    set_scoreboard_clock();
+    if (!bnd_model_pkg::crc8_matches_package()) begin
+      scoreboard.error("frame check of the model and of bnd_pkg::frame_crc8 differ");
+    end
+    foreach (tests_to_run[i]) begin
+      int errors_before;
+      test_name = tests_to_run[i];
+      if (i > 0) restart_bench();
+      errors_before = scoreboard.errors;
+      seed_test();
+      // the test's background processes end with it
+      fork
+        run_test();
+      join
+      disable fork;
+      check_overflow_counters();
+      $display("%s: %0d accepted on sw_in, %0d delivered on sw_out, %0d laser and %0d E-band frames sent, %0d errors",
+               test_name, bnd_tb.source.accepted, bnd_tb.sink.delivered, bnd_tb.laser_far.frames_seen,
+               bnd_tb.eb_far.frames_seen, scoreboard.errors - errors_before);
+    end
     bnd_tb.finish_run();
   end
 
