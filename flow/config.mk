@@ -150,9 +150,11 @@ ECO_SETUP_KEEP = 40
 # The slew limit of the specification, and how far under it the ECO takes pins' drivers to SLVT
 ECO_SLEW_LIMIT = 320
 ECO_SLEW_MARGIN = 20
-# Sizing ECO on the routed database (flow/size_eco.tcl): rounds, and the output slew at SS above which a
-# logic cell on a failing path of the core clock takes the next larger drive
+# Sizing ECO on the routed database (flow/size_eco.tcl): rounds, the buffer that takes a flop's loads where
+# their slew comes within ECO_SLEW_MARGIN of the limit, and the output slew at SS above which a logic cell
+# on a failing path of the core clock takes the next larger drive
 ECO_SIZE_ROUNDS = 2
+ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_L
 ECO_SIZE_SLEW = 80
 # Useful skew in the same stage: the buffer put in front of a failing flop's clock pin, the steps (one buffer
 # each), and the least delay that its onward paths and hold must spare for a step

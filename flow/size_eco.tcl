@@ -63,8 +63,7 @@ foreach lib [$db getLibs] {
     foreach pattern $env(DONT_USE_CELLS) {
       if {[string match $pattern $name]} { set barred 1 }
     }
-    # Scan flops are barred only because the flow puts them in by script, so one may take a larger one
-    if {$barred && ![string match SDF* $name]} continue
+    if {$barred} continue
     if {[get_lib_cells -quiet */$name] eq ""} continue
     dict lappend ladder "$function $vt" [list [size_value $size] $master]
   }
@@ -109,8 +108,11 @@ set resized {}
 # SLEW
 # Window flops drive up to twelve loads over long wires, and on layout N8 their routed slews reached
 # 487 ps at SS against the 320 ps limit (run S16), where the threshold swaps, which leave flops alone,
-# cannot reach. The driver of every pin within ECO_SLEW_MARGIN of the limit at SS, flops included, takes
-# the next drive of its function. Clock cells, kept cells and modem lanes are left alone.
+# cannot reach. The driver of every pin within ECO_SLEW_MARGIN of the limit at SS takes the next drive of
+# its function. A flop keeps its size and gets a buffer (ECO_SLEW_BUFFER) in front of its loads instead,
+# since a larger flop has its clock pin elsewhere and its leaf net would be routed again: resized flops
+# cost layout N11 52 ps of core_clk setup through their clock nets' new routes. Clock cells, kept cells
+# and modem lanes are left alone.
 proc slew_resizable {inst} {
   if {[$inst isDoNotTouch]} { return 0 }
   set master [$inst getMaster]
@@ -145,6 +147,19 @@ for {set round 1} {$round <= $env(ECO_SIZE_ROUNDS)} {incr round} {
     set cell [$driver getInst]
     if {[dict exists $seen [$cell getName]] || ![slew_resizable $cell]} continue
     dict set seen [$cell getName] 1
+    if {[regexp {^SDF} [[$cell getMaster] getName]]} {
+      insert_buffer -net [$net getName] -buffer_cell $env(ECO_SLEW_BUFFER) -buffer_name slew_buffer \
+        -net_name slew_net
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set buffer [$iterm getInst] }
+      }
+      if {$buffer eq ""} { error "no slew buffer on [$net getName]" }
+      puts $log [format "%d slew %s buffer %s" $round [$cell getName] [$buffer getName]]
+      dict set resized [$buffer getName] $buffer
+      incr changed
+      continue
+    }
     set master [next_size $cell]
     if {$master eq "NULL"} continue
     set from [[$cell getMaster] getName]
