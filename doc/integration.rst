@@ -54,9 +54,9 @@ clocks leave the block beside the lanes that they time.
 
 The specification allows core_clk at most 380 ps of insertion from its pin to
 its registers and 60 ps of skew, and each modem clock at most 380 ps of
-insertion. The layout of record (run N6d) has 429.1 ps and 65.5 ps at SS for
-core_clk, above both, and 283.3 ps and 41.3 ps at FF; the modem clocks have
-101.7 to 152.0 ps at SS. The Liberty views carry the measured insertion of each
+insertion. The layout of record (run N11) has 440.8 ps and 66.4 ps at SS for
+core_clk, above both, and 296.1 ps and 41.9 ps at FF; the modem clocks have
+149.0 to 283.9 ps at SS. The Liberty views carry the measured insertion of each
 clock pin, and the chip's tree must be balanced to those figures. The switch, fade and AHB-Lite budgets count from the mean clock
 arrival at the block's port registers, so the chip's clock tree must reach the
 block's core_clk and hclk pins earlier than the switch's and the fabric's
@@ -135,10 +135,10 @@ fakeram7_256x256, 3 mW for each FIFO macro and 2 mW for each other macro, which
 is 146 mW for the 36 macros at three contexts. These macro powers are assumed, not measured, so
 the drop figure is an estimate.
 
-Power of layout N6d (run K2: the bench's workload and idle windows simulated on
+Power of layout N11 (run K3: the bench's workload and idle windows simulated on
 the final netlist, with the extracted parasitics, at the 680 ps period): the
-standard cells take 35.75 mW under full load (sequential 12.48, combinational
-11.84, clock 11.43 mW) and 3.98 mW idle, 11.1% of full load. The kit's macro
+standard cells take 37.16 mW under full load (sequential 12.52, combinational
+11.97, clock 12.67 mW) and 4.53 mW idle, 12.2% of full load. The kit's macro
 models add 167.2 mW under full load and 25.7 mW idle; those are the models'
 figures, not measurements.
 

@@ -360,9 +360,9 @@ as lost come before any arrived entry, and they are passed only while the
 release queue is empty. Lost entries therefore never join the queue, and rd_seq
 moves past them with the pointer. An arrived entry passed by the pointer joins
 the release queue, so a missing entry after it is passed only once the queue
-has emptied again. The pointer passes an entry only while the queue then holds at most 511
-entries, because at 512 the pointer's slot would be that of rd_seq. An arrival
-511 past rd_seq therefore waits in the window until the next read.
+has emptied again. The pointer passes an entry only while the queue then holds
+at most 511 entries, because at 512 the pointer's slot would be that of rd_seq.
+An arrival 511 past rd_seq therefore waits in the window until the next read.
 
 The release unit fetches cell numbers from the descriptors for one context per
 cycle, round robin, up to two entries a cycle and eight ahead of the reads. It
@@ -962,10 +962,10 @@ east and west, inside a margin of 1.08 µm. It was sized for the frozen
 netlist's standard cells (scan flops counted) and 51,152 µm² of macros at the
 63% that the requirements ask, and the flow holds it fixed, so that the modem
 FIFO column does not move with every synthesis. With its clock trees and hold
-buffers, layout N6d fills 62.51% of the core (run K2). Earlier netlists
+buffers, layout N11 fills 62.74% of the core (run K3). Earlier netlists
 overflowed global routing at 63% in the arrival region (runs V3 to V12). At
 this outline the global route after placement has no overflow (run A1), and
-layout N6d routes with no router marker.
+layout N11 routes with no router marker.
 
 ::
 
@@ -1053,7 +1053,7 @@ Clock trees, power and Vt
 - Cells are RVT, LVT and SLVT, with SLVT at most 25% of cells. Flops are LVT,
   clock buffers SLVT, and data cells LVT and RVT, except the receive lanes'
   buffers and the cells that setup repair and the threshold ECO take to SLVT.
-  Layout N6d has 7.67% SLVT cells (run K2).
+  Layout N11 has 7.63% SLVT cells (run K3).
 - Clock gates on every pipeline register by its valid, and on each 64-entry
   window group by its write enables, keep idle power within 15% of full load.
   Idle links send no valid words and hold their lanes, so nothing behind them

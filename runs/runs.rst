@@ -920,3 +920,113 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 
      - 
      - 2026-12-25-eco-and-transmit-pins
+   * - B4
+     - 027bb65
+     - signoff run --only design,bench on the mended RTL and bench: PASS, 12 runs in 27.45 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - B5
+     - 027bb65
+     - signoff run --only mutants,coverage -j 4: 27 of 30 and 16 of 20 mutants caught; lines 99.56%, branches 98.47%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - N8
+     - 7c6f0db, seed 4
+     - route and both ECO stages
+     - -55.2 (SS), -5.6 (FF)
+     - -58.1 placed; -23.0 routed
+     - -3.39
+     - +13.9 (SS), +0.4 (FF)
+     - none after repair
+     - 0
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - N9
+     - 7c6f0db, seed 1
+     - stopped in detailed routing (15,095 markers at the fourth pass)
+     - 
+     - -71.8 after the tree
+     - 
+     - 
+     - 5,009 tracks after repair
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - N10
+     - 7c6f0db, seed 2
+     - stopped in the repairs on the global route
+     - 
+     - -131.9 after the tree; -78.1 on the global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - N11
+     - 1c68f54, seed 4
+     - route and both ECO stages (the sizing ECO taken back)
+     - -39.1 (SS), +9.1 (FF)
+     - -52.3 placed; -14.0 routed
+     - -3.48
+     - -8.4 (SS), +6.2 (FF)
+     - none after repair
+     - 0
+     - 17,760 standard cells
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - K3
+     - N11
+     - own checks: see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - S16
+     - N8
+     - signoff run --only slack,electrical: see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - S17
+     - N11
+     - signoff run --only slack,electrical: see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - C16
+     - 9b8747a
+     - .ci/run from a fresh clone with an empty HOME: in progress at this commit (sign-off step passed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
