@@ -292,6 +292,37 @@ Sign-off read the core clock's setup 10 ps worse than the flow's extraction on N
 SS is 6.6 ps better in sign-off than in the flow on N11 (-32.5 against -39.1 ps), and its output hold
 2.7 ps better (-5.7 against -8.4 ps).
 
+Further sign-off checks on N11
+------------------------------
+
+- S18, ``--only rebuilt``: PASS, the five committed hand-off files equal a rebuild from N11's views.
+- S19, ``--only size,structure,equiv,crossings,rtl,clocks,sdc,constrained,exceptions -j 4``: size,
+  structure, equiv, crossings (11 of 11, the two new reset synchronisers of the switch port gates
+  among the reset crossings) and rtl pass.  clocks, sdc, constrained and exceptions had
+  not reported when this record was written (in C16, the early sign-off on the placed N11 passed sdc,
+  constrained and exceptions).
+
+CI
+--
+
+Run C16, ``.ci/run`` in a fresh clone of commit 9b8747a with an empty HOME: CI PASS in 62 minutes. Its
+flow rebuilt N11 with the same figures (slow setup -39.1 ps, TNS -3484.8 ps; slow hold -8.4 ps; fast
+setup +9.1 ps; fast hold +6.2 ps), and the new gates passed on the rows of ``signoff/pending``. Its
+sign-off step passed design, bench (whose runs took 43 s in all there, against 27.45 s in B4), coverage
+and mutants, with these survivors, which the bars allow and no test yet catches:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/cell_alloc.sv:386: fill_bank[0] inverted in 'fill_bank + 4'd1'
+   survivor 11 (all): rtl/rx_path.sv:448: g_window[2].busy stuck at 1 in '|window_busy'
+   survivor 26 (all): rtl/lib/bnd_reset_sync.sv:41: u_core_rst.scan_mode stuck at 1 at u_gate_rst.u_select
+   survivor 91 (control): rtl/bnd_pkg.sv:103: bit 9 of a carry term stuck at 0 in g_window[1].aged_timer
+   survivor 97 (control): rtl/reorder_window.sv:354: clear_all_dup inverted in a group enable
+   survivor 107 (control): rtl/reorder_window.sv:326: ptr_bits[7] stuck at 1 in the lost run's spill
+   survivor 110 (control): rtl/bnd.sv:506: a window group's clock gate reset inverted for rx_drain
+
+Survivors 97 and 107 lie in the logic of the four-entry lost pass.
+
 CI gates
 --------
 

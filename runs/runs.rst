@@ -1021,7 +1021,29 @@ setup over all path groups; the core_clk column is the core clock's own worst sl
      - 2026-12-25-rtl-mends-and-layout-n11
    * - C16
      - 9b8747a
-     - .ci/run from a fresh clone with an empty HOME: in progress at this commit (sign-off step passed)
+     - .ci/run from a fresh clone with an empty HOME: CI PASS in 62 minutes (signoff, flow, floorplan, early, equivalence, slack and routing steps); the flow reproduced N11's figures
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - S18
+     - N11
+     - signoff run --only rebuilt: 5 of 5 hand-off files equal to a rebuild
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2026-12-25-rtl-mends-and-layout-n11
+   * - S19
+     - N11
+     - signoff run --only size,structure,equiv,crossings,rtl (and clocks, sdc, constrained, exceptions): see the record
      - 
      - 
      - 
