@@ -299,7 +299,7 @@ Further sign-off checks on N11
 - S19, ``--only size,structure,equiv,crossings,rtl,clocks,sdc,constrained,exceptions -j 4``: size,
   structure, equiv, crossings (11 of 11, the two new reset synchronisers of the switch port gates
   among the reset crossings) and rtl pass.  clocks, sdc, constrained and exceptions had
-  not reported when this record was written (in C16, the early sign-off on the placed N11 passed sdc,
+  not reported after 80 minutes, and the run was stopped (in C16, the early sign-off on the placed N11 passed sdc,
   constrained and exceptions).
 
 CI
